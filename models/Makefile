@@ -7,7 +7,7 @@ CC := cc
 CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
 
-MODELS := state_cache state_pipeline state_pipeline_two_words
+MODELS := state_cache state_pipeline state_pipeline_two_words wheel
 
 .PHONY: all clean $(MODELS)
 
@@ -20,6 +20,9 @@ $(BUILD)/state_cache.m: state_cache.m | $(BUILD)
 	cp $< $@
 
 $(BUILD)/state_pipeline.m: state_pipeline.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/wheel.m: wheel.m | $(BUILD)
 	cp $< $@
 
 # segmentation entries take two words per bank
