@@ -7,6 +7,8 @@
     "rtl/clock_delay.sv",
     "rtl/sram_512x32.sv",
     "rtl/clock_gen.sv",
+    "rtl/crc32_word.sv",
+    "rtl/crc32_combine.sv",
     "rtl/utopia_rx.sv",
     "rtl/rx_buffer.sv",
     "rtl/header_lookup.sv",
@@ -16,23 +18,60 @@
     "rtl/shaper.sv",
     "rtl/tx_cell_fifo.sv",
     "rtl/utopia_tx.sv",
+    "rtl/dma_fifo.sv",
+    "rtl/dma_burst_split.sv",
+    "rtl/dma_ring_reader.sv",
+    "rtl/dma_ring_writer.sv",
     "rtl/dma_engine.sv",
+    "rtl/config_register.sv",
+    "rtl/event_counter.sv",
     "rtl/register_file.sv",
     "rtl/dubhe_sar.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_mgmt", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "tb/sar_ref_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

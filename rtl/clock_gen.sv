@@ -25,6 +25,7 @@ module clock_gen (
   logic line_div_q;
   logic mem_phase_q;
   logic line_phase_q;
+  logic line_phase_late_q;
   logic line_phase_mem_q;
   logic clk_core_matched;
   logic core_sync_n;
@@ -70,8 +71,14 @@ module clock_gen (
   assign line_edge_next = ~mem_phase_q & ~line_phase_q;
 
   // phase of clk_line, seen from clk_mem
+  // The copy taken one core cycle late changes only between clk_mem edges, so
+  // clk_mem samples the same value in hardware and in zero-delay simulation.
+  always_ff @(posedge clk_core) begin
+    line_phase_late_q <= line_phase_q;
+  end
+
   always_ff @(posedge clk_mem) begin
-    line_phase_mem_q <= line_phase_q;
+    line_phase_mem_q <= line_phase_late_q;
   end
 
   assign mem_line_edge_next = line_phase_mem_q;

@@ -49,7 +49,7 @@ module sram_512x32 (
 
   // both ports reach the same word in one cycle only by a controller fault
   always_ff @(posedge clk) begin
-    if (rst_n && wr_en_q && rd_en_q) begin
+    if (wr_en_q && rd_en_q) begin
       assert (wr_addr_q != rd_addr_q)
         else $error("sram_512x32: write and read of address %0d in one cycle", wr_addr_q);
     end
