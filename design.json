@@ -53,7 +53,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dubhe_sar_tb",
+    "files": [
+      "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+      "tb/sar_ref_model.sv",
+      "tb/sar_tests.sv",
+      "tb/axi_host_model.sv",
+      "tb/utopia_phy_model.sv",
+      "tb/reg_host.sv",
+      "tb/dubhe_sar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths",
+      "+test=rx_errors",
+      "+test=axi_errors",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=lookup",
+      "+test=tx_control",
+      "+test=rings"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "tb/sar_ref_model.sv",
   "macros": [

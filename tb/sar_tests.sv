@@ -1,0 +1,1463 @@
+`timescale 1ns/1ps
+
+package sar_tests;
+  import sar_ref_model::*;
+
+  event host_done;
+
+  class sar_bench;
+
+    // register access helpers
+    static logic [31:0] arg_shadow[3];
+    static bit arg_known[3];
+
+    static task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit completed);
+      int ticket;
+      ticket = sar_link::reg_submit(write, address, data, 0, 1, 0, 0);
+      while (sar_link::reg_tickets_served < ticket)
+        @(reg_served);
+      read_data = sar_link::reg_response_data[ticket];
+      completed = sar_link::reg_response_completed[ticket];
+    endtask
+
+    static task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+      int ticket;
+      ticket = sar_link::reg_submit(1, address, data, 0, 0, 0, 0);
+      while (sar_link::reg_tickets_served < ticket)
+        @(reg_served);
+    endtask
+
+    static task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+      int ticket;
+      ticket = sar_link::reg_submit(0, address, 0, 0, 0, 0, 0);
+      while (sar_link::reg_tickets_served < ticket)
+        @(reg_served);
+      data = sar_link::reg_response_data[ticket];
+    endtask
+
+    static task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+      int ticket;
+      ticket = sar_link::reg_submit(0, address, 0, 1, 0, expected, mask);
+      while (sar_link::reg_tickets_served < ticket)
+        @(reg_served);
+    endtask
+
+    // one command: arguments that changed, the code, then polls until it is no longer busy
+    static task automatic command(input int code, input logic [31:0] arg0, input logic [31:0] arg1,
+                                  input logic [31:0] arg2, input int used, input int results,
+                                  output logic [3:0] status, output logic [31:0] result0,
+                                  output logic [31:0] result1, output logic [31:0] result2);
+      logic [31:0] args[3];
+      logic [31:0] data;
+      int polls;
+      args[0] = arg0;
+      args[1] = arg1;
+      args[2] = arg2;
+      for (int i = 0; i < 3; i++)
+        if (used > i && (!arg_known[i] || arg_shadow[i] !== args[i])) begin
+          reg_write(REG_CMD_ARG0 + 12'(4 * i), args[i]);
+          arg_shadow[i] = args[i];
+          arg_known[i] = 1;
+        end
+      reg_write(REG_CMD, 32'(code));
+      polls = 0;
+      reg_read(REG_CMD_STATUS, data);
+      while (data[0] && polls <= 2000) begin
+        polls++;
+        reg_read(REG_CMD_STATUS, data);
+      end
+      if (data[0])
+        sar_model::fail($sformatf("command %0d stays busy", code));
+      if (data[8])
+        sar_model::fail($sformatf("command %0d: overrun flag set", code));
+      status = data[7:4];
+      result0 = 0;
+      result1 = 0;
+      result2 = 0;
+      if (results > 0)
+        reg_read(REG_CMD_RESULT0, result0);
+      if (results > 1)
+        reg_read(REG_CMD_RESULT0 + 12'h4, result1);
+      if (results > 2)
+        reg_read(REG_CMD_RESULT0 + 12'h8, result2);
+    endtask
+
+    static task automatic command_expect(input int code, input logic [31:0] arg0, input logic [31:0] arg1,
+                                         input logic [31:0] arg2, input int used, input int expected);
+      logic [3:0] status;
+      logic [31:0] unused[3];
+      command(code, arg0, arg1, arg2, used, 0, status, unused[0], unused[1], unused[2]);
+      if (status != expected)
+        sar_model::fail($sformatf("command %0d (%08h %08h %08h): status %0d, expected %0d", code, arg0, arg1, arg2,
+                                  status, expected));
+    endtask
+
+    static task automatic tx_read(input int connection, output logic [31:0] flags, output logic [31:0] queue_word,
+                           output logic [31:0] remaining);
+      logic [3:0] status;
+      command(CMD_TX_READ, connection, 0, 0, 1, 3, status, flags, queue_word, remaining);
+      if (status != 0)
+        sar_model::fail($sformatf("TX_READ %0d: status %0d", connection, status));
+    endtask
+
+    // host state
+    static int txreq_log;
+    static int txdone_log;
+    static int rxfree_log;
+    static int rxdone_log;
+    static int txreq_prod;
+    static int txreq_cons_seen;
+    static int txdone_cons;
+    static int rxfree_prod;
+    static int rxfree_returned;
+    static int rxdone_cons;
+    static bit host_enable;
+    static bit host_busy;
+    static bit host_hold_txdone;
+    static bit host_hold_rxdone;
+    static bit host_post_free;
+    static int unsigned rx_pool[$];
+    static int unsigned rx_posted_order[$];
+
+    static longint tx_doorbell_line[256];
+
+    // a ring holds 2^SIZE entries, 4095 at the largest size
+    static function automatic int ring_room(input int size_log);
+      return (size_log >= 12) ? 4095 : (1 << size_log);
+    endfunction
+
+    static function automatic longint line_now();
+      return sar_link::line_cycle[0];
+    endfunction
+
+    static task automatic wait_core(input int cycles);
+      repeat (cycles) @(core_edge);
+    endtask
+
+    static task automatic wait_us(input real us);
+      #(us * 1000.0);
+    endtask
+
+    // register values after rst_n: address, value, mask
+    static logic [75:0] reset_checks[7];
+
+    static function void init_reset_checks();
+      reset_checks[0] = {REG_ID, 32'h4453_4152, 32'hFFFF_FFFF};
+      reset_checks[1] = {REG_STATUS, 32'h1, 32'h3};
+      reset_checks[2] = {REG_CONTROL, 32'h0, 32'hFFFF_FFFF};
+      reset_checks[3] = {REG_RX_MAX_PDU, 32'hFFFF, 32'hFFFF};
+      reset_checks[4] = {REG_TXREQ_CONS, 32'h0, 32'hFFF};
+      reset_checks[5] = {REG_CMD_STATUS, 32'h0, 32'h1FF};
+      reset_checks[6] = {12'h0FC, 32'h0, 32'hFFFF_FFFF};
+    endfunction
+
+    static task automatic configure(input int ring_log, input int done_log, input int buffer_cells, input int max_pdu,
+                             input logic [1:0] nni, input int buffers);
+      int unsigned address;
+      int stride;
+      logic [43:0] setup[12];
+      txreq_log = ring_log;
+      txdone_log = done_log;
+      rxfree_log = (ring_log < 5) ? 5 : ring_log;
+      rxdone_log = done_log;
+      txreq_prod = 0;
+      txreq_cons_seen = 0;
+      txdone_cons = 0;
+      rxfree_prod = 0;
+      rxfree_returned = 0;
+      rxdone_cons = 0;
+      sar_traffic::rx_max_pdu_set = max_pdu;
+      sar_model::rx_buffer_cells = buffer_cells;
+      sar_traffic::nni_ports = {2'b00, nni};
+      for (int i = 0; i < 3; i++)
+        arg_known[i] = 0;
+      sar_model::host_clear(TXREQ_BASE, 8 << ring_log);
+      sar_model::host_clear(TXDONE_BASE, 16 << done_log);
+      sar_model::host_clear(RXFREE_BASE, 8 << rxfree_log);
+      sar_model::host_clear(RXDONE_BASE, 16 << done_log);
+      rx_pool.delete();
+      rx_posted_order.delete();
+      stride = ((48 * buffer_cells + 63) / 64) * 64 + 64;
+      address = RX_DATA_BASE + 32'hF00;
+      for (int i = 0; i < buffers; i++) begin
+        rx_pool.push_back(address);
+        address += stride + 64 * sar_model::random_range(0, 3);
+      end
+      sar_traffic::tx_next_address = TX_DATA_BASE + 32'hFC8;
+
+      for (int i = 0; i < 7; i++)
+        reg_expect(reset_checks[i][75:64], reset_checks[i][63:32], reset_checks[i][31:0]);
+      setup[0] = {REG_TXREQ_BASE, TXREQ_BASE};
+      setup[1] = {REG_TXREQ_SIZE, 32'(ring_log)};
+      setup[2] = {REG_TXDONE_BASE, TXDONE_BASE};
+      setup[3] = {REG_TXDONE_SIZE, 32'(done_log)};
+      setup[4] = {REG_RXFREE_BASE, RXFREE_BASE};
+      setup[5] = {REG_RXFREE_SIZE, 32'(rxfree_log)};
+      setup[6] = {REG_RXDONE_BASE, RXDONE_BASE};
+      setup[7] = {REG_RXDONE_SIZE, 32'(done_log)};
+      setup[8] = {REG_TXQ_BASE, TXQ_BASE};
+      setup[9] = {REG_RX_BUF_CELLS, 32'(buffer_cells)};
+      setup[10] = {REG_RX_MAX_PDU, 32'(max_pdu)};
+      setup[11] = {REG_IRQ_ENABLE, 32'hF};
+      for (int i = 0; i < 12; i++)
+        reg_write(setup[i][43:32], setup[i][31:0]);
+      for (int i = 0; i < 12; i++)
+        reg_expect(setup[i][43:32], setup[i][31:0], 32'hFFFF_FFFF);
+    endtask
+
+    static task automatic enable(input bit tx, input bit rx);
+      reg_write(REG_CONTROL, {28'h0, sar_traffic::nni_ports[1:0], rx, tx});
+    endtask
+
+    // receive connections
+
+    static task automatic rx_connect(input int connection, input logic [28:0] key);
+      sar_traffic::rx_key_of[connection] = key;
+      command_expect(CMD_RX_OPEN, connection, 0, 0, 1, 0);
+      command_expect(CMD_LOOKUP_INSERT, key, connection, 0, 2, 0);
+    endtask
+
+    // transmit connections
+    static task automatic tx_connect(input int connection, input int port, input int priority_level,
+                              input logic [31:0] header, input int interval);
+      sar_model::host_clear(TXQ_BASE + 256 * connection, 256);
+      sar_traffic::tx_posted[connection] = 0;
+      sar_traffic::tx_completed[connection] = 0;
+      sar_traffic::tx_jobs[connection].delete();
+      sar_traffic::tx_want_request[connection] = 0;
+      sar_traffic::tx_hold_posting[connection] = 0;
+      command_expect(CMD_TX_OPEN, {20'h0, 2'(priority_level), 2'(port), 8'(connection)}, header, interval, 3, 0);
+      sar_model::tx_define(connection, port, header, interval);
+    endtask
+
+    // descriptors and requests
+    static task automatic host_post_tx();
+      bit changed;
+      bit full;
+      int unsigned entry;
+      logic [31:0] cons;
+      tx_job_t job;
+      byte_queue_t data;
+      payload_t cells[$];
+      logic [31:0] tag;
+      int index;
+      changed = 0;
+      for (int c = 0; c < 256; c++) begin
+        while (sar_traffic::tx_hold_posting[c] == 0 && sar_traffic::tx_jobs[c].size() > 0 &&
+               sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c] < 16) begin
+          job = sar_traffic::tx_jobs[c].pop_front();
+          index = sar_traffic::tx_posted[c] % 16;
+          entry = TXQ_BASE + 256 * c + 16 * index;
+          tag = {8'(c), 24'(sar_traffic::tx_posted[c] + 1) ^ 24'h5A5A00};
+          data.delete();
+          for (int i = 0; i < int'(job.length); i++)
+            data.push_back(sar_model::host_read8(job.address + i));
+          sar_model::tx_expect_pdu(c, data, job.uu, job.cpi, index, tag, int'($signed(job.error_cell)), line_now());
+          if (sar_model::tx_lenient[c])
+            sar_model::count_range(CNT_TX_PDUS, 0, 1);
+          else if (int'($signed(job.error_cell)) < 0)
+            sar_model::count_exact(CNT_TX_PDUS, 1);
+          if (job.rx_echo) begin
+            sar_model::aal5_build(data, job.uu, job.cpi, job.length, 0, cells);
+            sar_model::rx_expect_pdu(job.rx_connection, cells, cells.size(), 8'h00, 8'hFF,
+                                     {job.cpi, job.uu, job.length}, 1, 0);
+            sar_model::count_exact(CNT_RX_PDUS, 1);
+            sar_model::count_exact(CNT_RX_CELLS0 + sar_model::tx_port[c], cells.size());
+            sar_model::irq_expected[1] = 1;
+          end
+          sar_model::host_write32(entry, job.address);
+          sar_model::host_write32(entry + 4, {job.cpi, job.uu, job.length});
+          sar_model::host_write32(entry + 12, tag);
+          sar_model::host_write32(entry + 8, ((sar_traffic::tx_posted[c] / 16) % 2 == 0) ? 32'h1 : 32'h0);
+          sar_traffic::tx_posted[c]++;
+          sar_traffic::tx_want_request[c] = 1;
+        end
+      end
+      full = 0;
+      for (int c = 0; c < 256; c++) begin
+        if (sar_traffic::tx_want_request[c] && !full && txreq_prod - txreq_cons_seen >= ring_room(txreq_log)) begin
+          reg_read(REG_TXREQ_CONS, cons);
+          txreq_cons_seen = txreq_prod - ((txreq_prod - int'(cons[11:0])) & 12'hFFF);
+          full = (txreq_prod - txreq_cons_seen >= ring_room(txreq_log));
+        end
+        if (sar_traffic::tx_want_request[c] && !full) begin
+          sar_model::host_write32(TXREQ_BASE + 8 * (txreq_prod % (1 << txreq_log)), c);
+          sar_model::host_write32(TXREQ_BASE + 8 * (txreq_prod % (1 << txreq_log)) + 4, 32'h0);
+          txreq_prod++;
+          sar_traffic::tx_want_request[c] = 0;
+          tx_doorbell_line[c] = line_now();
+          changed = 1;
+        end
+      end
+      if (changed)
+        reg_write(REG_TXREQ_PROD, txreq_prod & 12'hFFF);
+    endtask
+
+    static task automatic host_take_done();
+      int unsigned entry;
+      logic [31:0] words[4];
+      bit phase;
+      bit changed;
+      changed = 0;
+      entry = TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log));
+      phase = ((txdone_cons >> txdone_log) % 2 == 0);
+      words[0] = sar_model::host_read32(entry);
+      while (words[0][31] === phase && !host_hold_txdone) begin
+        for (int i = 1; i < 4; i++)
+          words[i] = sar_model::host_read32(entry + 4 * i);
+        sar_model::tx_done_seen(words[0], words[1], words[2], words[3]);
+        sar_traffic::tx_completed[words[0][7:0]]++;
+        sar_model::irq_expected[0] = 1;
+        txdone_cons++;
+        changed = 1;
+        entry = TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log));
+        phase = ((txdone_cons >> txdone_log) % 2 == 0);
+        words[0] = sar_model::host_read32(entry);
+      end
+      if (changed)
+        reg_write(REG_TXDONE_CONS, txdone_cons & 12'hFFF);
+      changed = 0;
+      entry = RXDONE_BASE + 16 * (rxdone_cons % (1 << rxdone_log));
+      phase = ((rxdone_cons >> rxdone_log) % 2 == 0);
+      words[0] = sar_model::host_read32(entry);
+      while (words[0][31] === phase && !host_hold_rxdone) begin
+        for (int i = 1; i < 4; i++)
+          words[i] = sar_model::host_read32(entry + 4 * i);
+        sar_model::rx_done_seen(words[0], words[1], words[2], words[3]);
+        rx_pool.push_back(words[1]);
+        rxfree_returned++;
+        sar_model::irq_expected[1] = 1;
+        rxdone_cons++;
+        changed = 1;
+        entry = RXDONE_BASE + 16 * (rxdone_cons % (1 << rxdone_log));
+        phase = ((rxdone_cons >> rxdone_log) % 2 == 0);
+        words[0] = sar_model::host_read32(entry);
+      end
+      if (changed)
+        reg_write(REG_RXDONE_CONS, rxdone_cons & 12'hFFF);
+    endtask
+
+    static task automatic host_post_buffers();
+      bit changed;
+      int unsigned address;
+      changed = 0;
+      while (host_post_free && rx_pool.size() > 0 && rxfree_prod - rxfree_returned < ring_room(rxfree_log)) begin
+        address = rx_pool.pop_front();
+        sar_model::host_write32(RXFREE_BASE + 8 * (rxfree_prod % (1 << rxfree_log)), address);
+        sar_model::host_write32(RXFREE_BASE + 8 * (rxfree_prod % (1 << rxfree_log)) + 4, 32'h0);
+        sar_model::rx_buffer_posted[address] = 1;
+        rx_posted_order.push_back(address);
+        rxfree_prod++;
+        changed = 1;
+      end
+      if (changed)
+        reg_write(REG_RXFREE_PROD, rxfree_prod & 12'hFFF);
+    endtask
+
+    static task automatic host_service();
+      host_busy = 1;
+      host_take_done();
+      host_post_buffers();
+      host_post_tx();
+      host_busy = 0;
+    endtask
+
+    static bit host_request;
+
+    static task host_thread();
+      host_enable = 0;
+      host_busy = 0;
+      host_request = 0;
+      forever begin
+        for (int i = 0; i < 20 && !host_request; i++)
+          #50.0;
+        if ((host_enable || host_request) && drive_mgmt_rst_n === 1'b1 && drive_rst_n === 1'b1)
+          host_service();
+        host_request = 0;
+        -> host_done;
+      end
+    endtask
+
+    static task automatic host_stop();
+      host_enable = 0;
+      while (host_busy)
+        #100.0;
+    endtask
+
+    // one pass of the host now, from the host's own process
+    static task automatic host_kick();
+      host_request = 1;
+      while (host_request)
+        @(host_done);
+    endtask
+
+    // ring indices of host and block, for a report after a stall
+    static task automatic dump_rings();
+      logic [31:0] value[4];
+      reg_read(REG_TXREQ_CONS, value[0]);
+      reg_read(REG_TXDONE_PROD, value[1]);
+      reg_read(REG_RXFREE_CONS, value[2]);
+      reg_read(REG_RXDONE_PROD, value[3]);
+      $display("rings: request %0d/%0d, transmit done %0d/%0d, free %0d/%0d, receive done %0d/%0d (block/host)",
+               value[0], txreq_prod & 12'hFFF, value[1], txdone_cons & 12'hFFF, value[2], rxfree_prod & 12'hFFF,
+               value[3], rxdone_cons & 12'hFFF);
+    endtask
+
+    static task automatic wait_drain(input real limit_us, input string what);
+      realtime start;
+      bit drained;
+      start = $realtime;
+      drained = 0;
+      while (!drained && $realtime - start <= limit_us * 1000.0) begin
+        wait_us(2.0);
+        drained = sar_model::rx_pending() == 0 && sar_model::tx_pending() == 0 && sar_model::rx_source[0].size() == 0 &&
+                  sar_model::rx_source[1].size() == 0 && sar_traffic::jobs_left() == 0;
+      end
+      if (!drained) begin
+        sar_model::fail($sformatf("%s: not drained after %0.0f us (%0d rx pdus, %0d tx cells and done entries, %0d jobs, %0d+%0d source cells)",
+                                  what, limit_us, sar_model::rx_pending(), sar_model::tx_pending(), sar_traffic::jobs_left(),
+                                  sar_model::rx_source[0].size(), sar_model::rx_source[1].size()));
+        dump_rings();
+      end
+      // let late and extra output show up
+      wait_us(8.0);
+      if (host_enable) begin
+        host_stop();
+        host_kick();
+        host_enable = 1;
+      end
+    endtask
+
+    static task automatic check_counters();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] enable_mask;
+      int unsigned low;
+      int unsigned high;
+      for (int k = 0; k < 17; k++) begin
+        reg_read(REG_COUNTERS + 12'(4 * k), value);
+        low = sar_model::counter_low[k];
+        high = sar_model::counter_high[k];
+        if (k == CNT_TX_CELLS0 || k == CNT_TX_CELLS0 + 1) begin
+          low += sar_model::tx_cells_total[k - CNT_TX_CELLS0];
+          high += sar_model::tx_cells_total[k - CNT_TX_CELLS0];
+        end
+        if (k == CNT_REASM_WRITEBACK || k == CNT_SEG_WRITEBACK) begin
+          if (value > 8)
+            sar_model::fail($sformatf("counter %0d: state write-back took %0d core cycles", k, value));
+        end else if (value < low || value > high) begin
+          sar_model::fail($sformatf("counter %0d is %0d, expected %0d..%0d", k, value, low, high));
+        end
+      end
+      reg_read(REG_IRQ_STATUS, status);
+      if ((status[3:0] & sar_model::irq_care) !== (sar_model::irq_expected & sar_model::irq_care))
+        sar_model::fail($sformatf("IRQ_STATUS %01h, expected %01h under mask %01h", status[3:0], sar_model::irq_expected, sar_model::irq_care));
+      reg_read(REG_IRQ_ENABLE, enable_mask);
+      wait_core(8);
+      if (sar_link::irq_seen !== |(status[3:0] & enable_mask[3:0]))
+        sar_model::fail($sformatf("irq %b with IRQ_STATUS %01h and IRQ_ENABLE %01h", sar_link::irq_seen, status[3:0], enable_mask[3:0]));
+    endtask
+
+    static task automatic apply_reset();
+      drive_rst_n = 1'b0;
+      drive_mgmt_rst_n = 1'b0;
+      wait_core(20);
+      sar_traffic::model_reset();
+      #(sar_link::period_ns * 0.37);
+      drive_rst_n = 1'b1;
+      #3.1;
+      drive_mgmt_rst_n = 1'b1;
+    endtask
+
+    static function automatic int latency_cycles(input real ns);
+      return int'(ns / sar_link::period_ns + 0.5);
+    endfunction
+
+    static task automatic set_latency(input real payload_ns, input real descriptor_ns, input real ring_ns);
+      sar_link::axi_read_latency[0] = latency_cycles(payload_ns);
+      sar_link::axi_read_latency[1] = latency_cycles(descriptor_ns);
+      sar_link::axi_read_latency[2] = latency_cycles(ring_ns);
+    endtask
+
+    static function automatic real watchdog_us(input string name);
+      case (name)
+        "lengths":  return 6000.0;
+        "workload": return 3000.0;
+        "lookup":   return 3500.0;
+        default:    return 2500.0;
+      endcase
+    endfunction
+
+    static bit done;
+
+    static task automatic wait_done(input int limit_us, input string what);
+      realtime start;
+      start = $realtime;
+      while (!done && $realtime - start <= limit_us * 1000.0)
+        wait_us(0.5);
+      if (!done)
+        sar_model::fail($sformatf("timed out waiting for %s", what));
+    endtask
+
+    static task automatic finish_run(input string what, input real limit_us);
+      wait_drain(limit_us, what);
+      sar_model::count_exact(CNT_AXI_ERRORS, sar_model::axi_error_bursts);
+      if (sar_model::axi_error_bursts > 0)
+        sar_model::irq_expected[2] = 1;
+      check_counters();
+      if (sar_model::tx_pending() != 0 || sar_model::rx_pending() != 0)
+        sar_model::fail($sformatf("%s: %0d transmit and %0d receive expectations left", what, sar_model::tx_pending(), sar_model::rx_pending()));
+    endtask
+
+    static task automatic test_workload();
+      int rx_connections[$];
+      int connection;
+      bit started;
+      logic [31:0] reasm;
+      logic [31:0] seg;
+      int gap;
+      int cells;
+      apply_reset();
+      configure(8, 8, 4, 16'hFFFF, 2'b10, 220);
+      set_latency(4000.0, 4000.0, 4000.0);
+      sar_link::axi_read_jitter = latency_cycles(150.0);
+      sar_link::axi_reorder = 1;
+
+      // 40 receive and 40 transmit connections
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 20; i++) begin
+          connection = 100 + 20 * p + i;
+          rx_connect(connection, sar_traffic::new_key(p));
+          rx_connections.push_back(connection);
+        end
+      // transmit connections alternate between the ports, so that both start together
+      for (int i = 0; i < 40; i++) begin
+        connection = i + 1;
+        if (i < 2)
+          tx_connect(connection, i % 2, 3, sar_traffic::tx_header_for(connection, i % 2), 1);
+        else if (i < 4)
+          tx_connect(connection, i % 2, 0, sar_traffic::tx_header_for(connection, i % 2), 1);
+        else
+          tx_connect(connection, i % 2, sar_model::random_range(1, 3), sar_traffic::tx_header_for(connection, i % 2),
+                     sar_model::random_range(2, 8));
+        sar_model::tx_stream[connection] = (i < 2);
+      end
+      enable(1, 1);
+
+      // transmit work: a backlog of mostly single-cell pdus, one back-to-back burst, the rest spread out
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 80; i++)
+          sar_traffic::tx_job(1 + p, (i % 12 == 5) ? sar_model::random_range(100, 300) : sar_model::random_range(1, 40), -1,
+                              0, 0);
+        sar_traffic::tx_job(3 + p, 600, -1, 0, 0);
+      end
+      for (int c = 5; c <= 40; c++)
+        sar_traffic::tx_jobs_random(c, 2, 1, 120);
+
+      // receive work at full rate, with a back-to-back pdu in the middle
+      for (int p = 0; p < 2; p++) begin
+        int port_connections[$];
+        for (int i = 0; i < 20; i++)
+          port_connections.push_back(100 + 20 * p + i);
+        sar_traffic::rx_pdus_random(port_connections, 45, 1, 200);
+        sar_traffic::rx_flush_lanes(p);
+        sar_traffic::rx_pdu(100 + 20 * p + 7, 950, GOOD, 0, -1);
+        sar_traffic::rx_flush_lanes(p);
+        sar_traffic::rx_pdus_random(port_connections, 45, 1, 250);
+        sar_traffic::rx_flush_lanes(p);
+      end
+      host_enable = 1;
+
+      // measure once all four streams run
+      started = 0;
+      for (int i = 0; i < 4000 && !started; i++) begin
+        wait_us(0.5);
+        started = sar_link::rx_cells_taken[0] >= 4 && sar_link::rx_cells_taken[1] >= 4 && sar_model::tx_cells_total[0] >= 4 &&
+                  sar_model::tx_cells_total[1] >= 4;
+      end
+      if (!started)
+        sar_model::fail("workload: a stream never started");
+      sar_link::start_measure(0);
+      sar_link::start_measure(1);
+      wait_us(150.0);
+      sar_traffic::tx_job(3, 600, -1, 0, 0);
+      sar_traffic::tx_job(4, 600, -1, 0, 0);
+      finish_run("workload", 1500.0);
+
+      gap = sar_link::rx_gap_max[0];
+      if (sar_link::tx_gap_max[0] > gap) gap = sar_link::tx_gap_max[0];
+      if (sar_link::rx_gap_max[1] > gap) gap = sar_link::rx_gap_max[1];
+      if (sar_link::tx_gap_max[1] > gap) gap = sar_link::tx_gap_max[1];
+      cells = sar_link::rx_cells_measured[0];
+      if (sar_link::tx_cells_measured[0] < cells) cells = sar_link::tx_cells_measured[0];
+      if (sar_link::rx_cells_measured[1] < cells) cells = sar_link::rx_cells_measured[1];
+      if (sar_link::tx_cells_measured[1] < cells) cells = sar_link::tx_cells_measured[1];
+      reg_read(REG_COUNTERS + 4 * CNT_REASM_WRITEBACK, reasm);
+      reg_read(REG_COUNTERS + 4 * CNT_SEG_WRITEBACK, seg);
+      $display("streams: rx0 %0d cells gap %0d, tx0 %0d gap %0d, rx1 %0d gap %0d, tx1 %0d gap %0d",
+               sar_link::rx_cells_measured[0], sar_link::rx_gap_max[0], sar_link::tx_cells_measured[0], sar_link::tx_gap_max[0],
+               sar_link::rx_cells_measured[1], sar_link::rx_gap_max[1], sar_link::tx_cells_measured[1], sar_link::tx_gap_max[1]);
+      $display("FIGURE cell_gap_max_line_cycles %0d", gap);
+      $display("FIGURE state_writeback_max_core_cycles %0d", (reasm > seg) ? reasm : seg);
+      $display("FIGURE workload_cells_min_stream %0d", cells);
+      if (reasm == 0 || seg == 0)
+        sar_model::fail("workload: a state write-back counter stayed 0");
+    endtask
+
+    // transmit lengths checked by the model and by the block's own receive path through a loopback
+    static task automatic test_lengths();
+      int lengths[6];
+      logic [31:0] header_long;
+      logic [31:0] header_short;
+      longint doorbell;
+      lengths = '{1, 40, 41, 48, 88, 9180};
+      apply_reset();
+      configure(6, 6, 255, 16'hFFFF, 2'b00, 30);
+      set_latency(1000.0, 1000.0, 1000.0);
+      sar_link::tx_loopback[0] = 1;
+      sar_link::tx_loopback[1] = 1;
+      header_long = {4'hA, 8'h12, 16'h0345, 4'h0};
+      header_short = {4'h5, 8'hE7, 16'hBEEF, 4'h0};
+      tx_connect(3, 0, 0, header_long, 1);
+      tx_connect(9, 1, 0, header_short, 1);
+      sar_model::tx_stream[9] = 1;
+      rx_connect(5, {1'b0, 4'h0, header_long[27:20], header_long[19:4]});
+      rx_connect(6, {1'b1, 4'h0, header_short[27:20], header_short[19:4]});
+      enable(1, 1);
+      host_enable = 1;
+
+      // two pdus queued on the long connection, then a request for the other port
+      sar_traffic::tx_job(3, 65535, -1, 1, 5);
+      sar_traffic::tx_job(3, 1, -1, 1, 5);
+      wait_us(30.0);
+      foreach (lengths[i])
+        sar_traffic::tx_job(9, lengths[i], -1, 1, 6);
+      wait_us(3.0);
+      doorbell = tx_doorbell_line[9];
+      for (int i = 0; i < 200 && sar_model::tx_first_cell_time[9] < 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_first_cell_time[9] < 0 || sar_model::tx_first_cell_time[9] - doorbell > 800)
+        sar_model::fail($sformatf("lengths: first cell of port 1 came %0d line cycles after its request",
+                       sar_model::tx_first_cell_time[9] - doorbell));
+      sar_link::start_measure(1);
+      finish_run("lengths", 5000.0);
+      $display("port 1 transmit: %0d cells, longest gap %0d line cycles", sar_link::tx_cells_measured[1], sar_link::tx_gap_max[1]);
+      if (sar_link::tx_gap_max[1] > 53)
+        sar_model::fail($sformatf("lengths: port 1 gap of %0d line cycles behind the long connection", sar_link::tx_gap_max[1]));
+    endtask
+
+    static task automatic test_rx_errors();
+      int connections[2][4];
+      logic [28:0] closed_key;
+      int available;
+      int lane;
+      payload_t cells[$];
+      logic [31:0] value;
+      int nobuf;
+      apply_reset();
+      configure(5, 5, 3, 200, 2'b10, 28);
+      set_latency(1500.0, 1500.0, 1500.0);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 4; i++) begin
+          connections[p][i] = 200 + 10 * p + i;
+          rx_connect(connections[p][i], sar_traffic::new_key(p));
+        end
+      closed_key = sar_traffic::new_key(0);
+      command_expect(CMD_LOOKUP_INSERT, closed_key, 220, 0, 2, 0);
+      enable(0, 1);
+      host_enable = 1;
+
+      // errors of every kind on both ports
+      for (int p = 0; p < 2; p++) begin
+        sar_traffic::rx_pdu(connections[p][0], 30, GOOD, 0, -1);
+        sar_traffic::rx_pdu(connections[p][1], 100, CRC_ERROR, 1, -1);
+        sar_traffic::rx_pdu(connections[p][2], 90, LENGTH_LONG, 2, -1);
+        sar_traffic::rx_pdu(connections[p][3], 130, LENGTH_SHORT, 3, -1);
+        sar_traffic::rx_pdu(connections[p][0], 20, LENGTH_ZERO, 0, -1);
+        sar_traffic::rx_pdu(connections[p][1], 300, GOOD, 1, -1);
+        sar_traffic::rx_pdu(connections[p][2], 200, GOOD, 2, 1);
+        sar_traffic::rx_stray_cell(sar_traffic::new_key(p), 4);
+        if (p == 0)
+          sar_traffic::rx_stray_cell(closed_key, 4);
+        sar_traffic::rx_short_cell(sar_traffic::rx_key_of[connections[p][3]], 3, 20 + 10 * p);
+        sar_traffic::rx_pdu(connections[p][3], 60, GOOD, 3, -1);
+        sar_traffic::rx_pdu(connections[p][0], 48, CRC_ERROR, 0, -1);
+        sar_traffic::rx_pdu(connections[p][1], 95, GOOD, 1, 0);
+        sar_traffic::rx_flush_lanes(p);
+      end
+      wait_drain(600.0, "receive errors");
+
+      // empty free ring: the host stops posting, every buffer it gave is used up
+      host_post_free = 0;
+      wait_us(5.0);
+      available = rxfree_prod - rxfree_returned;
+      for (int i = 0; i < available; i++)
+        sar_traffic::rx_pdu(connections[0][0], sar_model::random_range(1, 40), GOOD, 0, -1);
+      sar_traffic::rx_flush_lanes(0);
+      wait_drain(400.0, "free ring use");
+
+      // with no buffer the whole pdu goes, and later cells and commands carry on
+      nobuf = 0;
+      for (int i = 0; i < 2; i++) begin
+        sar_model::aal5_build(sar_model::random_bytes(10), 8'h0, 8'h0, 10, 0, cells);
+        sar_traffic::rx_raw_cell(connections[0][1], cells[0], 1, 1);
+        nobuf++;
+      end
+      sar_model::aal5_build(sar_model::random_bytes(120), 8'h1, 8'h2, 120, 0, cells);
+      sar_traffic::rx_raw_cell(connections[0][2], cells[0], 0, 2);
+      sar_traffic::rx_raw_cell(connections[0][2], cells[1], 0, 2);
+      nobuf += 2;
+      sar_model::aal5_build(sar_model::random_bytes(60), 8'h3, 8'h4, 60, 0, cells);
+      sar_traffic::rx_raw_cell(connections[0][3], cells[0], 0, 3);
+      nobuf++;
+      sar_traffic::rx_flush_lanes(0);
+      sar_model::count_exact(CNT_NOBUF, nobuf);
+      sar_model::irq_expected[3] = 1;
+      wait_us(40.0);
+      reg_read(REG_COUNTERS + 4 * CNT_NOBUF, value);
+      if (value != nobuf)
+        sar_model::fail($sformatf("rx_nobuf is %0d with the free ring empty, expected %0d", value, nobuf));
+      command_expect(CMD_LOOKUP_QUERY, sar_traffic::rx_key_of[connections[0][1]], 0, 0, 1, 0);
+
+      // buffers again: the end of the discarded pdu is still dropped, the next pdu is whole
+      host_post_free = 1;
+      wait_us(15.0);
+      sar_model::aal5_build(sar_model::random_bytes(120), 8'h1, 8'h2, 120, 0, cells);
+      sar_traffic::rx_raw_cell(connections[0][2], cells[2], 1, 2);
+      sar_model::count_exact(CNT_NOBUF, 1);
+      sar_traffic::rx_pdu(connections[0][2], 70, GOOD, 2, -1);
+      sar_traffic::rx_pdu(connections[0][1], 70, GOOD, 1, -1);
+
+      // the connection left in discard recovers by close and open
+      command_expect(CMD_RX_CLOSE, connections[0][3], 0, 0, 1, 0);
+      command_expect(CMD_RX_OPEN, connections[0][3], 0, 0, 1, 0);
+      sar_traffic::rx_pdu(connections[0][3], 70, GOOD, 3, -1);
+      sar_traffic::rx_flush_lanes(0);
+      finish_run("receive errors", 1500.0);
+    endtask
+
+    static task automatic test_axi_errors();
+      int buffer_index;
+      logic [31:0] address;
+      apply_reset();
+      configure(4, 5, 8, 16'hFFFF, 2'b00, 24);
+      set_latency(2000.0, 2000.0, 2000.0);
+      sar_link::axi_reorder = 1;
+      tx_connect(11, 0, 0, sar_traffic::tx_header_for(11, 0), 1);
+      tx_connect(12, 1, 0, sar_traffic::tx_header_for(12, 1), 1);
+      tx_connect(13, 0, 1, sar_traffic::tx_header_for(13, 0), 1);
+      rx_connect(300, sar_traffic::new_key(1));
+      rx_connect(301, sar_traffic::new_key(0));
+      enable(1, 1);
+      host_enable = 1;
+
+      // payload read error on cell 3 of a 10-cell pdu, with later cells in flight; the next pdu is clean
+      sar_traffic::tx_job(11, 470, 3, 0, 0);
+      sar_traffic::tx_job(11, 100, -1, 0, 0);
+      sar_model::count_exact(CNT_TX_ABORTS, 1);
+
+      // descriptor read error: the connection waits for the next request
+      sar_model::axi_fault_add(TXQ_BASE + 256 * 12, 16, 0, 1, 2'b11);
+      sar_traffic::tx_job(12, 60, -1, 0, 0);
+      wait_us(30.0);
+      if (sar_model::tx_expect[12].size() == 0)
+        sar_model::fail("axi errors: a pdu was sent from a descriptor read that failed");
+      host_stop();
+      sar_traffic::tx_want_request[12] = 1;
+      host_kick();
+      host_enable = 1;
+
+      // request ring read error: read again from the same index after the next doorbell
+      host_stop();
+      sar_model::axi_fault_add(TXREQ_BASE + 8 * (txreq_prod % (1 << txreq_log)), 8, 0, 1, 2'b10);
+      sar_traffic::tx_job(13, 100, -1, 0, 0);
+      host_kick();
+      wait_us(25.0);
+      if (sar_model::tx_expect[13].size() == 0)
+        sar_model::fail("axi errors: a request from a failed ring read was served");
+      reg_write(REG_TXREQ_PROD, txreq_prod & 12'hFFF);
+      host_enable = 1;
+      wait_drain(400.0, "transmit errors");
+
+      // free ring read error at a quiet time, then the doorbell again
+      host_stop();
+      for (int i = 0; i < 3; i++)
+        sar_model::axi_fault_add(RXFREE_BASE + 8 * ((rxfree_prod + i) % (1 << rxfree_log)), 8, 0, 1, 2'b10);
+      host_kick();
+      wait_us(10.0);
+      reg_write(REG_RXFREE_PROD, rxfree_prod & 12'hFFF);
+      wait_us(10.0);
+      reg_write(REG_RXFREE_PROD, rxfree_prod & 12'hFFF);
+      host_enable = 1;
+      wait_us(10.0);
+
+      // payload write error on the buffer of the second of three pdus
+      buffer_index = rxfree_returned + 1;
+      address = rx_posted_order[buffer_index];
+      sar_model::axi_fault_add(address, 48, 1, 1, 2'b10);
+      sar_traffic::rx_pdu(300, 100, GOOD, 0, -1);
+      sar_traffic::rx_pdu(300, 200, GOOD, 0, -1);
+      sar_model::rx_pdu_expect[300][sar_model::rx_pdu_expect[300].size() - 1].status = RX_AXI;
+      sar_model::rx_pdu_expect[300][sar_model::rx_pdu_expect[300].size() - 1].content_care = 1'b0;
+      sar_traffic::rx_pdu(300, 150, GOOD, 0, -1);
+      sar_traffic::rx_flush_lanes(1);
+      wait_drain(300.0, "receive write error");
+      sar_traffic::rx_pdu(301, 150, GOOD, 0, -1);
+      sar_traffic::rx_flush_lanes(0);
+      finish_run("axi errors", 1500.0);
+    endtask
+
+    static task automatic start_traffic(input int rx_pdus, input int tx_pdus);
+      int connections[$];
+      for (int p = 0; p < 2; p++) begin
+        connections.delete();
+        for (int i = 0; i < 2; i++) begin
+          rx_connect(400 + 2 * p + i, sar_traffic::new_key(p));
+          connections.push_back(400 + 2 * p + i);
+          tx_connect(100 + 2 * p + i, p, i, sar_traffic::tx_header_for(100 + 2 * p + i, p), 1 + i);
+        end
+        sar_traffic::rx_pdus_random(connections, rx_pdus, 1, 200);
+        for (int i = 0; i < 2; i++)
+          sar_traffic::tx_jobs_random(100 + 2 * p + i, tx_pdus, 1, 150);
+      end
+      enable(1, 1);
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      host_enable = 1;
+    endtask
+
+    static task automatic reset_pulse(input int cycles);
+      drive_rst_n = 1'b0;
+      wait_core(cycles);
+      #(sar_link::period_ns * 0.41);
+      drive_rst_n = 1'b1;
+    endtask
+
+    static task automatic test_reset_core();
+      logic [31:0] value;
+      realtime release_time;
+      apply_reset();
+      configure(4, 4, 4, 16'hFFFF, 2'b00, 16);
+
+      // reset asserted at every phase of the dividers, on and between core edges
+      for (int phase = 0; phase < 4; phase++) begin
+        @(line_edge);
+        repeat (phase) @(core_edge);
+        #(sar_link::period_ns * 0.05);
+        reset_pulse(3 + phase);
+        wait_core(37 + 5 * phase);
+      end
+      for (int i = 0; i < 4; i++) begin
+        #(sar_link::period_ns * (0.23 + 0.19 * i));
+        drive_rst_n = 1'b0;
+        #(sar_link::period_ns * (1.3 + i));
+        drive_rst_n = 1'b1;
+        wait_core(11 + 3 * i);
+      end
+
+      // a write held across rst_n takes effect once the sweep ends
+      reg_expect(REG_ID, 32'h4453_4152, 32'hFFFF_FFFF);
+      done = 0;
+      fork
+        begin
+          reg_write(REG_IRQ_ENABLE, 32'h5);
+          done = 1;
+        end
+      join_none
+      @(reg_req_rise);
+      wait_core(3);
+      reset_pulse(10);
+      release_time = $realtime;
+      wait_done(200, "write across reset");
+      if (sar_link::reg_ack_time - release_time < 1024 * sar_link::period_ns)
+        sar_model::fail($sformatf("reg_ack %0.0f ns after rst_n released, before the sweep ended", sar_link::reg_ack_time - release_time));
+      reg_expect(REG_IRQ_ENABLE, 32'h5, 32'hF);
+
+      // a read held across rst_n returns the reset value
+      reg_write(REG_RX_MAX_PDU, 32'h1234);
+      done = 0;
+      fork
+        begin
+          reg_read(REG_RX_MAX_PDU, value);
+          done = 1;
+        end
+      join_none
+      @(reg_req_rise);
+      wait_core(2);
+      reset_pulse(6);
+      wait_done(200, "read across reset");
+      if (value[15:0] !== 16'hFFFF)
+        sar_model::fail($sformatf("RX_MAX_PDU read across rst_n gave %08h, expected the reset value", value));
+
+      // reset while reg_ack is high: the read ends at once or, when the block drops reg_ack, after the sweep
+      done = 0;
+      fork
+        begin
+          reg_read(REG_ID, value);
+          done = 1;
+        end
+      join_none
+      @(reg_ack_rise);
+      #(sar_link::period_ns * 0.3);
+      drive_rst_n = 1'b0;
+      for (int i = 0; i < 30 && !done; i++)
+        @(mgmt_edge);
+      drive_rst_n = 1'b1;
+      wait_done(200, "read with reset at acknowledge");
+      if (value !== 32'h4453_4152)
+        sar_model::fail($sformatf("ID read with rst_n at acknowledge gave %08h", value));
+
+      // an access in the first cycle after rst_n ends
+      reset_pulse(7);
+      release_time = $realtime;
+      @(mgmt_edge);
+      reg_read(REG_ID, value);
+      if (value !== 32'h4453_4152)
+        sar_model::fail($sformatf("ID read in the first cycle after rst_n gave %08h", value));
+      if (sar_link::reg_ack_time - release_time < 1024 * sar_link::period_ns)
+        sar_model::fail("first access after rst_n acknowledged before the sweep ended");
+
+      // traffic, then rst_n in the middle of a write burst
+      sar_traffic::model_reset();
+      configure(4, 4, 4, 16'hFFFF, 2'b00, 16);
+      start_traffic(20, 8);
+      wait_us(60.0);
+      host_stop();
+      while (!(sar_link::axi_burst_in_progress && sar_link::write_beat_seen))
+        @(core_edge);
+      #(sar_link::period_ns * 0.2);
+      sar_model::tx_reset_window = 1;
+      sar_model::rx_reset_window = 1;
+      drive_rst_n = 1'b0;
+      wait_core(30);
+      sar_traffic::model_reset();
+      drive_rst_n = 1'b1;
+      release_time = $realtime;
+      @(mgmt_edge);
+      reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF);
+      for (int k = 0; k < 17; k++)
+        reg_expect(REG_COUNTERS + 12'(4 * k), 32'h0, 32'hFFFF_FFFF);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'hF);
+      reg_expect(REG_TXDONE_PROD, 32'h0, 32'hFFF);
+      reg_expect(REG_RXDONE_PROD, 32'h0, 32'hFFF);
+      wait_us(10.0);
+      sar_model::tx_reset_window = 0;
+
+      configure(4, 4, 4, 16'hFFFF, 2'b00, 16);
+      start_traffic(15, 6);
+      wait_us(30.0);
+      sar_model::rx_reset_window = 0;
+      finish_run("after core reset", 1500.0);
+    endtask
+
+    static task automatic test_reset_mgmt();
+      logic [31:0] value;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      logic [31:0] status;
+      bit completed;
+      apply_reset();
+      configure(6, 6, 4, 16'hFFFF, 2'b00, 40);
+      set_latency(1000.0, 1000.0, 1000.0);
+      start_traffic(40, 12);
+      wait_us(40.0);
+
+      // idle pulse, then an access in the first cycle after it
+      host_stop();
+      drive_mgmt_rst_n = 1'b0;
+      repeat (5) @(mgmt_edge);
+      #3.0;
+      drive_mgmt_rst_n = 1'b1;
+      @(mgmt_edge);
+      reg_read(REG_ID, value);
+      if (value !== 32'h4453_4152)
+        sar_model::fail($sformatf("ID read in the first cycle after mgmt_rst_n gave %08h", value));
+      host_enable = 1;
+      wait_us(20.0);
+
+      // a command write in flight takes effect once or not at all
+      host_stop();
+      reg_write(REG_CMD_ARG0, {20'h0, 2'd1, 2'd0, 8'd77});
+      reg_write(REG_CMD_ARG0 + 12'h4, sar_traffic::tx_header_for(77, 0));
+      reg_write(REG_CMD_ARG0 + 12'h8, 32'd3);
+      arg_known[0] = 0;
+      arg_known[1] = 0;
+      arg_known[2] = 0;
+      done = 0;
+      fork
+        begin
+          reg_access(1, REG_CMD, CMD_TX_OPEN, value, completed);
+          done = 1;
+        end
+      join_none
+      @(reg_req_rise);
+      repeat (2) @(mgmt_edge);
+      #5.0;
+      drive_mgmt_rst_n = 1'b0;
+      wait_done(10, "aborted access");
+      repeat (4) @(mgmt_edge);
+      drive_mgmt_rst_n = 1'b1;
+      @(mgmt_edge);
+      do
+        reg_read(REG_CMD_STATUS, status);
+      while (status[0]);
+      tx_read(77, flags, queue_word, remaining);
+      if (flags[0] && status[7:4] != 0)
+        sar_model::fail($sformatf("command write cut by mgmt_rst_n ran more than once (status %0d)", status[7:4]));
+      $display("command write cut by mgmt_rst_n: %s", flags[0] ? "taken" : "dropped");
+      if (flags[0])
+        command_expect(CMD_TX_CLOSE, 77, 0, 0, 1, 0);
+      host_enable = 1;
+      wait_us(20.0);
+
+      // reset while reg_ack is high
+      host_stop();
+      done = 0;
+      fork
+        begin
+          reg_access(0, REG_ID, 0, value, completed);
+          done = 1;
+        end
+      join_none
+      @(reg_ack_rise);
+      #2.0;
+      drive_mgmt_rst_n = 1'b0;
+      wait_done(10, "access at acknowledge");
+      repeat (3) @(mgmt_edge);
+      #11.0;
+      drive_mgmt_rst_n = 1'b1;
+      @(mgmt_edge);
+      reg_read(REG_CONTROL, value);
+      if (value[1:0] !== 2'b11)
+        sar_model::fail($sformatf("CONTROL reads %08h after mgmt_rst_n", value));
+      host_enable = 1;
+
+      // traffic ran on through every pulse
+      finish_run("management reset", 1500.0);
+    endtask
+
+    static task automatic test_lookup();
+      int connections[$];
+      logic [3:0] status;
+      logic [31:0] result;
+      logic [31:0] unused1;
+      logic [31:0] unused2;
+      logic [28:0] keys[$];
+      logic [28:0] key;
+      logic [28:0] failed_key;
+      logic [28:0] old_key;
+      int failed_at;
+      int victim;
+      int cut;
+      int cut_before;
+      apply_reset();
+      configure(5, 5, 4, 16'hFFFF, 2'b01, 28);
+      set_latency(800.0, 800.0, 800.0);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 4; i++) begin
+          rx_connect(410 + 4 * p + i, sar_traffic::new_key(p));
+          connections.push_back(410 + 4 * p + i);
+        end
+
+      // command statuses
+      command_expect(CMD_RX_OPEN, 410, 0, 0, 1, 4);
+      command_expect(CMD_RX_CLOSE, 450, 0, 0, 1, 5);
+      command_expect(CMD_LOOKUP_INSERT, sar_traffic::rx_key_of[411], 300, 0, 2, 1);
+      command_expect(CMD_LOOKUP_DELETE, sar_traffic::new_key(1), 0, 0, 1, 3);
+      command(CMD_LOOKUP_QUERY, sar_traffic::rx_key_of[412], 0, 0, 1, 1, status, result, unused1, unused2);
+      if (status != 0 || result[31] !== 1'b1 || result[8:0] != 412)
+        sar_model::fail($sformatf("LOOKUP_QUERY of a known key: status %0d result %08h", status, result));
+      command_expect(CMD_RX_READ, 413, 0, 0, 1, 0);
+      enable(0, 1);
+      host_enable = 1;
+
+      // table commands while cells are looked up
+      for (int p = 0; p < 2; p++) begin
+        int port_connections[$];
+        for (int i = 0; i < 4; i++)
+          port_connections.push_back(410 + 4 * p + i);
+        sar_traffic::rx_pdus_random(port_connections, 40, 1, 150);
+        sar_traffic::rx_flush_lanes(p);
+      end
+      for (int i = 0; i < 20; i++) begin
+        key = sar_traffic::new_key(i % 2);
+        command_expect(CMD_LOOKUP_INSERT, key, 460 + i, 0, 2, 0);
+        command(CMD_LOOKUP_QUERY, sar_traffic::rx_key_of[connections[i % 8]], 0, 0, 1, 1, status, result, unused1, unused2);
+        if (status != 0 || result[31] !== 1'b1 || result[8:0] != connections[i % 8])
+          sar_model::fail($sformatf("LOOKUP_QUERY during traffic: status %0d result %08h", status, result));
+        command_expect(CMD_LOOKUP_DELETE, key, 0, 0, 1, 0);
+        command(CMD_LOOKUP_QUERY, key, 0, 0, 1, 1, status, result, unused1, unused2);
+        if (result[31] !== 1'b0)
+          sar_model::fail($sformatf("LOOKUP_QUERY of a deleted key: result %08h", result));
+      end
+      wait_drain(800.0, "lookups under traffic");
+
+      // delete, close and reopen a connection while its old cells fill the receive buffer
+      victim = 410;
+      cut_before = sar_model::rx_cut_cells;
+      old_key = sar_traffic::rx_key_of[victim];
+      sar_link::axi_write_stall = 1;
+      begin
+        byte_queue_t data;
+        payload_t cells[$];
+        data = sar_model::random_bytes(1900);
+        sar_model::aal5_build(data, 8'h11, 8'h22, 1900, 0, cells);
+        sar_model::rx_expect_pdu(victim, cells, cells.size(), 8'h00, 8'hFF, 0, 0, 1);
+        foreach (cells[i])
+          sar_traffic::rx_raw_cell(victim, cells[i], i == cells.size() - 1, 0);
+        sar_traffic::rx_flush_lanes(0);
+      end
+      wait_us(120.0);
+      if (sar_model::rx_source[0].size() == 0)
+        sar_model::fail("lookup: the receive buffer took 40 cells while writes were stalled");
+      fork
+        begin
+          wait_us(6.0);
+          sar_link::axi_write_stall = 0;
+        end
+      join_none
+      command_expect(CMD_LOOKUP_DELETE, old_key, 0, 0, 1, 0);
+      command_expect(CMD_RX_CLOSE, victim, 0, 0, 1, 0);
+      command_expect(CMD_RX_OPEN, victim, 0, 0, 1, 0);
+      wait_us(150.0);
+      cut = sar_traffic::rx_settle_cut(victim);
+      cut = cut + sar_model::rx_cut_cells - cut_before;
+      sar_model::count_exact(CNT_NO_MATCH, cut);
+      sar_model::count_range(CNT_RX_PDUS, 0, 1);
+      if (cut > 0)
+        sar_model::irq_expected[3] = 1;
+      $display("reopened connection: %0d old cells were dropped as misses", cut);
+      sar_traffic::rx_keys_used.delete(old_key);
+      key = sar_traffic::new_key(0);
+      command_expect(CMD_LOOKUP_INSERT, key, victim, 0, 2, 0);
+      sar_traffic::rx_key_of[victim] = key;
+      sar_traffic::rx_pdu(victim, 500, GOOD, 0, -1);
+      sar_traffic::rx_flush_lanes(0);
+      wait_drain(400.0, "reopened connection");
+
+      // fill both ways and the stash until an insert fails
+      failed_at = -1;
+      for (int i = 0; i < 1100 && failed_at < 0; i++) begin
+        key = sar_traffic::new_key(i % 2);
+        command(CMD_LOOKUP_INSERT, key, 333, 0, 2, 0, status, result, unused1, unused2);
+        if (status == 0)
+          keys.push_back(key);
+        else if (status == 2) begin
+          failed_at = i;
+          failed_key = key;
+        end else
+          sar_model::fail($sformatf("LOOKUP_INSERT of a new key: status %0d", status));
+      end
+      $display("lookup table: first insert failure after %0d keys", keys.size());
+      if (failed_at < 0)
+        sar_model::fail("lookup: 1100 inserts never filled the table");
+      else begin
+        command_expect(CMD_LOOKUP_INSERT, failed_key, 333, 0, 2, 2);
+        command(CMD_LOOKUP_QUERY, failed_key, 0, 0, 1, 1, status, result, unused1, unused2);
+        if (result[31] !== 1'b0)
+          sar_model::fail("lookup: a failed insert left its key in the table");
+      end
+      command_expect(CMD_LOOKUP_INSERT, keys[3], 333, 0, 2, 1);
+      for (int i = 0; i < 8 && i < keys.size(); i++) begin
+        command(CMD_LOOKUP_QUERY, keys[keys.size() - 1 - i], 0, 0, 1, 1, status, result, unused1, unused2);
+        if (result[31] !== 1'b1 || result[8:0] != 333)
+          sar_model::fail($sformatf("lookup: inserted key %07h queried as %08h", keys[keys.size() - 1 - i], result));
+        command_expect(CMD_LOOKUP_DELETE, keys[keys.size() - 1 - i], 0, 0, 1, 0);
+      end
+
+      // the connections still resolve with a full table
+      sar_traffic::rx_pdus_random(connections, 16, 1, 100);
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      finish_run("lookup", 1500.0);
+    endtask
+
+    static task automatic test_tx_control();
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      int reads_before;
+      longint span;
+      int count;
+      apply_reset();
+      configure(5, 5, 4, 16'hFFFF, 2'b00, 16);
+      set_latency(2000.0, 2000.0, 2000.0);
+      enable(1, 0);
+      host_enable = 1;
+
+      // an undefined code ends at once with status 15
+      reg_write(REG_CMD, 32'd12);
+      reg_expect(REG_CMD_STATUS, 32'hF0, 32'h1FF);
+
+      // open, read, idle close
+      tx_connect(30, 0, 1, sar_traffic::tx_header_for(30, 0), 4);
+      tx_read(30, flags, queue_word, remaining);
+      if (flags[1:0] !== 2'b01 || queue_word[4:0] !== 5'h10)
+        sar_model::fail($sformatf("TX_READ after open: flags %08h queue %08h", flags, queue_word));
+      command_expect(CMD_TX_OPEN, {20'h0, 2'd1, 2'd0, 8'd30}, sar_traffic::tx_header_for(30, 0), 4, 3, 4);
+      command_expect(CMD_TX_CLOSE, 30, 0, 0, 1, 0);
+      tx_read(30, flags, queue_word, remaining);
+      if (flags[1:0] !== 2'b00)
+        sar_model::fail($sformatf("TX_READ after an idle close: flags %08h", flags));
+      command_expect(CMD_TX_CLOSE, 30, 0, 0, 1, 5);
+
+      // equal intervals on both ports land in one slot
+      for (int c = 40; c < 44; c++) begin
+        tx_connect(c, (c >= 42), 1, sar_traffic::tx_header_for(c, c >= 42), 3);
+        sar_traffic::tx_job(c, 250, -1, 0, 0);
+      end
+
+      // a request arriving while a descriptor read that finds nothing is in flight
+      wait_drain(300.0, "equal intervals");
+      for (int c = 40; c < 44; c++) begin
+        count = sar_model::tx_cell_times[c].size();
+        span = sar_model::tx_cell_times[c][count - 1] - sar_model::tx_cell_times[c][0];
+        if (count != 6 || span < (count - 1 - 2) * 3 * 53)
+          sar_model::fail($sformatf("connection %0d at interval 3: %0d cells over %0d line cycles", c, count, span));
+      end
+      set_latency(1000.0, 4000.0, 250.0);
+      sar_link::axi_reorder = 1;
+      tx_connect(50, 1, 0, sar_traffic::tx_header_for(50, 1), 1);
+      host_stop();
+      reads_before = sar_link::axi_reads_accepted[1];
+      sar_traffic::tx_job(50, 30, -1, 0, 0);
+      host_kick();
+      for (int i = 0; i < 4000 && !(sar_link::axi_reads_accepted[1] > reads_before &&
+                                     sar_link::axi_last_read_address[1] >= TXQ_BASE + 256 * 50 &&
+                                     sar_link::axi_last_read_address[1] < TXQ_BASE + 256 * 51); i++)
+        @(core_edge);
+      sar_traffic::tx_job(50, 20, -1, 0, 0);
+      host_kick();
+      host_enable = 1;
+      wait_drain(200.0, "request during descriptor read");
+
+      // stale phase bits after the queue wraps, with a slow host
+      set_latency(4000.0, 4000.0, 4000.0);
+      tx_connect(60, 0, 0, sar_traffic::tx_header_for(60, 0), 1);
+      sar_traffic::tx_jobs_random(60, 16, 1, 40);
+      wait_drain(300.0, "first pass of a queue");
+      sar_traffic::tx_job(60, 10, -1, 0, 0);
+      wait_us(25.0);
+      sar_traffic::tx_job(60, 12, -1, 0, 0);
+      wait_drain(200.0, "second pass of a queue");
+      wait_us(30.0);
+      tx_read(60, flags, queue_word, remaining);
+      if (queue_word[4:0] !== 5'h02)
+        sar_model::fail($sformatf("TX_READ after 18 descriptors: read index %0d phase %0d", queue_word[3:0], queue_word[4]));
+
+      // close and reopen a connection that waits on a slot list
+      set_latency(1000.0, 1000.0, 1000.0);
+      tx_connect(70, 1, 2, sar_traffic::tx_header_for(70, 1), 20);
+      tx_connect(71, 1, 2, sar_traffic::tx_header_for(71, 1), 20);
+      tx_connect(72, 0, 2, sar_traffic::tx_header_for(72, 0), 20);
+      sar_model::tx_lenient[70] = 1;
+      for (int c = 70; c < 73; c++)
+        sar_traffic::tx_job(c, 200, -1, 0, 0);
+      while (sar_model::tx_cell_times[70].size() == 0)
+        wait_us(1.0);
+      wait_us(5.0);
+      command_expect(CMD_TX_CLOSE, 70, 0, 0, 1, 0);
+      tx_read(70, flags, queue_word, remaining);
+      if (flags[1])
+        command_expect(CMD_TX_OPEN, {20'h0, 2'd2, 2'd1, 8'd70}, sar_traffic::tx_header_for(70, 1), 20, 3, 6);
+      else
+        $display("connection 70 closed at once, busy status not exercised");
+      for (int i = 0; i < 60 && flags[1:0] != 2'b00; i++) begin
+        wait_us(4.0);
+        tx_read(70, flags, queue_word, remaining);
+      end
+      if (flags[1:0] != 2'b00)
+        sar_model::fail($sformatf("close of a scheduled connection never completed: flags %08h", flags));
+      wait_us(20.0);
+      sar_model::tx_expect[70].delete();
+      sar_model::tx_done_expect[70].delete();
+      tx_connect(70, 1, 2, sar_traffic::tx_header_for(70, 1), 2);
+      sar_model::tx_lenient[70] = 0;
+      sar_traffic::tx_job(70, 100, -1, 0, 0);
+
+      // close with payload reads in flight
+      set_latency(4000.0, 4000.0, 4000.0);
+      tx_connect(80, 0, 0, sar_traffic::tx_header_for(80, 0), 1);
+      sar_model::tx_lenient[80] = 1;
+      sar_traffic::tx_job(80, 950, -1, 0, 0);
+      while (sar_model::tx_cell_times[80].size() < 2)
+        wait_us(0.5);
+      command_expect(CMD_TX_CLOSE, 80, 0, 0, 1, 0);
+      flags = 32'h3;
+      for (int i = 0; i < 60 && flags[1:0] != 2'b00; i++) begin
+        tx_read(80, flags, queue_word, remaining);
+        if (flags[1:0] != 2'b00)
+          wait_us(3.0);
+      end
+      if (flags[1:0] != 2'b00)
+        sar_model::fail($sformatf("close with reads in flight never completed: flags %08h", flags));
+      wait_us(20.0);
+      sar_model::tx_expect[80].delete();
+      sar_model::tx_done_expect[80].delete();
+      tx_connect(80, 0, 0, sar_traffic::tx_header_for(80, 0), 1);
+      sar_model::tx_lenient[80] = 0;
+      sar_traffic::tx_job(80, 90, -1, 0, 0);
+      finish_run("transmit control", 1500.0);
+    endtask
+
+    static task automatic test_rings();
+      logic [31:0] value;
+      int connections[$];
+      apply_reset();
+      configure(2, 2, 2, 16'hFFFF, 2'b00, 12);
+      set_latency(600.0, 600.0, 600.0);
+      sar_link::axi_ready_percent = 60;
+      sar_link::axi_beat_gap_percent = 25;
+      sar_link::tx_clav_pattern[0] = 37;
+      tx_connect(90, 0, 0, sar_traffic::tx_header_for(90, 0), 1);
+      tx_connect(91, 1, 1, sar_traffic::tx_header_for(91, 1), 1);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 2; i++) begin
+          rx_connect(420 + 2 * p + i, sar_traffic::new_key(p));
+          connections.push_back(420 + 2 * p + i);
+        end
+      host_enable = 1;
+
+      // with rx_enable clear the ports take no cell
+      sar_traffic::rx_pdus_random(connections, 4, 1, 100);
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      wait_us(20.0);
+      if (sar_link::rx_cells_taken[0] + sar_link::rx_cells_taken[1] != 0)
+        sar_model::fail("rings: cells taken while rx_enable was 0");
+      enable(1, 1);
+
+      // read-only registers ignore writes
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_COUNTERS + 4 * CNT_TX_ABORTS, 32'h1234);
+      reg_expect(REG_ID, 32'h4453_4152, 32'hFFFF_FFFF);
+      reg_expect(REG_COUNTERS + 4 * CNT_TX_ABORTS, 32'h0, 32'hFFFF_FFFF);
+
+      // ring registers are locked while their enable is set
+      reg_write(REG_TXREQ_BASE, TXREQ_BASE + 32'h100);
+      reg_write(REG_RXDONE_SIZE, 32'h3);
+      reg_expect(REG_TXREQ_BASE, TXREQ_BASE, 32'hFFFF_FFFF);
+      reg_expect(REG_RXDONE_SIZE, 32'h2, 32'hFFFF_FFFF);
+
+      // many wraps of four-entry rings
+      sar_traffic::tx_jobs_random(90, 12, 1, 100);
+      sar_traffic::tx_jobs_random(91, 12, 1, 100);
+      sar_traffic::rx_pdus_random(connections, 30, 1, 150);
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      wait_drain(800.0, "small rings");
+
+      // transmit done ring full
+      host_hold_txdone = 1;
+      sar_traffic::tx_jobs_random(90, 8, 1, 40);
+      wait_us(80.0);
+      reg_read(REG_TXDONE_PROD, value);
+      if (((value[11:0] - txdone_cons) & 12'hFFF) > 4)
+        sar_model::fail($sformatf("TXDONE_PROD %0d runs more than a ring ahead of consumer %0d", value[11:0], txdone_cons));
+      host_hold_txdone = 0;
+      wait_drain(300.0, "full transmit done ring");
+
+      // receive done ring full: the block holds cells back, loses none
+      host_hold_rxdone = 1;
+      sar_traffic::rx_pdus_random(connections, 20, 1, 60);
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      wait_us(100.0);
+      reg_read(REG_RXDONE_PROD, value);
+      if (((value[11:0] - rxdone_cons) & 12'hFFF) > 4)
+        sar_model::fail($sformatf("RXDONE_PROD %0d runs more than a ring ahead of consumer %0d", value[11:0], rxdone_cons));
+      host_hold_rxdone = 0;
+      wait_drain(400.0, "full receive done ring");
+
+      // request ring filled to all four entries while the block can't read it
+      host_stop();
+      sar_link::axi_read_stall = 1;
+      tx_connect(92, 0, 2, sar_traffic::tx_header_for(92, 0), 1);
+      tx_connect(93, 1, 2, sar_traffic::tx_header_for(93, 1), 1);
+      for (int c = 90; c < 94; c++)
+        sar_traffic::tx_job(c, 30, -1, 0, 0);
+      host_kick();
+      wait_us(5.0);
+      sar_link::axi_read_stall = 0;
+      host_enable = 1;
+      wait_drain(200.0, "full request ring");
+
+      // interrupt status clears by writing ones
+      sar_link::tx_clav_pattern[0] = 0;
+      check_counters();
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      sar_model::irq_expected = 4'h0;
+      finish_run("rings", 1500.0);
+    endtask
+
+    static task automatic report();
+      $display("%0d tx cells on port 0, %0d on port 1, %0d tx done entries, %0d rx cells taken, %0d rx done entries",
+               sar_model::tx_cells_total[0], sar_model::tx_cells_total[1], sar_model::tx_done_count,
+               sar_link::rx_cells_taken[0] + sar_link::rx_cells_taken[1], sar_model::rx_entries_seen);
+      $display("host reads accepted: %0d payload, %0d descriptor, %0d ring", sar_link::axi_reads_accepted[0],
+               sar_link::axi_reads_accepted[1], sar_link::axi_reads_accepted[2]);
+      if (sar_model::error_count == 0 && sar_link::utp_pulses < 100)
+        sar_model::fail("utp_clk did not run");
+      if (sar_model::error_count != 0) begin
+        $display("%0d mismatches", sar_model::error_count);
+        $display("BENCH FAIL");
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    static function automatic void init();
+      sar_model::tx_reset_window = 0;
+      sar_model::rx_reset_window = 0;
+      sar_model::rx_buffer_cells = 1;
+      sar_model::tx_pdu_serial = 0;
+      sar_model::tx_done_count = 0;
+      sar_model::rx_entries_seen = 0;
+      sar_model::rx_cut_cells = 0;
+      host_enable = 0;
+      host_busy = 0;
+      host_request = 0;
+      host_hold_txdone = 0;
+      host_hold_rxdone = 0;
+      host_post_free = 1;
+      done = 0;
+      sar_traffic::rx_max_pdu_set = 16'hFFFF;
+      txreq_log = 4;
+      txdone_log = 4;
+      rxfree_log = 5;
+      rxdone_log = 4;
+      for (int i = 0; i < 3; i++) begin
+        arg_known[i] = 0;
+        arg_shadow[i] = 0;
+      end
+      sar_traffic::nni_ports = 4'h0;
+      for (int c = 0; c < 256; c++)
+        tx_doorbell_line[c] = -1;
+      for (int c = 0; c < 512; c++)
+        sar_traffic::rx_key_of[c] = '0;
+      sar_traffic::model_reset();
+      init_reset_checks();
+    endfunction
+
+    static task run(input string name);
+      case (name)
+        "workload":   test_workload();
+        "lengths":    test_lengths();
+        "rx_errors":  test_rx_errors();
+        "axi_errors": test_axi_errors();
+        "reset_core": test_reset_core();
+        "reset_mgmt": test_reset_mgmt();
+        "lookup":     test_lookup();
+        "tx_control": test_tx_control();
+        "rings":      test_rings();
+        default:      sar_model::fail($sformatf("unknown test %s", name));
+      endcase
+      report();
+    endtask
+
+  endclass
+
+endpackage
