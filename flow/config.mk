@@ -1,0 +1,46 @@
+export DESIGN_NAME = dubhe_sar
+export DESIGN_NICKNAME = dubhe_sar
+export PLATFORM = sky130hd
+
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export MACRO_VIEWS ?= $(PROJECT_DIR)/build/dubhe_sar/macros
+export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# synthesis and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCAN_EN_FREE = 1
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 3.5
+export CORE_MARGIN = 4
+export MACRO_PLACE_HALO = 10 5
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cell_padding.tcl
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS ?= 0

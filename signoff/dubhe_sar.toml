@@ -1,0 +1,100 @@
+include = "signoff/dubhe_sar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dubhe_sar/synth/dubhe_sar.v"
+def = "build/dubhe_sar/final.def"
+gds = "build/dubhe_sar/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+
+[[timing.macro_pin]]
+name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
+reason = "the SRAM view asks for 0.04 ns at its address and mask pins, which no cell of the kit drives; they are held to the SDC's 1.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 8 chains after global placement"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets bypass their synchronizers and come straight from the pins, which the tester holds"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asserted at any time and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.read_data"]
+reason = "held stable from before the request level rises until its acknowledge has come back through the synchronizer"
+
+# the top joins the met5 straps at both long edges, every eighth strap
+[power]
+sources.VDD = [
+    ["met5", 10.0, 32.64], ["met5", 1400.0, 32.64], ["met5", 10.0, 250.24], ["met5", 1400.0, 250.24],
+    ["met5", 10.0, 467.84], ["met5", 1400.0, 467.84], ["met5", 10.0, 685.44], ["met5", 1400.0, 685.44],
+    ["met5", 10.0, 903.04], ["met5", 1400.0, 903.04], ["met5", 10.0, 1120.64], ["met5", 1400.0, 1120.64],
+    ["met5", 10.0, 1338.24], ["met5", 1400.0, 1338.24], ["met5", 10.0, 1555.84], ["met5", 1400.0, 1555.84],
+    ["met5", 10.0, 1773.44], ["met5", 1400.0, 1773.44], ["met5", 10.0, 1991.04], ["met5", 1400.0, 1991.04],
+    ["met5", 10.0, 2208.64], ["met5", 1400.0, 2208.64], ["met5", 10.0, 2426.24], ["met5", 1400.0, 2426.24],
+    ["met5", 10.0, 2643.84], ["met5", 1400.0, 2643.84], ["met5", 10.0, 2861.44], ["met5", 1400.0, 2861.44],
+    ["met5", 10.0, 3079.04], ["met5", 1400.0, 3079.04], ["met5", 10.0, 3296.64], ["met5", 1400.0, 3296.64],
+    ["met5", 10.0, 3514.24], ["met5", 1400.0, 3514.24], ["met5", 10.0, 3731.84], ["met5", 1400.0, 3731.84],
+    ["met5", 10.0, 3949.44], ["met5", 1400.0, 3949.44], ["met5", 10.0, 4167.04], ["met5", 1400.0, 4167.04],
+    ["met5", 10.0, 4384.64], ["met5", 1400.0, 4384.64], ["met5", 10.0, 4602.24], ["met5", 1400.0, 4602.24],
+    ["met5", 10.0, 4819.84], ["met5", 1400.0, 4819.84],
+]
+sources.VSS = [
+    ["met5", 10.0, 19.04], ["met5", 1400.0, 19.04], ["met5", 10.0, 236.64], ["met5", 1400.0, 236.64],
+    ["met5", 10.0, 454.24], ["met5", 1400.0, 454.24], ["met5", 10.0, 671.84], ["met5", 1400.0, 671.84],
+    ["met5", 10.0, 889.44], ["met5", 1400.0, 889.44], ["met5", 10.0, 1107.04], ["met5", 1400.0, 1107.04],
+    ["met5", 10.0, 1324.64], ["met5", 1400.0, 1324.64], ["met5", 10.0, 1542.24], ["met5", 1400.0, 1542.24],
+    ["met5", 10.0, 1759.84], ["met5", 1400.0, 1759.84], ["met5", 10.0, 1977.44], ["met5", 1400.0, 1977.44],
+    ["met5", 10.0, 2195.04], ["met5", 1400.0, 2195.04], ["met5", 10.0, 2412.64], ["met5", 1400.0, 2412.64],
+    ["met5", 10.0, 2630.24], ["met5", 1400.0, 2630.24], ["met5", 10.0, 2847.84], ["met5", 1400.0, 2847.84],
+    ["met5", 10.0, 3065.44], ["met5", 1400.0, 3065.44], ["met5", 10.0, 3283.04], ["met5", 1400.0, 3283.04],
+    ["met5", 10.0, 3500.64], ["met5", 1400.0, 3500.64], ["met5", 10.0, 3718.24], ["met5", 1400.0, 3718.24],
+    ["met5", 10.0, 3935.84], ["met5", 1400.0, 3935.84], ["met5", 10.0, 4153.44], ["met5", 1400.0, 4153.44],
+    ["met5", 10.0, 4371.04], ["met5", 1400.0, 4371.04], ["met5", 10.0, 4588.64], ["met5", 1400.0, 4588.64],
+    ["met5", 10.0, 4806.24], ["met5", 1400.0, 4806.24],
+]
