@@ -1,0 +1,10 @@
+# synthesis: gatesyn with tools/synth.tcl
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# place and route: laypnr, which runs OpenROAD scripts and the flow's make stages
+PNR_EXE := $(shell command -v laypnr)
+PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence
+SIM_RUN = poppy sim
+EQUIV_RUN = eqcheck --config
