@@ -1,0 +1,234 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who
+worked concrete cases through it. Rows R1 to R15 are the faults found in the first plan. Rows C1 to C6 are the
+cases found when the transmit and receive rules were worked through again. A serious fault keeps the block
+from meeting a requirement in normal operation. A minor one does so only in a rarer case (a nearly full table,
+an error response, a reset in the middle of a burst) or misstates a size that the plan depends on. All faults
+were fixed in the plan, and no requirement was eased. The run column names the testbench run (``test=...``),
+the protocol models (``make model``) or the check that covers the row, and says so where that has not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run
+   * - R1
+     - serious
+     - A cache miss froze the whole state pipeline. A hit in P1 behind a dirty transmit miss waited out the
+       write-back and the fill, about 14 core cycles, and was written back after about 20 cycles against the
+       bound of 8.
+     - A miss holds only P0 and the requests behind it, P1 to P7 drain, and the fill writes the victim's slot
+       through its own path.
+     - the pipeline model, and a workload with 40 transmit and 40 receive connections against the 16-entry
+       caches and back-to-back cells on one connection, write-back figure at 8 or less. Counters 14 and 15 are
+       checked at 8 or less in every run.
+     - ``test=workload``, ``make model``
+   * - R2
+     - serious
+     - A 40-byte PDU is one cell whose CRC covers 44 bytes. Combining that CRC with the residue by the 48-byte
+       matrix multiplied the residue by x^32, so every transmitted PDU carried a wrong CRC.
+     - A second fixed matrix for 44 bytes is used in the last cell, and the side CRC stops at byte 44.
+     - transmit PDUs of 1, 40, 41, 48, 88, 9,180 and 65,535 bytes checked against the reference model's CRC
+       and looped back through the block's own receive CRC check
+     - ``test=lengths``
+   * - R3
+     - serious
+     - With one shared request ring, a second PDU for a connection busy with a 9,180-byte PDU stopped the ring.
+       A port 1 request behind it waited about 509 us, a gap of about 10,000 line cycles.
+     - The request ring carries connection numbers, and each transmit connection has its own descriptor queue
+       with presence bits.
+     - a PDU of 65,535 bytes and one more queued on a port 0 connection, then a port 1 request, first port 1
+       cell within 40 us and port 1 gap 53 or less
+     - ``test=lengths``
+   * - R4
+     - serious
+     - Two transmit cells per port covered only about 2 us of host read latency. At 2.5 us a port fell to 79%
+       of full rate.
+     - Full rate is required up to 4 us of latency. Each transmit FIFO holds three cells and the shaper runs
+       two cells ahead (specification, section Host read latency).
+     - workload with the AXI model's read latency at 4 us
+     - ``test=workload``
+   * - R5
+     - serious
+     - Two connections rescheduled into one slot within that slot's read-to-write window both saw the same
+       tail, and one was lost from the wheel. A delete written on port 0 while a lookup read the same set on
+       port 1 returned undefined data.
+     - No controller reads and writes one word on both ports in one ``clk_mem`` cycle, and the macro model
+       stops on it. A later update of a word waits until the first has been written.
+     - wheel model, equal intervals on both ports posted together, and inserts, queries and deletes during
+       traffic
+     - ``test=tx_control``, ``test=lookup``, ``make model``
+   * - R6
+     - serious
+     - ``mgmt_rst_n`` alone cleared the request toggle, and the core saw a request that nobody made. ``rst_n``
+       alone let ``reg_ack`` rise while the core was in reset.
+     - A four-phase level handshake in which each reset returns only its own side to idle, and ``reg_ack``
+       stays low through the core reset and its sweep.
+     - ``rst_n`` during a held write, a held read and a high ``reg_ack``, with a first access after its
+       release. ``mgmt_rst_n`` as an idle pulse with a first access, during a CMD write (which takes effect once
+       or not at all) and at the acknowledge.
+     - ``test=reset_core``, ``test=reset_mgmt``
+   * - R7
+     - serious
+     - An asynchronous divider reset cut a ``clk_mem`` or ``utp_clk`` high phase to about 0.3 ns, below the
+       macro's minimum pulse of 0.98 ns. Without a reset the dividers stayed unknown in four-state simulation.
+     - The dividers are reset synchronously from a two-flop synchronizer of ``rst_n`` on ``clk_core``, so
+       every phase stays whole.
+     - ``rst_n`` at all four divider phases and at four points between edges, the ``utp_clk`` pulse monitor in
+       every run, and the workload run in the four-state simulator
+     - ``test=reset_core``, ``test=workload``
+   * - R8
+     - serious
+     - With 35 cells of an old VC buffered, the host deleted it and closed and reopened its connection for a
+       new VC, and the old cells were reassembled into the new VC's buffer. On transmit, a connection closed
+       while on a slot list and reopened sat on two lists and cut the rest of the first list off the wheel.
+     - The lookup is made as a cell leaves the receive buffer, and commands enter there in cell order. A
+       transmit close completes only off every list (C2), and an open meanwhile is refused as busy.
+     - delete, close and reopen while stalled writes fill the receive buffer, and close and reopen of a
+       connection on a 20-slot interval with busy status 6
+     - ``test=lookup``, ``test=tx_control``
+   * - R9
+     - serious
+     - ``clk_mem`` from the ``clk_core`` pin to the far clock pin of an end macro came to 4.0 to 4.7 ns at ss
+       with gated registers and buffered met3 wire, and ``clk_core`` had to follow it past 3.5 ns.
+     - Dividers and selects at the ``clk_core`` pin, a designed trunk of clkinv_16 or clkbuf_16 with
+       double-width routing, ungated macro registers at the strip end of each channel, and a stage-by-stage
+       derivation (specification, section Insertion delay of clk_mem).
+     - clock-tree report of insertion delay, skew and crossing skew at ss, tt and ff
+     - not yet run: the clock tree has not been built
+   * - R10
+     - minor
+     - 512 keys in two ways of 512 sets left about 31 inserts with both candidate sets full.
+     - A 4-entry stash searched beside both ways, and an insert status.
+     - inserts until status 2, the failed key then absent and an existing key answered with status 1
+     - ``test=lookup``
+   * - R11
+     - minor
+     - A read error response on cell 3 of a 10-cell PDU was folded into a valid CRC, so corrupt data left
+       with a correct trailer.
+     - An AXI error ends a transmit PDU with an AAL5 abort and a failed done entry, and marks a receive
+       completion failed.
+     - error responses on reads and on writes
+     - ``test=axi_errors``
+   * - R12
+     - minor
+     - ``rst_n`` in the middle of a write burst left the bridge with a partial burst, which the next burst's
+       beats completed.
+     - ``rst_n`` is also the reset of the host bridge's AXI port (integration notes).
+     - ``rst_n`` in the middle of a write burst with the AXI model reset with it, and traffic afterwards
+     - ``test=reset_core``
+   * - R13
+     - minor
+     - The plan put all port 0 pins on the macro's south face and all port 1 pins on its north face. The LEF
+       puts port 0's clock, select, write enable and upper address pins on the west face and port 1's select
+       and address pins on the east face.
+     - Channels are sized from the LEF faces (about 164, 70, and 35 to 72 nets), and a 30 um west gap carries
+       the wrapped nets on met2.
+     - global route overflow and the floorplan check in CI
+     - not yet run: no flow run is recorded
+   * - R14
+     - minor
+     - The cost per cache entry and the accepted range did not add up. The range moved 6,400 cells either way
+       and left 700 cells for the rest of the state stores.
+     - About 750 cells per entry pair, a range of about 6,000 cells down and 3,000 up, and about 11,000
+       ``clk_core`` endpoints.
+     - the first synthesis's cell count by unit
+     - not yet run: only a trial synthesis outside the flow exists
+   * - R15
+     - minor
+     - In shift mode the selects bypassed the divider's clock-to-output of 0.8 to 0.9 ns, so crossings
+       balanced in functional mode showed about 0.9 ns of skew in shift.
+     - Each select's test input passes through a delay cell matched to the divider.
+     - crossing-skew script in shift mode at ss and ff
+     - not yet run: the script is not yet written
+   * - C1
+     - serious
+     - A connection sending single-cell PDUs back to back needed one descriptor read per PDU. With 4 us of
+       read latency against a cell time of 2.65 us it reached only about 60% of full rate.
+     - Descriptors are read four at a time (one 64-byte burst) into a prefetch buffer of four connections by
+       four descriptors, refilled when no more than two remain. Two descriptors cover 5.3 us.
+     - single-cell PDUs back to back at 4 us read latency, gap figure 53 or less
+     - ``test=workload``
+   * - C2
+     - serious
+     - A close was to complete when the wheel next dequeued the connection. An idle connection is on no list,
+       so its close never completed and every later open was refused as busy. A close that completed with a
+       payload read outstanding let the old data into the reopened connection's first PDU.
+     - A close completes when the connection is on no shaper list and has no descriptor or payload read
+       outstanding, and at once when that already holds.
+     - close of an idle connection and of a connection with reads in flight, each followed by an open and a
+       PDU
+     - ``test=tx_control``
+   * - C3
+     - serious
+     - A request that arrived while the connection's descriptor read was in flight was dropped as redundant.
+       When that read returned before the host's new descriptor was visible, the connection went idle and the
+       new PDU waited for a request that never came.
+     - A request pending flag per connection is set by a request while the connection is active or reading,
+       and cleared when a read is issued. A read that finds no present entry reads again while the flag is
+       set.
+     - slow descriptor reads and fast, reordered ring reads, with a new descriptor and request posted while
+       the read that finds the queue empty is in flight
+     - ``test=tx_control``
+   * - C4
+     - serious
+     - Presence bits that only the host sets stay set in host memory, since the block never writes a queue.
+       When the read index came round again after 16 descriptors, the old entries still read as present and
+       were sent a second time.
+     - Presence is a phase bit. The expected phase is 1 after an open and inverts each time the read index
+       wraps.
+     - 16 PDUs, then two more posted 25 us apart over stale phase bits, TX_READ then giving index 2 and phase
+       0
+     - ``test=tx_control``
+   * - C5
+     - serious
+     - After an error on the payload read of cell k, the reads of cells k + 1 and k + 2 were already issued.
+       Their data were sent after the abort cell as the start of a bogus PDU, and their CRC was folded into
+       the next PDU's residue, so that PDU failed too.
+     - The PDU is marked aborted, the second pass discards its remaining cells in flight and releases their
+       FIFO places, and the next PDU starts with a fresh residue.
+     - an error on cell 3 of a 10-cell PDU, with the next PDU's CRC checked
+     - ``test=axi_errors``
+   * - C6
+     - serious
+     - The plan did not say what an empty free ring does. Waiting for a buffer held every connection behind
+       one cell, filled the receive buffer and stopped both ports, and a host that frees buffers only after
+       their done entries could then wait forever.
+     - The cell and the rest of its PDU are discarded and counted in rx_nobuf, no done entry is written, and
+       later cells and commands go on. A free-ring read in flight only delays the cell.
+     - free ring run dry, discards counted, the rest of the PDU dropped after buffers return, and recovery by
+       close and open
+     - ``test=rx_errors``
+
+All nine testbench runs pass on the integrated RTL in Verilator. The workload run gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Verilator
+     - Four-state simulator
+   * - cell_gap_max_line_cycles
+     - 53 at most
+     - 53
+     - 53
+   * - state_writeback_max_core_cycles
+     - 8 at most
+     - 5
+     - 5
+   * - workload_cells_min_stream
+     - 100 at least
+     - 197
+     - 193
+
+The protocol models pass with the sizes and run times given in the specification, section Protocol models.
