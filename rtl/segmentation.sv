@@ -422,7 +422,10 @@ module segmentation #(
   // a pass starts only when every output it may load is free, so it never waits after its grant
   assign second_free = !txdone_valid;
   assign fetch_free = !enq_valid && !desc_req_valid;
-  assign cell_free = fetch_free && !pr_req_valid && (credits_used <= 5'(BUFFER_BEATS - 6));
+  // a first pass also waits for a free record, because two ports can hold eight cells in flight and short cells
+  // stay within the beat credit
+  assign cell_free = fetch_free && !pr_req_valid && (credits_used <= 5'(BUFFER_BEATS - 6)) &&
+                     (record_count != 3'(RECORDS));
 
   always_comb begin
     done_slot = '0;
@@ -1498,6 +1501,9 @@ module segmentation #(
     end
     if (pr_rsp_valid) begin
       assert (buffer_count < 5'(BUFFER_BEATS)) else $error("segmentation: payload landing buffer overrun");
+    end
+    if (record_push_now && !record_pop) begin
+      assert (record_count != 3'(RECORDS)) else $error("segmentation: record queue overrun");
     end
   end
 
