@@ -126,17 +126,17 @@ module axi_host_model (
   endfunction
 
   task automatic idle_outputs();
-    awready <= 1'b0;
-    wready <= 1'b0;
-    bvalid <= 1'b0;
-    bid <= 4'h0;
-    bresp <= 2'b00;
-    arready <= 1'b0;
-    rvalid <= 1'b0;
-    rid <= 4'h0;
-    rdata <= 64'h0;
-    rresp <= 2'b00;
-    rlast <= 1'b0;
+    awready <= #1 1'b0;
+    wready <= #1 1'b0;
+    bvalid <= #1 1'b0;
+    bid <= #1 4'h0;
+    bresp <= #1 2'b00;
+    arready <= #1 1'b0;
+    rvalid <= #1 1'b0;
+    rid <= #1 4'h0;
+    rdata <= #1 64'h0;
+    rresp <= #1 2'b00;
+    rlast <= #1 1'b0;
   endtask
 
   function automatic bit chance(input int percent);
@@ -308,15 +308,15 @@ module axi_host_model (
       prev_w = {wdata, wstrb, wlast};
 
       // outputs for the next cycle
-      arready <= !sar_link::axi_read_stall && outstanding < sar_link::axi_max_outstanding && chance(sar_link::axi_ready_percent);
-      awready <= !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
-      wready <= !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
+      arready <= #1 !sar_link::axi_read_stall && outstanding < sar_link::axi_max_outstanding && chance(sar_link::axi_ready_percent);
+      awready <= #1 !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
+      wready <= #1 !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
       if (b_queue.size() > 0 && b_queue[0].ready_cycle <= cycle) begin
-        bvalid <= 1'b1;
-        bid <= 4'd0;
-        bresp <= b_queue[0].response;
+        bvalid <= #1 1'b1;
+        bid <= #1 4'd0;
+        bresp <= #1 b_queue[0].response;
       end else begin
-        bvalid <= 1'b0;
+        bvalid <= #1 1'b0;
       end
       if (!(rvalid && rready !== 1'b1)) begin
         // with reorder set, beats of another id may also cut into a burst
@@ -329,15 +329,15 @@ module axi_host_model (
           end
         end
         if (r_busy && chance(100 - sar_link::axi_beat_gap_percent)) begin
-          rvalid <= 1'b1;
-          rid <= 4'(r_id);
-          rdata <= (r_queue[r_id][0].response == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] :
+          rvalid <= #1 1'b1;
+          rid <= #1 4'(r_id);
+          rdata <= #1 (r_queue[r_id][0].response == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] :
                                                                   64'hDEAD_BEEF_DEAD_BEEF;
-          rresp <= r_queue[r_id][0].response;
-          rlast <= (r_beat[r_id] == int'(r_queue[r_id][0].length));
+          rresp <= #1 r_queue[r_id][0].response;
+          rlast <= #1 (r_beat[r_id] == int'(r_queue[r_id][0].length));
         end else begin
-          rvalid <= 1'b0;
-          rlast <= 1'b0;
+          rvalid <= #1 1'b0;
+          rlast <= #1 1'b0;
         end
       end
     end

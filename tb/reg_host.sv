@@ -16,15 +16,15 @@ module reg_host (
 
   initial begin
     timeout_cycles = 4000;
-    reg_req <= 1'b0;
-    reg_we <= 1'b0;
-    reg_addr <= 12'h0;
-    reg_wdata <= 32'h0;
+    reg_req <= #1 1'b0;
+    reg_we <= #1 1'b0;
+    reg_addr <= #1 12'h0;
+    reg_wdata <= #1 32'h0;
   end
 
   // the management side is reset with mgmt_rst_n, so an access in flight is given up
   always @(negedge mgmt_rst_n)
-    reg_req <= 1'b0;
+    reg_req <= #1 1'b0;
 
   // requests queue up in the link and are served in order by this process
   bit request_write;
@@ -74,10 +74,10 @@ module reg_host (
       end
     end
     @(posedge clk_mgmt);
-    reg_req <= 1'b1;
-    reg_we <= request_write;
-    reg_addr <= request_address;
-    reg_wdata <= request_data;
+    reg_req <= #1 1'b1;
+    reg_we <= #1 request_write;
+    reg_addr <= #1 request_address;
+    reg_wdata <= #1 request_data;
     waited = 0;
     forever begin
       @(posedge clk_mgmt);
@@ -94,14 +94,14 @@ module reg_host (
       end
     end
     if (mgmt_rst_n !== 1'b1 || reg_ack !== 1'b1) begin
-      reg_req <= 1'b0;
+      reg_req <= #1 1'b0;
       return;
     end
     sar_link::reg_ack_time = $realtime;
     sar_link::reg_response_data[ticket] = reg_rdata;
     if (!request_write && ^reg_rdata === 1'bx)
       sar_model::fail($sformatf("register port: unknown read data from %03h", request_address));
-    reg_req <= 1'b0;
+    reg_req <= #1 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0 && mgmt_rst_n === 1'b1) begin
       @(posedge clk_mgmt);

@@ -932,6 +932,7 @@ package sar_tests;
       drive_rst_n = 1'b0;
       wait_core(30);
       sar_traffic::model_reset();
+      #1.0;
       drive_rst_n = 1'b1;
       release_time = $realtime;
       @(mgmt_edge);
@@ -998,6 +999,7 @@ package sar_tests;
       drive_mgmt_rst_n = 1'b0;
       wait_done(10, "aborted access");
       repeat (4) @(mgmt_edge);
+      #1.0;
       drive_mgmt_rst_n = 1'b1;
       @(mgmt_edge);
       do

@@ -74,8 +74,8 @@ module utopia_phy_model (
         rx_index = 0;
       end
       if (rx_active) begin
-        rx_data <= sar_model::cell_byte(rx_cell, rx_index);
-        rx_soc <= (rx_index == 0);
+        rx_data <= #1 sar_model::cell_byte(rx_cell, rx_index);
+        rx_soc <= #1 (rx_index == 0);
         if (rx_index == 0) begin
           if (sar_link::measure[port]) begin
             if (sar_link::rx_last_start[port] >= 0 && rx_ready_throughout && line_cycle - sar_link::rx_last_start[port] > sar_link::rx_gap_max[port])
@@ -91,14 +91,14 @@ module utopia_phy_model (
           sar_link::rx_cells_taken[port]++;
         end
       end else begin
-        rx_data <= 8'(sar_model::random32());
-        rx_soc <= 1'b0;
+        rx_data <= #1 8'(sar_model::random32());
+        rx_soc <= #1 1'b0;
       end
     end else begin
-      rx_data <= 8'(sar_model::random32());
-      rx_soc <= 1'b0;
+      rx_data <= #1 8'(sar_model::random32());
+      rx_soc <= #1 1'b0;
     end
-    rx_clav <= rx_active || (sar_model::rx_source[port].size() > 0);
+    rx_clav <= #1 rx_active || (sar_model::rx_source[port].size() > 0);
     if (!(rx_active || (sar_model::rx_source[port].size() > 0)))
       rx_ready_throughout = 0;
     rx_enable_seen = (rx_enb_n === 1'b0);
@@ -162,10 +162,10 @@ module utopia_phy_model (
       tx_clav_phase++;
       if (tx_clav_phase >= sar_link::tx_clav_pattern[port]) begin
         tx_clav_phase = 0;
-        tx_clav <= !tx_clav;
+        tx_clav <= #1 !tx_clav;
       end
     end else begin
-      tx_clav <= 1'b1;
+      tx_clav <= #1 1'b1;
     end
   endtask
 
@@ -183,8 +183,8 @@ module utopia_phy_model (
     rx_enable_seen = 1'b0;
   end
 
-  // Both directions run on the falling edge of utp_clk, where the block's outputs are stable, so the
-  // model's outputs are stable at the next rising edge whatever the order of events at that edge.
+  // Both directions run on the falling edge of utp_clk, where the block's outputs are stable. That edge is
+  // also a clk_core edge, so the model's outputs change 1 ns after it.
   always @(negedge utp_clk) begin
     line_cycle++;
     sar_link::line_cycle[port_index] = line_cycle;
