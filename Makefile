@@ -10,7 +10,7 @@ THREADS ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help test lock bench mutants model signoff-early ci
+.PHONY: help test test-function test-flow lock bench mutants model images
 
 help:
 	@echo "make test      checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -26,9 +26,20 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 model:
 	$(MAKE) -C models
 
-test: mutants
+# what CI runs: the function checks, then the flow through placement with its checks
+test: test-function test-flow
+
+test-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+
+test-flow: place check-floorplan equiv signoff-early
+
+# small pictures for the documents, made from the flow's own pictures
+images: $(BUILD)/$(TOP)/placed.png
+	mkdir -p doc/images
+	convert $(BUILD)/$(TOP)/placed.png -resize 30% -colors 32 doc/images/placed.png

@@ -238,36 +238,11 @@ Streams between units use valid and ready. A transfer happens at a ``clk_core`` 
 never depends combinationally on ready, and data are stable while valid is 1 and ready is 0. Outputs are registered
 where possible, and a combinational ready passes through at most one unit.
 
-The sizing parameter is ``CACHE_ENTRIES``, the number of entries of each state cache, 16 by default and 8 to
-20 accepted. An entry costs about 110 flip-flops in the receive cache and 205 in the transmit cache, and the
-pair about 750 cells with gated entry clocks and a one-hot read. The range therefore moves the block by about
-6,000 cells down and 3,000 up, and the first synthesis sets the value nearest 38,000 placed instances.
-
-A trial synthesis outside the flow gave these sizes for the largest units. They are estimates until the
-flow's own synthesis replaces them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Unit
-     - Cells
-     - Note
-   * - state_store, 96 bits, 16 entries
-     - 5,505
-     - u_reasm_state
-   * - state_store, 192 bits, 16 entries
-     - 8,415
-     - u_seg_state
-   * - state_store, 192 bits, 20 entries
-     - 10,329
-     - largest accepted cache
-   * - dma_engine
-     - 7,700
-     - 2,020 flip-flops, 512 error flags, 59 clock gates
-   * - register_file
-     - 4,300
-     - 34 clock gates
+The sizing parameter is ``CACHE_ENTRIES``, the number of entries of each state cache, 8 to 20 accepted. An
+entry costs about 110 flip-flops in the receive cache and 205 in the transmit cache. The first synthesis
+(runs/synth-001) measured the pair of caches at 13,072 cells with 16 entries and 7,480 with 8, and the whole
+block at 52,724 and 46,997 cells. Every accepted value leaves the block above the estimate of 38,000 placed
+instances, so the smallest, 8, is the value used. runs/synth-001 gives the count of every unit.
 
 utopia_rx
 ---------
@@ -603,7 +578,8 @@ request entry. A pass starts only when every output register it may load is free
 grant.
 
 Payload beats land in a buffer of 24 beats, and a credit count keeps at most 24 beats requested. A queue of six
-records carries the cells between the two passes. A cell is written to the FIFO only when all its beats have
+records carries the cells between the two passes, and a first pass waits while all six are taken, because the
+two ports together can hold eight cells in flight. A cell is written to the FIFO only when all its beats have
 arrived, so an error is known before its header goes out. A cell is dispatched to a port only when the port
 has one of its four FIFO places free, counting the cells in flight for it (``port_ready``).
 

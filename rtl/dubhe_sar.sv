@@ -1,5 +1,5 @@
 module dubhe_sar #(
-  parameter int CACHE_ENTRIES = 16
+  parameter int CACHE_ENTRIES = 8
 ) (
   // clocks and resets
   input  logic        clk_core,

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures come
+from the reports of the run named in the first column. Setup and hold are at
+ss_100C_1v60 with 5% derates and the setup uncertainty of the limits. A dash
+marks a figure the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `synth-001 <synth-001.rst>`_
+     - 66b4ad4
+     - synthesis
+     - 0.02 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 52,759 cells, 3.547 mm2 with SRAMs
+   * - `place-001 <place-001.rst>`_
+     - 66b4ad4
+     - detailed placement
+     - 0.00 (worst +0.99)
+     - 0.00
+     - -0.37 (ideal clocks)
+     - 0.097 placement, 24 edges at global route
+     - \-
+     - 60,464 cells, 48.37% of the core
