@@ -247,7 +247,7 @@ module dubhe_sar_tb;
     end
     if (seen_reset && reset_cycles > 4 && irq !== 1'b0)
       sar_model::fail("irq not low during reset");
-    if (seen_reset && reset_cycles > 4 && utp_clk !== 1'b0)
+    if (seen_reset && reset_cycles > 4 && test_mode === 1'b0 && utp_clk !== 1'b0)
       sar_model::fail("utp_clk not held low during reset");
   end
 
@@ -267,8 +267,9 @@ module dubhe_sar_tb;
   realtime utp_rise_time;
   realtime utp_fall_time;
 
+  // shift mode runs utp_clk from clk_core, so its phases are not checked there
   always @(utp_clk) begin
-    if (seen_reset && reset_cycles > 4 || seen_reset && rst_n === 1'b1) begin
+    if (test_mode === 1'b0 && (seen_reset && reset_cycles > 4 || seen_reset && rst_n === 1'b1)) begin
       if (utp_clk === 1'b1) begin
         if (utp_fall_time >= 0 && $realtime - utp_fall_time < sar_link::period_ns * 0.99)
           sar_model::fail($sformatf("utp_clk low for only %0.3f ns", $realtime - utp_fall_time));
@@ -315,6 +316,7 @@ module dubhe_sar_tb;
   // signals the test sequences wait on or drive
   assign rst_n = drive_rst_n;
   assign mgmt_rst_n = drive_mgmt_rst_n;
+  assign test_mode = drive_test_mode;
 
   always @(posedge clk_core) begin
     sar_link::irq_seen = irq;
@@ -330,6 +332,9 @@ module dubhe_sar_tb;
 
   always @(posedge reg_ack)
     -> reg_ack_rise;
+
+  always @(posedge utp_clk)
+    sar_link::utp_rises++;
 
   // top sequence
   initial begin
@@ -361,7 +366,7 @@ module dubhe_sar_tb;
     drive_rst_n = 1'b1;
     drive_mgmt_rst_n = 1'b1;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    drive_test_mode = 1'b0;
     scan_in = 8'h00;
     sar_bench::init();
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period);

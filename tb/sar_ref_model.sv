@@ -316,6 +316,86 @@ package sar_ref_model;
     static int tx_done_count;
     static bit tx_reset_window;
 
+    // lookup table: two hashed ways of 512 sets and a 4-entry stash
+    static bit lookup_way_valid[2][512];
+    static logic [28:0] lookup_way_key[2][512];
+    static logic [8:0] lookup_way_connection[2][512];
+    static bit lookup_stash_valid[4];
+    static logic [28:0] lookup_stash_key[4];
+    static logic [8:0] lookup_stash_connection[4];
+
+    static function automatic void lookup_clear();
+      for (int w = 0; w < 2; w++)
+        for (int i = 0; i < 512; i++)
+          lookup_way_valid[w][i] = 0;
+      for (int i = 0; i < 4; i++)
+        lookup_stash_valid[i] = 0;
+    endfunction
+
+    static function automatic logic [8:0] lookup_set(input int way, input logic [28:0] key);
+      logic [8:0] middle;
+      if (way == 0)
+        return key[8:0] ^ key[17:9] ^ key[26:18] ^ {7'd0, key[28:27]};
+      middle = {key[25:18], 1'b0} ^ (key[26] ? 9'h011 : 9'h000);
+      return key[8:0] ^ key[17:9] ^ middle ^ {5'd0, key[28:27], 2'd0};
+    endfunction
+
+    // place of a key: 0 and 1 for the ways, 2 to 5 for the stash entries, -1 when absent
+    static function automatic int lookup_place(input logic [28:0] key);
+      for (int w = 0; w < 2; w++)
+        if (lookup_way_valid[w][lookup_set(w, key)] && lookup_way_key[w][lookup_set(w, key)] == key)
+          return w;
+      for (int i = 0; i < 4; i++)
+        if (lookup_stash_valid[i] && lookup_stash_key[i] == key)
+          return 2 + i;
+      return -1;
+    endfunction
+
+    // insert status: 0 ok, 1 key exists, 2 table full
+    static function automatic int lookup_insert(input logic [28:0] key, input logic [8:0] connection);
+      if (lookup_place(key) >= 0)
+        return 1;
+      for (int w = 0; w < 2; w++)
+        if (!lookup_way_valid[w][lookup_set(w, key)]) begin
+          lookup_way_valid[w][lookup_set(w, key)] = 1;
+          lookup_way_key[w][lookup_set(w, key)] = key;
+          lookup_way_connection[w][lookup_set(w, key)] = connection;
+          return 0;
+        end
+      for (int i = 0; i < 4; i++)
+        if (!lookup_stash_valid[i]) begin
+          lookup_stash_valid[i] = 1;
+          lookup_stash_key[i] = key;
+          lookup_stash_connection[i] = connection;
+          return 0;
+        end
+      return 2;
+    endfunction
+
+    // delete status: 0 ok, 3 not found
+    static function automatic int lookup_delete(input logic [28:0] key);
+      int place;
+      place = lookup_place(key);
+      if (place < 0)
+        return 3;
+      if (place < 2)
+        lookup_way_valid[place][lookup_set(place, key)] = 0;
+      else
+        lookup_stash_valid[place - 2] = 0;
+      return 0;
+    endfunction
+
+    // query result: [31] found, [8:0] connection
+    static function automatic logic [31:0] lookup_result(input logic [28:0] key);
+      int place;
+      place = lookup_place(key);
+      if (place < 0)
+        return 32'h0;
+      if (place < 2)
+        return {1'b1, 22'd0, lookup_way_connection[place][lookup_set(place, key)]};
+      return {1'b1, 22'd0, lookup_stash_connection[place - 2]};
+    endfunction
+
     static function automatic void tx_forget_all();
       for (int c = 0; c < 256; c++) begin
         tx_expect[c].delete();
@@ -857,6 +937,7 @@ package sar_ref_model;
     endfunction
 
     static function automatic void model_reset();
+      sar_model::lookup_clear();
       sar_model::tx_forget_all();
       sar_model::rx_forget_all();
       for (int k = 0; k < 17; k++) begin
@@ -924,6 +1005,7 @@ package sar_ref_model;
   event reg_served;
   logic drive_rst_n;
   logic drive_mgmt_rst_n;
+  logic drive_test_mode;
 
   class sar_link;
 
@@ -941,6 +1023,7 @@ package sar_ref_model;
     static logic irq_seen;
     static logic write_beat_seen;
     static int utp_pulses;
+    static int utp_rises;
 
     // host model settings and statistics
     static int axi_read_latency[3];
@@ -995,6 +1078,7 @@ package sar_ref_model;
       irq_seen = 1'b0;
       write_beat_seen = 1'b0;
       utp_pulses = 0;
+      utp_rises = 0;
       for (int i = 0; i < 3; i++) begin
         axi_read_latency[i] = 8;
         axi_reads_accepted[i] = 0;

@@ -215,7 +215,7 @@ package sar_tests;
     static task automatic rx_connect(input int connection, input logic [28:0] key);
       sar_traffic::rx_key_of[connection] = key;
       command_expect(CMD_RX_OPEN, connection, 0, 0, 1, 0);
-      command_expect(CMD_LOOKUP_INSERT, key, connection, 0, 2, 0);
+      command_expect(CMD_LOOKUP_INSERT, key, connection, 0, 2, sar_model::lookup_insert(key, 9'(connection)));
     endtask
 
     // transmit connections
@@ -664,7 +664,7 @@ package sar_tests;
           rx_connect(connections[p][i], sar_traffic::new_key(p));
         end
       closed_key = sar_traffic::new_key(0);
-      command_expect(CMD_LOOKUP_INSERT, closed_key, 220, 0, 2, 0);
+      command_expect(CMD_LOOKUP_INSERT, closed_key, 220, 0, 2, sar_model::lookup_insert(closed_key, 9'd220));
       enable(0, 1);
       host_enable = 1;
 
@@ -834,9 +834,80 @@ package sar_tests;
       drive_rst_n = 1'b1;
     endtask
 
+    // writable registers and the bits they hold: address, mask
+    static logic [43:0] rw_registers[18];
+
+    static function void init_rw_registers();
+      rw_registers[0] = {REG_IRQ_ENABLE, 32'h0000_000F};
+      rw_registers[1] = {REG_TXREQ_BASE, 32'hFFFF_FFF8};
+      rw_registers[2] = {REG_TXREQ_SIZE, 32'h0000_000F};
+      rw_registers[3] = {REG_TXREQ_PROD, 32'h0000_0FFF};
+      rw_registers[4] = {REG_TXDONE_BASE, 32'hFFFF_FFF8};
+      rw_registers[5] = {REG_TXDONE_SIZE, 32'h0000_000F};
+      rw_registers[6] = {REG_TXDONE_CONS, 32'h0000_0FFF};
+      rw_registers[7] = {REG_RXFREE_BASE, 32'hFFFF_FFF8};
+      rw_registers[8] = {REG_RXFREE_SIZE, 32'h0000_000F};
+      rw_registers[9] = {REG_RXFREE_PROD, 32'h0000_0FFF};
+      rw_registers[10] = {REG_RXDONE_BASE, 32'hFFFF_FFF8};
+      rw_registers[11] = {REG_RXDONE_SIZE, 32'h0000_000F};
+      rw_registers[12] = {REG_RXDONE_CONS, 32'h0000_0FFF};
+      rw_registers[13] = {REG_TXQ_BASE, 32'hFFFF_FF00};
+      rw_registers[14] = {REG_RX_BUF_CELLS, 32'h0000_00FF};
+      rw_registers[15] = {REG_RX_MAX_PDU, 32'h0000_FFFF};
+      rw_registers[16] = {REG_CMD_ARG0, 32'hFFFF_FFFF};
+      rw_registers[17] = {REG_CMD_ARG0 + 12'h4, 32'hFFFF_FFFF};
+    endfunction
+
+    // every writable register holds its fields and reads 0 elsewhere
+    // CMD is left out, since a write to it starts a command.
+    static task automatic check_register_patterns();
+      logic [31:0] patterns[4];
+      patterns = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h5555_5555, 32'h0000_0000};
+      init_rw_registers();
+      foreach (patterns[n]) begin
+        for (int i = 0; i < 18; i++)
+          reg_write(rw_registers[i][43:32], patterns[n]);
+        reg_write(REG_CMD_ARG0 + 12'h8, ~patterns[n]);
+        for (int i = 0; i < 18; i++)
+          reg_expect(rw_registers[i][43:32], patterns[n] & rw_registers[i][31:0], 32'hFFFF_FFFF);
+        reg_expect(REG_CMD_ARG0 + 12'h8, ~patterns[n], 32'hFFFF_FFFF);
+      end
+
+      // control last, with both rings of each side empty
+      foreach (patterns[n]) begin
+        reg_write(REG_CONTROL, patterns[n]);
+        reg_expect(REG_CONTROL, patterns[n] & 32'hF, 32'hFFFF_FFFF);
+      end
+      for (int i = 0; i < 3; i++)
+        arg_known[i] = 0;
+    endtask
+
+    // in shift mode utp_clk follows clk_core, one rise per core rise
+    // test_mode changes only while clk_core is low, because the select is static in use and a change
+    // with clk_core high cuts a pulse short.
+    static task automatic check_shift_clock();
+      int rises;
+      drive_rst_n = 1'b0;
+      wait_core(8);
+      #(sar_link::period_ns * 0.75);
+      drive_test_mode = 1'b1;
+      wait_core(4);
+      rises = sar_link::utp_rises;
+      wait_core(32);
+      rises = sar_link::utp_rises - rises;
+      if (rises < 31 || rises > 33)
+        sar_model::fail($sformatf("shift mode: %0d utp_clk rises in 32 clk_core cycles", rises));
+      #(sar_link::period_ns * 0.75);
+      drive_test_mode = 1'b0;
+      wait_core(8);
+    endtask
+
     static task automatic test_reset_core();
       logic [31:0] value;
       realtime release_time;
+      apply_reset();
+      check_register_patterns();
+      check_shift_clock();
       apply_reset();
       configure(4, 4, 4, 16'hFFFF, 2'b00, 16);
 
@@ -1040,6 +1111,18 @@ package sar_tests;
       finish_run("management reset", 1500.0);
     endtask
 
+    static task automatic lookup_check(input logic [28:0] key);
+      logic [3:0] status;
+      logic [31:0] result;
+      logic [31:0] unused[2];
+      logic [31:0] expected;
+      expected = sar_model::lookup_result(key);
+      command(CMD_LOOKUP_QUERY, key, 0, 0, 1, 1, status, result, unused[0], unused[1]);
+      if (status != 0 || result !== expected)
+        sar_model::fail($sformatf("LOOKUP_QUERY of key %07h: status %0d result %08h, expected %08h", key, status, result,
+                                  expected));
+    endtask
+
     static task automatic test_lookup();
       int connections[$];
       logic [3:0] status;
@@ -1051,9 +1134,14 @@ package sar_tests;
       logic [28:0] failed_key;
       logic [28:0] old_key;
       int failed_at;
+      int expected;
+      logic [8:0] owner;
+      logic [28:0] stash_keys[4];
+      int stash_order[4];
       int victim;
       int cut;
       int cut_before;
+      stash_order = '{2, 3, 0, 1};
       apply_reset();
       configure(5, 5, 4, 16'hFFFF, 2'b01, 28);
       set_latency(800.0, 800.0, 800.0);
@@ -1066,8 +1154,9 @@ package sar_tests;
       // command statuses
       command_expect(CMD_RX_OPEN, 410, 0, 0, 1, 4);
       command_expect(CMD_RX_CLOSE, 450, 0, 0, 1, 5);
-      command_expect(CMD_LOOKUP_INSERT, sar_traffic::rx_key_of[411], 300, 0, 2, 1);
-      command_expect(CMD_LOOKUP_DELETE, sar_traffic::new_key(1), 0, 0, 1, 3);
+      command_expect(CMD_LOOKUP_INSERT, sar_traffic::rx_key_of[411], 300, 0, 2, sar_model::lookup_insert(sar_traffic::rx_key_of[411], 9'd300));
+      key = sar_traffic::new_key(1);
+      command_expect(CMD_LOOKUP_DELETE, key, 0, 0, 1, sar_model::lookup_delete(key));
       command(CMD_LOOKUP_QUERY, sar_traffic::rx_key_of[412], 0, 0, 1, 1, status, result, unused1, unused2);
       if (status != 0 || result[31] !== 1'b1 || result[8:0] != 412)
         sar_model::fail($sformatf("LOOKUP_QUERY of a known key: status %0d result %08h", status, result));
@@ -1085,11 +1174,11 @@ package sar_tests;
       end
       for (int i = 0; i < 20; i++) begin
         key = sar_traffic::new_key(i % 2);
-        command_expect(CMD_LOOKUP_INSERT, key, 460 + i, 0, 2, 0);
+        command_expect(CMD_LOOKUP_INSERT, key, 460 + i, 0, 2, sar_model::lookup_insert(key, 9'(460 + i)));
         command(CMD_LOOKUP_QUERY, sar_traffic::rx_key_of[connections[i % 8]], 0, 0, 1, 1, status, result, unused1, unused2);
         if (status != 0 || result[31] !== 1'b1 || result[8:0] != connections[i % 8])
           sar_model::fail($sformatf("LOOKUP_QUERY during traffic: status %0d result %08h", status, result));
-        command_expect(CMD_LOOKUP_DELETE, key, 0, 0, 1, 0);
+        command_expect(CMD_LOOKUP_DELETE, key, 0, 0, 1, sar_model::lookup_delete(key));
         command(CMD_LOOKUP_QUERY, key, 0, 0, 1, 1, status, result, unused1, unused2);
         if (result[31] !== 1'b0)
           sar_model::fail($sformatf("LOOKUP_QUERY of a deleted key: result %08h", result));
@@ -1120,7 +1209,7 @@ package sar_tests;
           sar_link::axi_write_stall = 0;
         end
       join_none
-      command_expect(CMD_LOOKUP_DELETE, old_key, 0, 0, 1, 0);
+      command_expect(CMD_LOOKUP_DELETE, old_key, 0, 0, 1, sar_model::lookup_delete(old_key));
       command_expect(CMD_RX_CLOSE, victim, 0, 0, 1, 0);
       command_expect(CMD_RX_OPEN, victim, 0, 0, 1, 0);
       wait_us(150.0);
@@ -1133,7 +1222,7 @@ package sar_tests;
       $display("reopened connection: %0d old cells were dropped as misses", cut);
       sar_traffic::rx_keys_used.delete(old_key);
       key = sar_traffic::new_key(0);
-      command_expect(CMD_LOOKUP_INSERT, key, victim, 0, 2, 0);
+      command_expect(CMD_LOOKUP_INSERT, key, victim, 0, 2, sar_model::lookup_insert(key, 9'(victim)));
       sar_traffic::rx_key_of[victim] = key;
       sar_traffic::rx_pdu(victim, 500, GOOD, 0, -1);
       sar_traffic::rx_flush_lanes(0);
@@ -1143,30 +1232,48 @@ package sar_tests;
       failed_at = -1;
       for (int i = 0; i < 1100 && failed_at < 0; i++) begin
         key = sar_traffic::new_key(i % 2);
-        command(CMD_LOOKUP_INSERT, key, 333, 0, 2, 0, status, result, unused1, unused2);
+        owner = 9'(256 + i % 256);
+        expected = sar_model::lookup_insert(key, owner);
+        command(CMD_LOOKUP_INSERT, key, owner, 0, 2, 0, status, result, unused1, unused2);
+        if (status != expected)
+          sar_model::fail($sformatf("LOOKUP_INSERT of key %07h: status %0d, expected %0d", key, status, expected));
         if (status == 0)
           keys.push_back(key);
         else if (status == 2) begin
           failed_at = i;
           failed_key = key;
-        end else
-          sar_model::fail($sformatf("LOOKUP_INSERT of a new key: status %0d", status));
+        end
       end
       $display("lookup table: first insert failure after %0d keys", keys.size());
       if (failed_at < 0)
         sar_model::fail("lookup: 1100 inserts never filled the table");
       else begin
-        command_expect(CMD_LOOKUP_INSERT, failed_key, 333, 0, 2, 2);
-        command(CMD_LOOKUP_QUERY, failed_key, 0, 0, 1, 1, status, result, unused1, unused2);
-        if (result[31] !== 1'b0)
-          sar_model::fail("lookup: a failed insert left its key in the table");
+        command_expect(CMD_LOOKUP_INSERT, failed_key, 333, 0, 2, sar_model::lookup_insert(failed_key, 9'd333));
+        lookup_check(failed_key);
       end
-      command_expect(CMD_LOOKUP_INSERT, keys[3], 333, 0, 2, 1);
+      command_expect(CMD_LOOKUP_INSERT, keys[3], 333, 0, 2, sar_model::lookup_insert(keys[3], 9'd333));
+
+      // stash entries deleted out of order, then filled again in order
+      for (int i = 0; i < 4; i++)
+        if (sar_model::lookup_stash_valid[i])
+          stash_keys[i] = sar_model::lookup_stash_key[i];
+        else
+          sar_model::fail($sformatf("lookup: stash entry %0d empty with a full table", i));
+      foreach (stash_order[n]) begin
+        command_expect(CMD_LOOKUP_DELETE, stash_keys[stash_order[n]], 0, 0, 1,
+                       sar_model::lookup_delete(stash_keys[stash_order[n]]));
+        foreach (stash_keys[i])
+          lookup_check(stash_keys[i]);
+      end
+      foreach (stash_keys[i])
+        command_expect(CMD_LOOKUP_INSERT, stash_keys[i], 9'(500 + i), 0, 2, sar_model::lookup_insert(stash_keys[i], 9'(500 + i)));
+      foreach (stash_keys[i])
+        lookup_check(stash_keys[i]);
+
       for (int i = 0; i < 8 && i < keys.size(); i++) begin
-        command(CMD_LOOKUP_QUERY, keys[keys.size() - 1 - i], 0, 0, 1, 1, status, result, unused1, unused2);
-        if (result[31] !== 1'b1 || result[8:0] != 333)
-          sar_model::fail($sformatf("lookup: inserted key %07h queried as %08h", keys[keys.size() - 1 - i], result));
-        command_expect(CMD_LOOKUP_DELETE, keys[keys.size() - 1 - i], 0, 0, 1, 0);
+        lookup_check(keys[keys.size() - 1 - i]);
+        command_expect(CMD_LOOKUP_DELETE, keys[keys.size() - 1 - i], 0, 0, 1, sar_model::lookup_delete(keys[keys.size() - 1 - i]));
+        lookup_check(keys[keys.size() - 1 - i]);
       end
 
       // the connections still resolve with a full table
@@ -1307,6 +1414,10 @@ package sar_tests;
     static task automatic test_rings();
       logic [31:0] value;
       int connections[$];
+      int done_logs[2];
+      int done_entries[2];
+      done_logs = '{3, 9};
+      done_entries = '{24, 264};
       apply_reset();
       configure(2, 2, 2, 16'hFFFF, 2'b00, 12);
       set_latency(600.0, 600.0, 600.0);
@@ -1392,6 +1503,27 @@ package sar_tests;
       reg_write(REG_IRQ_STATUS, 32'hF);
       sar_model::irq_expected = 4'h0;
       finish_run("rings", 1500.0);
+
+      // a done ring of 8 entries wrapped three times, and one of 512 entries filled past its half
+      foreach (done_logs[n]) begin
+        host_stop();
+        apply_reset();
+        configure(2, done_logs[n], 2, 16'hFFFF, 2'b00, 32);
+        sar_link::axi_ready_percent = 80;
+        tx_connect(94, 0, 0, sar_traffic::tx_header_for(94, 0), 1);
+        connections.delete();
+        for (int p = 0; p < 2; p++) begin
+          rx_connect(430 + p, sar_traffic::new_key(p));
+          connections.push_back(430 + p);
+        end
+        enable(1, 1);
+        host_enable = 1;
+        sar_traffic::tx_jobs_random(94, 24, 1, 40);
+        sar_traffic::rx_pdus_random(connections, done_entries[n], 1, 40);
+        sar_traffic::rx_flush_lanes(0);
+        sar_traffic::rx_flush_lanes(1);
+        finish_run($sformatf("done rings of %0d entries", 1 << done_logs[n]), 1000.0);
+      end
     endtask
 
     static task automatic report();

@@ -28,6 +28,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        port0_read;
   logic        port1_read;
   logic        collision;
+  logic        armed;
 
   // inputs registered at the rising edge
   always_ff @(posedge clk0) begin
@@ -41,6 +42,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always_ff @(posedge clk1) begin
     csb1_q <= csb1;
     addr1_q <= addr1;
+  end
+
+  // The power-up state before the first reset may hold any request. The check starts once both
+  // ports have been idle together, which the wrapper's reset guarantees.
+  initial armed = 1'b0;
+
+  always @(posedge clk1) begin
+    if ((csb0 === 1'b1) && (csb1 === 1'b1)) begin
+      armed <= 1'b1;
+    end
   end
 
   assign port0_write = (csb0_q === 1'b0) && (web0_q === 1'b0);
@@ -65,8 +76,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // read data after the falling edge; a word being written reads as unknown
   always @(negedge clk1) begin
     if (port1_read) begin
-      if (collision) begin
+      if (collision && armed) begin
         $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr1_q);
+        dout1 <= 'x;
+      end else if (collision) begin
         dout1 <= 'x;
       end else begin
         dout1 <= memory[addr1_q];
