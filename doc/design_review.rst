@@ -26,9 +26,10 @@ the protocol models (``make model``) or the check that covers the row, and says 
        write-back and the fill, about 14 core cycles, and was written back after about 20 cycles against the
        bound of 8.
      - A miss holds only P0 and the requests behind it, P1 to P7 drain, and the fill writes the victim's slot
-       through its own path.
-     - the pipeline model, and a workload with 40 transmit and 40 receive connections against the 16-entry
-       caches and back-to-back cells on one connection, write-back figure at 8 or less. Counters 14 and 15 are
+       once the last write-back of P7 has passed, sharing the entries' input bus (specification, state
+       pipeline).
+     - the pipeline model, and a workload with 40 transmit and 40 receive connections against the
+       caches of 8 entries and back-to-back cells on one connection, write-back figure at 8 or less. Counters 14 and 15 are
        checked at 8 or less in every run.
      - ``test=workload``, ``make model``
    * - R2
@@ -52,8 +53,9 @@ the protocol models (``make model``) or the check that covers the row, and says 
      - serious
      - Two transmit cells per port covered only about 2 us of host read latency. At 2.5 us a port fell to 79%
        of full rate.
-     - Full rate is required up to 4 us of latency. Each transmit FIFO holds three cells and the shaper runs
-       two cells ahead (specification, section Host read latency).
+     - Full rate is required up to 4 us of latency. Each transmit FIFO holds four cells, since three still
+       left gaps of 54 to 57 line cycles with single-cell PDUs at 4 us, and the shaper runs ahead by the free
+       places (specification, section Host read latency).
      - workload with the AXI model's read latency at 4 us
      - ``test=workload``
    * - R5
