@@ -35,7 +35,7 @@ set_design_rules -same_polarity
 link_design dubhe_sar
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_design_area
 report_cell_usage -flat
 report_wns

@@ -7,4 +7,12 @@ PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation and equivalence
 SIM_RUN = poppy sim
-EQUIV_RUN = eqcheck --config
+EQUIV_RUN = tools/equiv.sh
+
+# every tool above must be installed before a build starts
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
