@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# clk_core, which the tester also drives into clk_mgmt
-create_clock -name clk_core -period 50.0 [get_ports {clk_core clk_mgmt}]
+# clk_core, which every clock mux passes in shift mode, the one of clk_mgmt too
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 

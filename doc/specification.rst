@@ -791,7 +791,7 @@ Implementation
 ~~~~~~~~~~~~~~
 
 The dividers are flip-flops on the ``clk_core`` root with a synchronous reset from a ``sync_2ff`` of ``rst_n``.
-The test selects are ``clock_mux`` instances (u_mem_mux, u_line_mux) whose test input comes through a
+The test selects are ``clock_mux`` instances (u_mem_mux, u_line_mux, u_mgmt_mux) whose test input comes through a
 ``clock_delay`` matched to the divider. The phase enables come from copies of the dividers, so that no clock
 net is used as data. In test mode the synchronized resets are bypassed by the reset pins.
 
@@ -1157,7 +1157,8 @@ Test selects
 In shift mode each divided clock is ``clk_core`` through its select. The select's test input comes through a
 ``clock_delay`` cell matched to the divider's clock-to-output, so every tree keeps its functional insertion
 delay, and crossings balanced in functional mode stay balanced in shift. Without it the crossings showed about
-0.9 ns of skew in shift.
+0.9 ns of skew in shift. A third select, ``u_mgmt_mux``, passes the same delayed ``clk_core`` to the
+``clk_mgmt`` domain, so that every domain shifts from the ``clk_core`` pin.
 
 Divider reset
 -------------
@@ -1307,16 +1308,15 @@ Modes
    * - shift
      - constraints/shift.sdc
      - 1, 1
-     - every domain on ``clk_core`` at 20 MHz (50 ns), with ``clk_mgmt`` driven by the tester from the same
-       clock
+     - every domain on ``clk_core`` at 20 MHz (50 ns), ``clk_mgmt`` through its own select
 
-The design has full scan in 8 chains of about equal length, about 1,700 flip-flops each for the 13,500
-flip-flops of the block, so one load takes about 85 us at 20 MHz. The chains are stitched by location after
+The design has full scan in 8 chains of about equal length, 2,441 or 2,442 flip-flops each for the 19,530
+scan flip-flops of the block (runs/place-002), so one load takes about 122 us at 20 MHz. The chains are stitched by location after
 global placement between ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north edge. No chain ends on a
 synchronizer's first stage. The macros are not in the chains, and their wrapper registers are.
 
 ``scan_en`` is the test enable of all clock gates, so gated banks shift too. ``test_mode`` selects
-``clk_core`` for the divided clocks and takes the synchronized resets straight from the reset pins, so the
+``clk_core`` for the divided clocks and for ``clk_mgmt``, and takes the synchronized resets straight from the reset pins, so the
 flip-flops of the synchronizers can shift without resetting anything. A multicycle path is used only where a
 phase enable proves it, with an assertion in the testbench.
 

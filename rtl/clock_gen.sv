@@ -9,6 +9,7 @@ module clock_gen (
   output logic clk_mem,
   output logic clk_line,
   output logic utp_clk,
+  output logic clk_mgmt_muxed,
 
   output logic rst_core_n,
   output logic rst_mem_n,
@@ -105,6 +106,14 @@ module clock_gen (
     .clk_out (clk_line)
   );
 
+  // clk_mgmt takes clk_core in shift mode too, so every domain shifts from the clk_core pin
+  clock_mux u_mgmt_mux (
+    .clk0    (clk_mgmt),
+    .clk1    (clk_core_matched),
+    .select  (test_mode),
+    .clk_out (clk_mgmt_muxed)
+  );
+
   // forwarded line clock
   assign utp_clk = clk_line;
 
@@ -131,7 +140,7 @@ module clock_gen (
   );
 
   sync_2ff u_mgmt_reset_sync (
-    .clk   (clk_mgmt),
+    .clk   (clk_mgmt_muxed),
     .rst_n (mgmt_rst_n),
     .d     (1'b1),
     .q     (mgmt_sync_n)

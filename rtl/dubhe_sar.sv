@@ -92,6 +92,7 @@ module dubhe_sar #(
   // clocks and resets
   logic clk_mem;
   logic clk_line;
+  logic clk_mgmt_muxed;
   logic rst_core_n;
   logic rst_mem_n;
   logic rst_line_n;
@@ -335,6 +336,7 @@ module dubhe_sar #(
     .clk_mem            (clk_mem),
     .clk_line           (clk_line),
     .utp_clk            (utp_clk),
+    .clk_mgmt_muxed     (clk_mgmt_muxed),
     .rst_core_n         (rst_core_n),
     .rst_mem_n          (rst_mem_n),
     .rst_line_n         (rst_line_n),
@@ -851,7 +853,7 @@ module dubhe_sar #(
     .rst_n               (rst_n),
     .clk_core            (clk_core),
     .rst_core_n          (rst_core_n),
-    .clk_mgmt            (clk_mgmt),
+    .clk_mgmt            (clk_mgmt_muxed),
     .rst_mgmt_n          (rst_mgmt_n),
     .line_edge_next      (line_edge_next),
     .scan_en             (scan_en),
