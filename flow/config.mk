@@ -44,3 +44,18 @@ export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS ?= 0
+
+# clock tree
+# The tree is timed before repair, so the constraints are read again behind it for the port budgets.
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -30,13 +30,21 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/route_layers.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/cell_padding.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl flow/cell_padding.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl flow/antenna_repair.tcl flow/decap.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/async.sdc
 
-.PHONY: synth floorplan place check-floorplan signoff-early flow-images clean-flow
+.PHONY: synth floorplan place cts groute route final gds check-floorplan signoff-early flow-images route-images clean-flow
+.PHONY: clock-report utilization
 
 synth: $(FLOW_OUT)/synth/$(TOP).v
 floorplan: $(FLOW_OUT)/floorplan.def
-place: $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed_timing.rpt flow-images
+place: $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v $(FLOW_OUT)/placed_timing.rpt flow-images
+cts: $(FLOW_OUT)/cts.def
+groute: $(FLOW_OUT)/groute.def
+route: $(FLOW_OUT)/routed.def
+final: $(FLOW_OUT)/final.def
+gds: $(FLOW_OUT)/final.gds route-images
 
 # run-time SRAM views
 $(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.py
@@ -68,6 +76,34 @@ $(FLOW_OUT)/placed.def: $(FLOW_OUT)/floorplan.def $(PLACE_SCRIPTS)
 	$(ORFS_MAKE) do-place
 	ODB=$(ORFS_RESULTS)/3_place.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
+# clock tree, then setup and hold repair against the built tree
+$(FLOW_OUT)/cts.def: $(FLOW_OUT)/placed.def $(CTS_SCRIPTS) $(SDC_FILES)
+	$(ORFS_MAKE) do-cts
+	ODB=$(ORFS_RESULTS)/4_cts.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# global route, repair on its wires and antenna repair
+$(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def flow/global_route.tcl flow/antenna_repair.tcl
+	$(ORFS_MAKE) do-5_1_grt
+	ODB=$(ORFS_RESULTS)/5_1_grt.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# decap, detailed route and fill
+$(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def flow/decap.tcl
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# final database, netlist and extracted timing
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/routed.def
+	$(ORFS_MAKE) do-finish
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+# stream out, with the pin shapes drawn
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds_pins.py
+	$(ORFS_MAKE) do-gds
+	$(PYTHON) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@
+
+$(FLOW_OUT)/placed.v: $(FLOW_OUT)/placed.def flow/write_verilog.tcl
+	ODB=$(ORFS_RESULTS)/3_place.odb VERILOG=$@ $(PNR_RUN) flow/write_verilog.tcl
+
 $(FLOW_OUT)/placed_timing.rpt: $(FLOW_OUT)/placed.def
 	ODB=$(ORFS_RESULTS)/3_place.odb LIBS="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	    $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
@@ -79,8 +115,33 @@ check-floorplan: $(FLOW_OUT)/placed.def
 	NETLIST=$(FLOW_OUT)/synth/$(TOP).v PLACED=$(FLOW_OUT)/placed.def \
 	    LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
+# equivalence of the last CI netlist with the RTL
+.PHONY: equiv
+EQUIV_NETLIST ?= $(FLOW_OUT)/placed.v
+equiv: $(EQUIV_NETLIST) $(FLOW_OUT)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(SRAM_LIB)
+	THREADS=$(THREADS) $(EQUIV_RUN) $(FLOW_OUT)/equiv $(EQUIV_NETLIST) $(FLOW_OUT)/synth/stages $(RTL_LIST) \
+	    $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+
+# clock skew, insertion delay and crossing skew, one session for each mode and corner; SPEF_DIR may name
+# the folder of extracted parasitics (CORNER.spef), else wires are estimated from the placement
+CLOCK_DEF ?= $(FLOW_OUT)/final.def
+CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(FLOW_OUT)/clocks/$(mode)_$(corner).rpt))
+clock-report: $(CLOCK_REPORTS)
+$(CLOCK_REPORTS): $(FLOW_OUT)/clocks/%.rpt: $(CLOCK_DEF) scripts/clock_report.tcl
+	mkdir -p $(dir $@)
+	DEF=$(CLOCK_DEF) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SRAM_LIB=$(SRAM_LIB) SPEF_DIR=$(SPEF_DIR) \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $@.log 2>&1; \
+	    status=$$?; grep -E "^(clock_report|tree|crossing)" $@.log; \
+	    if [ $$status -eq 0 ]; then mv $@.log $@; fi; exit $$status
+
+# utilization and aspect ratio of the final layout
+utilization: $(FLOW_OUT)/final.def
+	DEF=$(FLOW_OUT)/final.def LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" NETLIST=$(FLOW_OUT)/synth/$(TOP).v \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
 signoff-early: $(FLOW_OUT)/placed.def
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/placed.def
+	signoff run signoff/$(TOP).toml -D build=$(abspath $(BUILD)) --early $(FLOW_OUT)/placed.def
 
 # pictures
 flow-images: $(FLOW_OUT)/placed.def
@@ -88,6 +149,12 @@ flow-images: $(FLOW_OUT)/placed.def
 	    IMAGE=$(FLOW_OUT)/floorplan.png $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/placed.def IMAGE_GRID=0 \
 	    IMAGE=$(FLOW_OUT)/placed.png $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl
+
+route-images: $(FLOW_OUT)/final.def
+	for nets in all clock; do \
+	    QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/final.def IMAGE_NETS=$$nets \
+	        IMAGE=$(FLOW_OUT)/routed_$$nets.png $(OPENROAD) -no_init -no_splash -exit flow/route_image.tcl || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

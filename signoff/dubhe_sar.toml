@@ -1,10 +1,14 @@
 include = "signoff/dubhe_sar.limits.toml"
 design = "design.json"
 
+# the build folder, which a run elsewhere gives with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dubhe_sar/synth/dubhe_sar.v"
-def = "build/dubhe_sar/final.def"
-gds = "build/dubhe_sar/final.gds"
+synth = "$build/dubhe_sar/synth/dubhe_sar.v"
+def = "$build/dubhe_sar/final.def"
+gds = "$build/dubhe_sar/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,8 +20,8 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = { slow = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+lef = "$build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "$build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "$build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[timing.macro_pin]]
 name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
@@ -45,6 +49,36 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_awburst", "axi_arsize", "axi_awsize"]
+reason = "every burst is INCR and every beat carries 8 bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid"]
+reason = "every write uses ID 0, so that the slave completes writes in order"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wstrb"]
+reason = "payload and descriptor writes are whole 8-byte beats"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "with one write ID the response ID carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "no exclusive access is made, so only bit 1 tells an error (SLVERR or DECERR) from OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores the two low bits"
 
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,112 @@
+source [file join $::env(PROJECT_DIR) flow cell_padding.tcl]
+
+# dividers at the root
+# The divider flops and the delay cell matched to them drive the clock muxes. They move off the clk_core
+# net onto a buffer of their own at the pin, which the tree builder leaves alone, so that clk_mem and
+# clk_line start from the root of clk_core rather than from one of its leaves.
+set block [ord::get_db_block]
+set root_loads {}
+foreach mux [$block getInsts] {
+    if {![string match *_mux.u_cell [$mux getName]]} continue
+    foreach input {A0 A1} {
+        foreach iterm [[[$mux findITerm $input] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach pin {CLK A} {
+                set load [$driver findITerm $pin]
+                if {$load ne "NULL"} {
+                    dict set root_loads [$driver getName] $load
+                    break
+                }
+            }
+        }
+    }
+}
+if {[dict size $root_loads] != 3} {
+    utl::error FLW 941 "expected two dividers and the matched delay on the clock muxes, found [dict keys $root_loads]"
+}
+
+# The nets from the dividers and the matched delay into the muxes get no tree. Left free, the tree builder
+# strung buffers on the matched delay's net to balance the mux inputs, and shift mode lost 1.9 ns against
+# functional mode. A net from a port (clk_mgmt) keeps its buffers.
+foreach mux [$block getInsts] {
+    if {![string match *_mux.u_cell [$mux getName]]} continue
+    foreach input {A0 A1} {
+        set net [[$mux findITerm $input] getNet]
+        if {[llength [$net getBTerms]] == 0} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
+# The port net gets no tree of its own. It drives a buffer for the dividers and the matched delay, and a
+# delay cell of the kind that matches the dividers in shift mode, behind which the tree of clk_core is
+# built. That delay stands for the divider's clock-to-output and mux, so the clk_core tree reaches the
+# crossing registers together with the divided trees.
+set clk_core [[$block findBTerm clk_core] getNet]
+proc root_buffer {name master net_name loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $net
+        $inst setDoNotTouch $kept
+    }
+    return $buffer
+}
+set tree_loads {}
+foreach iterm [$clk_core getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact [dict values $root_loads] $iterm] < 0} { lappend tree_loads $iterm }
+}
+set divider_root [root_buffer clock_divider_root sky130_fd_sc_hd__clkbuf_8 clk_core_dividers [dict values $root_loads]]
+set tree_root [root_buffer clock_tree_root sky130_fd_sc_hd__clkbuf_16 clk_core_tree $tree_loads]
+set tree_delay [root_buffer clock_tree_delay sky130_fd_sc_hd__clkdlybuf4s50_2 clk_core_delayed [list [$tree_root findITerm A]]]
+[$divider_root findITerm A] connect $clk_core
+[$tree_delay findITerm A] connect $clk_core
+foreach buffer [list $divider_root $tree_delay] {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+}
+$clk_core setDoNotTouch 1
+
+# the root cells join the clock generator beside the pin
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set group [[[lindex [dict values $root_loads] 0] getInst] getGroup]
+foreach {buffer offset} [list $divider_root 30 $tree_delay 40 $tree_root 20] {
+    $buffer setLocation [expr {[[$block getCoreArea] xMax] - $offset * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+        $group addInst $buffer
+    }
+}
+
+# forwarded clock
+# The utp_clk port moves off the clk_line root net behind a buffer beside the pin. The tree builder times
+# the buffer like a register, so the forwarded clock leaves with the line registers' clock, also in shift
+# mode, where the port is timed as an output against the clk_core registers.
+set forwarded [$block findBTerm utp_clk]
+set line_net [$forwarded getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] utp_clk_buffer]
+set port_net [odb::dbNet_create $block utp_clk_port]
+$port_net setSigType CLOCK
+$forwarded disconnect
+$forwarded connect $port_net
+[$port_buffer findITerm A] connect $line_net
+[$port_buffer findITerm X] connect $port_net
+$port_buffer setDoNotTouch 1
+$port_net setDoNotTouch 1
+set utp_pin [[lindex [$forwarded getBPins] 0] getBBox]
+$port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 5 * $dbu}] [expr {([$utp_pin yMin] + [$utp_pin yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+
+global_connect
+detailed_placement
+utl::report "dividers at the root: [dict keys $root_loads]"

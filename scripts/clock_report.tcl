@@ -1,0 +1,156 @@
+# The latency at a pin is the mean of its early and late arrival, counted from the clk_core or clk_mgmt pin.
+# A tree is named by what its clock pins trace back to: the clk_core pin, a clock mux or the clk_mgmt pin.
+
+set skew_limit 0.6
+set insertion_limit 3.5
+set crossing_limit 0.6
+
+proc fail {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+
+foreach name {DEF LEFS MODE CORNER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set libraries {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+if {![dict exists $libraries $::env(CORNER)]} { fail "corner $::env(CORNER) is not one of [dict keys $libraries]" }
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__[dict get $libraries $::env(CORNER)].lib
+set sdc constraints/$::env(MODE).sdc
+foreach file [concat $::env(DEF) $::env(LEFS) $::env(SRAM_LIB) $cell_lib $sdc] {
+    if {![file readable $file]} { fail "$file can't be read" }
+}
+
+# design and timing
+foreach lef $::env(LEFS) { read_lef $lef }
+read_liberty $cell_lib
+read_liberty $::env(SRAM_LIB)
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $sdc
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    set spef $::env(SPEF_DIR)/[dict get $libraries $::env(CORNER)].spef
+    if {![file readable $spef]} { fail "$spef can't be read" }
+    read_spef $spef
+    set parasitics "extracted ($spef)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# tree of each net, traced back through buffers, inverters and clock gates
+set block [ord::get_db_block]
+set trees {}
+proc tree_of {net} {
+    global trees
+    if {[dict exists $trees [$net getName]]} { return [dict get $trees [$net getName]] }
+    set tree ""
+    foreach bterm [$net getBTerms] {
+        switch [$bterm getName] { clk_core { set tree core } clk_mgmt { set tree mgmt } }
+    }
+    foreach iterm [$net getITerms] {
+        if {$tree ne "" || ![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match *u_mem_mux.u_cell [$driver getName]]} {
+            set tree mem
+        } elseif {[string match *u_line_mux.u_cell [$driver getName]]} {
+            set tree line
+        } elseif {[string match *u_mgmt_mux.u_cell [$driver getName]]} {
+            set tree mgmt
+        } else {
+            foreach pin {A CLK} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    set tree [tree_of [$input getNet]]
+                    break
+                }
+            }
+        }
+    }
+    dict set trees [$net getName] $tree
+    return $tree
+}
+
+# sinks: register and macro clock pins, less the dividers, whose output is a clock
+set latency {}
+set tree_pins {}
+foreach pin [all_registers -clock_pins] {
+    set skip 0
+    foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[string match *_mux.u_cell [[$load getInst] getName]]} { set skip 1 }
+        }
+    }
+    if {$skip} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { fail "[get_full_name $pin] has no clock arrival" }
+    set tree [tree_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$tree eq ""} { fail "the clock of [get_full_name $pin] traces back to no clock source" }
+    set name [get_full_name $pin]
+    dict set latency $name [expr {($early + $late) / 2.0}]
+    dict set tree_pins $name $tree
+    dict lappend members $tree [dict get $latency $name]
+    dict lappend member_pins $tree $name
+}
+
+set misses 0
+puts "clock_report: $::env(MODE) at $::env(CORNER), parasitics $parasitics"
+foreach tree {core mem line mgmt} {
+    if {![dict exists $members $tree]} continue
+    set values [dict get $members $tree]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set earliest [lindex [dict get $member_pins $tree] [lsearch -exact $values $low]]
+    set latest [lindex [dict get $member_pins $tree] [lsearch -exact $values $high]]
+    set skew [expr {$high - $low}]
+    set verdict [expr {$skew <= $skew_limit && $high <= $insertion_limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr misses }
+    puts [format "tree %-5s %6d sinks  latency %5.2f to %5.2f ns  skew %5.2f (limit %.1f)  insertion %5.2f (limit %.1f)  %s" \
+        $tree [llength $values] $low $high $skew $skew_limit $high $insertion_limit $verdict]
+    puts "    earliest $earliest, latest $latest"
+}
+
+# crossings between the clk_core tree and the divided trees, from the worst setup and hold path to each end
+set crossing {}
+foreach delay {max min} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set target [$path_end target_clk_path]
+        if {$target eq "NULL" || $target eq ""} continue
+        set capture [get_full_name [$target pin]]
+        set launch ""
+        foreach pin [[$path_end path] pins] {
+            if {[dict exists $tree_pins [get_full_name $pin]]} {
+                set launch [get_full_name $pin]
+                break
+            }
+        }
+        if {$launch eq "" || ![dict exists $tree_pins $capture]} continue
+        set pair [lsort [list [dict get $tree_pins $launch] [dict get $tree_pins $capture]]]
+        if {"core" ni $pair || [llength [lsort -unique $pair]] == 1 || "mgmt" in $pair} continue
+        set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
+        set key [join $pair -]
+        if {![dict exists $crossing $key] || $skew > [lindex [dict get $crossing $key] 0]} {
+            dict set crossing $key [list $skew $launch $capture]
+        }
+        dict incr pairs $key
+    }
+}
+foreach key {core-mem core-line} {
+    if {![dict exists $crossing $key]} {
+        puts "crossing $key: no path found"
+        incr misses
+        continue
+    }
+    lassign [dict get $crossing $key] skew launch capture
+    set verdict [expr {$skew <= $crossing_limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr misses }
+    puts [format "crossing %-9s %6d ends  skew %5.2f ns (limit %.1f), %s to %s  %s" $key [dict get $pairs $key] \
+        $skew $crossing_limit $launch $capture $verdict]
+}
+
+if {$misses} { fail "$misses figures over their limits" }
+puts "clock_report: pass"
