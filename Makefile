@@ -10,7 +10,7 @@ THREADS ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help test test-function test-flow lock bench mutants model images
+.PHONY: help test test-function test-flow lock bench mutants model images signoff
 
 help:
 	@echo "make test      checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -38,6 +38,16 @@ test-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early
+
+# the whole flow to GDS, the full sign-off and the project's own checks; each step runs even when
+# an earlier one fails, and the target fails if any did
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
+	$(MAKE) utilization || status=1; \
+	exit $$status
 
 # small pictures for the documents, made from the flow's own pictures
 images: $(BUILD)/$(TOP)/placed.png

@@ -36,3 +36,39 @@ marks a figure the stage does not produce.
      - 0.097 placement, 24 edges at global route
      - \-
      - 60,464 cells, 48.37% of the core
+   * - `place-002 <place-002.rst>`_
+     - 9e6b910
+     - detailed placement, equivalence
+     - 0.00 (worst +1.03)
+     - 0.00
+     - -0.54 (ideal clocks)
+     - 0.094 placement
+     - \-
+     - 54,083 cells, 48.54% of the core
+   * - `cts-000 <cts-000.rst>`_
+     - 66b4ad4
+     - clock tree, stopped
+     - \-
+     - \-
+     - -4.65
+     - \-
+     - \-
+     - \-
+   * - `route-002 <route-002.rst>`_
+     - 66b4ad4
+     - GDS, full sign-off
+     - +0.45 (func, ss)
+     - 0.00 (func)
+     - -2.30 (shift, ss)
+     - none after detailed route
+     - 0
+     - 49.7% placement check
+   * - `route-006 <route-006.rst>`_
+     - 01cb281
+     - GDS, no sign-off run
+     - +0.21 (flow)
+     - 0.00
+     - +0.10 (flow)
+     - none after detailed route
+     - 0 (router)
+     - 48.14% final cells
