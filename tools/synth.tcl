@@ -1,4 +1,6 @@
 # gatesyn script: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC LIB.. -- LEF..
+# With UNIT_REPORT set it keeps every module and only counts the cells of each unit, and CACHE_ENTRIES
+# then sets the top's parameter.
 lassign $argv out_dir file_list sdc
 set rest [lrange $argv 3 end]
 set split [lsearch -exact $rest --]
@@ -25,7 +27,15 @@ set sources {}
 foreach line [split [string trim [read [open $file_list]]] \n] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
-read_rtl -top dubhe_sar $sources
+set unit_report [info exists ::env(UNIT_REPORT)]
+if {$unit_report && [info exists ::env(CACHE_ENTRIES)]} {
+    read_rtl -parameter CACHE_ENTRIES=$::env(CACHE_ENTRIES) -top dubhe_sar $sources
+} else {
+    read_rtl -top dubhe_sar $sources
+}
+if {$unit_report} {
+    set_keep_hierarchy -all
+}
 
 # every register of the text keeps its own flip-flop, so sign-off can pair them
 set_register_policy keep
@@ -35,11 +45,17 @@ set_design_rules -same_polarity
 link_design dubhe_sar
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $out_dir/stages
-report_design_area
-report_cell_usage -flat
-report_wns
-report_tns
-report_checks -path_count 3 -digits 3
+if {$unit_report} {
+    synthesize -effort medium
+    report_design_area
+    report_cell_usage
+} else {
+    synthesize -effort medium -stages $out_dir/stages
+    report_design_area
+    report_cell_usage -flat
+    report_wns
+    report_tns
+    report_checks -path_count 3 -digits 3
 
-write_netlist -flat $out_dir/dubhe_sar.v
+    write_netlist -flat $out_dir/dubhe_sar.v
+}
