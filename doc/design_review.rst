@@ -105,7 +105,8 @@ the protocol models (``make model``) or the check that covers the row, and says 
        double-width routing, ungated macro registers at the strip end of each channel, and a stage-by-stage
        derivation (specification, section Insertion delay of clk_mem).
      - clock-tree report of insertion delay, skew and crossing skew at ss, tt and ff
-     - not yet run: the clock tree has not been built
+     - runs/route-002 and runs/route-006: run, and missed at ss (insertion 4.2 to 5.9 ns against 3.5; tt and
+       ff meet it), so the designed clk_mem trunk is still to come
    * - R10
      - minor
      - 512 keys in two ways of 512 sets left about 31 inserts with both candidate sets full.
@@ -135,7 +136,7 @@ the protocol models (``make model``) or the check that covers the row, and says 
      - Channels are sized from the LEF faces (about 164, 70, and 35 to 72 nets), and a 30 um west gap carries
        the wrapped nets on met2.
      - global route overflow and the floorplan check in CI
-     - not yet run: no flow run is recorded
+     - runs/place-002 (floorplan check in CI, 19 of 19) and runs/route-002 (no overflow after detailed route)
    * - R14
      - minor
      - The cost per cache entry and the accepted range did not add up. The range moved 6,400 cells either way
@@ -143,14 +144,15 @@ the protocol models (``make model``) or the check that covers the row, and says 
      - About 750 cells per entry pair, a range of about 6,000 cells down and 3,000 up, and about 11,000
        ``clk_core`` endpoints.
      - the first synthesis's cell count by unit
-     - not yet run: only a trial synthesis outside the flow exists
+     - runs/synth-001
    * - R15
      - minor
      - In shift mode the selects bypassed the divider's clock-to-output of 0.8 to 0.9 ns, so crossings
        balanced in functional mode showed about 0.9 ns of skew in shift.
      - Each select's test input passes through a delay cell matched to the divider.
      - crossing-skew script in shift mode at ss and ff
-     - not yet run: the script is not yet written
+     - scripts/clock_report.tcl in shift mode: 0.51 and 0.46 ns in runs/route-002; not yet run on the
+       current layout
    * - C1
      - serious
      - A connection sending single-cell PDUs back to back needed one descriptor read per PDU. With 4 us of
