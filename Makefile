@@ -9,6 +9,8 @@ THREADS ?= 4
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/scan_sim.mk
+-include scripts/xcheck.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff
 
@@ -18,6 +20,8 @@ help:
 	@echo "make model     protocol models (not in CI)"
 	@echo "make place     synthesis, floorplan, placement"
 	@echo "make signoff   the whole flow to GDS and the full sign-off"
+	@echo "make xcheck    four-state reset check of the RTL (xcheck-netlist: of the routed netlist)"
+	@echo "make scan-sim  scan shift through every chain of the routed netlist"
 
 lock:
 	signoff lock
@@ -34,7 +38,7 @@ model:
 # what CI runs: the function checks, then the flow through placement with its checks
 test: test-function test-flow
 
-test-function:
+test-function: xcheck
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early
@@ -47,6 +51,8 @@ signoff: gds
 	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xcheck xcheck-netlist || status=1; \
 	exit $$status
 
 # small pictures for the documents, made from the flow's own pictures
