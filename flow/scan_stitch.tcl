@@ -3,7 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set band [expr {50.0 * $dbu}]
 
-# the clock port behind a register, through buffers, inverters and clock gates
+# the clock port behind a register, through buffers, inverters, clock gates and the functional input of
+# a clock mux
 proc clock_source {inst} {
     set iterm [$inst findITerm CLK]
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -16,7 +17,7 @@ proc clock_source {inst} {
         }
         if {$driver eq ""} { return "" }
         set iterm ""
-        foreach pin {A CLK} {
+        foreach pin {A CLK A0} {
             if {[$driver findITerm $pin] ne "NULL"} { set iterm [$driver findITerm $pin]; break }
         }
         if {$iterm eq ""} { return [$driver getName] }
