@@ -64,12 +64,19 @@ set tree_loads {}
 foreach iterm [$clk_core getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact [dict values $root_loads] $iterm] < 0} { lappend tree_loads $iterm }
 }
-set divider_root [root_buffer clock_divider_root sky130_fd_sc_hd__clkbuf_8 clk_core_dividers [dict values $root_loads]]
+set designed [expr {[info exists ::env(CLOCK_TREES)] && $::env(CLOCK_TREES) eq "designed"}]
 set tree_root [root_buffer clock_tree_root sky130_fd_sc_hd__clkbuf_16 clk_core_tree $tree_loads]
-set tree_delay [root_buffer clock_tree_delay sky130_fd_sc_hd__clkdlybuf4s50_2 clk_core_delayed [list [$tree_root findITerm A]]]
-[$divider_root findITerm A] connect $clk_core
-[$tree_delay findITerm A] connect $clk_core
-foreach buffer [list $divider_root $tree_delay] {
+set root_cells {}
+if {!$designed} {
+    set divider_root [root_buffer clock_divider_root sky130_fd_sc_hd__clkbuf_8 clk_core_dividers [dict values $root_loads]]
+    set tree_delay [root_buffer clock_tree_delay sky130_fd_sc_hd__clkdlybuf4s50_2 clk_core_delayed [list [$tree_root findITerm A]]]
+    [$divider_root findITerm A] connect $clk_core
+    [$tree_delay findITerm A] connect $clk_core
+    set root_cells [list $divider_root $tree_delay]
+} else {
+    [$tree_root findITerm A] connect $clk_core
+}
+foreach buffer $root_cells {
     $buffer setDoNotTouch 1
     [[$buffer findITerm X] getNet] setDoNotTouch 1
 }
@@ -80,7 +87,11 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
 set group [[[lindex [dict values $root_loads] 0] getInst] getGroup]
-foreach {buffer offset} [list $divider_root 30 $tree_delay 40 $tree_root 20] {
+set placements [list $tree_root 20]
+if {!$designed} {
+    lappend placements $divider_root 30 $tree_delay 40
+}
+foreach {buffer offset} $placements {
     $buffer setLocation [expr {[[$block getCoreArea] xMax] - $offset * $dbu}] $pin_y
     $buffer setPlacementStatus PLACED
     if {$group ne "NULL"} {
@@ -106,6 +117,10 @@ $port_net setDoNotTouch 1
 set utp_pin [[lindex [$forwarded getBPins] 0] getBBox]
 $port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 5 * $dbu}] [expr {([$utp_pin yMin] + [$utp_pin yMax]) / 2}]
 $port_buffer setPlacementStatus PLACED
+
+if {$designed} {
+    source [file join $::env(PROJECT_DIR) flow clock_designed.tcl]
+}
 
 global_connect
 detailed_placement

@@ -30,7 +30,15 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/route_layers.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/cell_padding.tcl
-CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl flow/cell_padding.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/clock_designed.tcl flow/clock_build.tcl flow/post_cts.tcl flow/cell_padding.tcl
+
+# clock trees: the stock tree builder, or CLOCK_TREES=designed for trees built level by level by
+# flow/clock_build.tcl, which the builder then only keeps
+CLOCK_TREES ?= stock
+export CLOCK_TREES
+ifeq ($(CLOCK_TREES),designed)
+export CTS_ARGS = -keep_tree -apply_ndr none
+endif
 ROUTE_SCRIPTS := flow/global_route.tcl flow/antenna_repair.tcl flow/decap.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/async.sdc
 
