@@ -42,7 +42,8 @@ endif
 ROUTE_SCRIPTS := flow/global_route.tcl flow/antenna_repair.tcl flow/decap.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/async.sdc
 
-.PHONY: synth floorplan place cts groute route final gds check-floorplan signoff-early flow-images route-images clean-flow
+.PHONY: synth floorplan place cts groute route final gds check-floorplan signoff-early flow-images route-images congestion-image
+.PHONY: clean-flow
 .PHONY: clock-report utilization
 
 synth: $(FLOW_OUT)/synth/$(TOP).v
@@ -52,7 +53,7 @@ cts: $(FLOW_OUT)/cts.def
 groute: $(FLOW_OUT)/groute.def
 route: $(FLOW_OUT)/routed.def
 final: $(FLOW_OUT)/final.def
-gds: $(FLOW_OUT)/final.gds route-images
+gds: $(FLOW_OUT)/final.gds route-images congestion-image
 
 # run-time SRAM views
 $(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.py
@@ -157,6 +158,12 @@ flow-images: $(FLOW_OUT)/placed.def
 	    IMAGE=$(FLOW_OUT)/floorplan.png $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/placed.def IMAGE_GRID=0 \
 	    IMAGE=$(FLOW_OUT)/placed.png $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl
+
+# routing congestion of a global route on the clock-tree database, with the flow's capacity
+congestion-image: $(FLOW_OUT)/cts.def
+	PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/cts.def \
+	    IMAGE=$(FLOW_OUT)/congestion.png REPORT=$(FLOW_OUT)/congestion.rpt $(OPENROAD) -no_init -no_splash -exit \
+	    flow/congestion_image.tcl
 
 route-images: $(FLOW_OUT)/final.def
 	for nets in all clock; do \
