@@ -100,12 +100,18 @@ foreach {buffer offset} $placements {
 }
 
 # forwarded clock
-# The utp_clk port moves off the clk_line root net behind a buffer beside the pin. The tree builder times
-# the buffer like a register, so the forwarded clock leaves with the line registers' clock, also in shift
-# mode, where the port is timed as an output against the clk_core registers.
+# The utp_clk port moves off the clk_line root net behind a delay cell beside the pin. The tree builder
+# times the cell like a register, so the forwarded clock leaves with the line registers' clock, also in
+# shift mode, where the port is timed as an output against the clk_core registers. There a clock buffer
+# left it 0.23 ns short of output hold at ss (route-005), and the shorter delay cell 0.06 ns at ff
+# (route-007), so the cell is the slowest delay buffer.
 set forwarded [$block findBTerm utp_clk]
 set line_net [$forwarded getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] utp_clk_buffer]
+
+# the root net keeps the port's name otherwise, and a reader that joins nets by name to ports then sees
+# the select and the delay cell drive the port together
+$line_net rename clk_line_root
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1] utp_clk_buffer]
 set port_net [odb::dbNet_create $block utp_clk_port]
 $port_net setSigType CLOCK
 $forwarded disconnect

@@ -30,7 +30,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/route_layers.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/cell_padding.tcl
-CTS_SCRIPTS := flow/clock_tree.tcl flow/clock_designed.tcl flow/clock_build.tcl flow/post_cts.tcl flow/cell_padding.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/clock_designed.tcl flow/clock_build.tcl flow/post_cts.tcl flow/modes.tcl flow/cell_padding.tcl
 
 # clock trees: the stock tree builder, or CLOCK_TREES=designed for trees built level by level by
 # flow/clock_build.tcl, which the builder then only keeps
@@ -91,7 +91,7 @@ $(FLOW_OUT)/cts.def: $(FLOW_OUT)/placed.def $(CTS_SCRIPTS) $(SDC_FILES)
 	ODB=$(ORFS_RESULTS)/4_cts.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # global route, repair on its wires and antenna repair
-$(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def flow/global_route.tcl flow/antenna_repair.tcl
+$(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def flow/global_route.tcl flow/modes.tcl flow/antenna_repair.tcl $(SDC_FILES)
 	$(ORFS_MAKE) do-5_1_grt
 	ODB=$(ORFS_RESULTS)/5_1_grt.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 

@@ -1,9 +1,7 @@
 # port budgets against the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join $::env(PROJECT_DIR) flow modes.tcl]
 
-# setup and hold repair at both corners
+# setup and hold repair at both corners in both modes
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
