@@ -48,7 +48,7 @@ test-flow: place check-floorplan equiv signoff-early
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \

@@ -252,6 +252,16 @@ divider 0.5 to 0.8 ns, clock mux 0.5 ns, 0.4 ns per mm of buffered trunk, leaf
 the cells it places, and the floorplan changes (narrower port 0 channels, or the
 clock generator moved towards the column) if the trunk can't meet 3.5 ns.
 
+The trunk is not built as planned yet. The stock tree builder takes clk_mem
+through about ten buffers after the select and delays it to meet clk_core, whose own
+tree is 10 to 13 buffers deep, so clk_mem arrives 5.1 to 5.7 ns after the
+``clk_core`` pin at ss. Trees built level by level with inverters above the
+clock gates (``CLOCK_TREES=designed``) took this to 3.9 to 4.7 ns, but left
+clk_mem 1.6 ns off clk_core at the crossings (runs/cts-001). The wrapper
+registers spread through the strip rather than standing at the channel ends,
+so clk_mem has 94 leaf clusters instead of about 12, and that is the next
+change to make.
+
 Power grid
 ----------
 
