@@ -55,7 +55,14 @@ signoff: gds
 	$(MAKE) xcheck xcheck-netlist || status=1; \
 	exit $$status
 
-# small pictures for the documents, made from the flow's own pictures
-images: $(BUILD)/$(TOP)/placed.png
+# small pictures for the documents and run records, made from the flow's own pictures; RUN names the
+# record (make images RUN=route-008)
+RUN ?= latest
+images:
 	mkdir -p doc/images
-	convert $(BUILD)/$(TOP)/placed.png -resize 30% -colors 32 doc/images/placed.png
+	for picture in routed_all routed_clock congestion; do \
+	    test -f $(BUILD)/$(TOP)/$$picture.png || { echo "missing $(BUILD)/$(TOP)/$$picture.png"; exit 1; }; \
+	done
+	convert $(BUILD)/$(TOP)/routed_all.png -resize 30% -colors 32 doc/images/$(RUN).png
+	convert $(BUILD)/$(TOP)/routed_clock.png -resize 30% -colors 32 doc/images/clock-$(RUN:route-%=%).png
+	convert $(BUILD)/$(TOP)/congestion.png -resize 30% -colors 32 doc/images/congestion-$(RUN:route-%=%).png

@@ -72,3 +72,30 @@ marks a figure the stage does not produce.
      - none after detailed route
      - 0 (router)
      - 48.14% final cells
+   * - `cts-001 <cts-001.rst>`_
+     - 7287bea, b0a1240
+     - clock tree alone, seven trials
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - insertion 4.2 to 6.4 ns at ss
+   * - route-007 (in `route-008 <route-008.rst>`_)
+     - between a5b1407 and a84d182
+     - GDS, sign-off stopped after LVS
+     - +0.18 (flow)
+     - 0.00
+     - -0.17 (shift, ff)
+     - none after detailed route
+     - 0 (router)
+     - \-
+   * - `route-008 <route-008.rst>`_
+     - c7d0ed0
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.475 (func, ss)
+     - 0.00
+     - +0.075 (both modes, ff)
+     - 290 edges at global route, none after
+     - 0
+     - 61,966 cells, 49.23% of the core
