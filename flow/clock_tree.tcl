@@ -124,6 +124,28 @@ set utp_pin [[lindex [$forwarded getBPins] 0] getBBox]
 $port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 5 * $dbu}] [expr {([$utp_pin yMin] + [$utp_pin yMax]) / 2}]
 $port_buffer setPlacementStatus PLACED
 
+# clk_line delay
+# The clk_line tree is two to three levels shallower than the clk_core tree, and the builder does not
+# delay it to meet clk_core at the crossings once skew is bounded (1.7 ns apart at ss). Two delay cells
+# behind the select, beside it at the pin, make up about 1.5 ns at ss.
+if {!$designed} {
+    set line_root [[[$block findInst u_clocks.u_line_mux.u_cell] findITerm X] getNet]
+    set line_loads [lmap iterm [$line_root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set second [root_buffer clock_line_delay_2 sky130_fd_sc_hd__clkdlybuf4s25_2 clk_line_delayed $line_loads]
+    set first [root_buffer clock_line_delay_1 sky130_fd_sc_hd__clkdlybuf4s50_2 clk_line_between [list [$second findITerm A]]]
+    [$first findITerm A] connect $line_root
+    foreach {delay offset} [list $first 50 $second 60] {
+        $delay setLocation [expr {[[$block getCoreArea] xMax] - $offset * $dbu}] $pin_y
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        if {$group ne "NULL"} {
+            $group addInst $delay
+        }
+    }
+    $line_root setDoNotTouch 1
+    [[$first findITerm X] getNet] setDoNotTouch 1
+}
+
 if {$designed} {
     source [file join $::env(PROJECT_DIR) flow clock_designed.tcl]
 }

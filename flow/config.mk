@@ -51,7 +51,9 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Left free, the builder spends skew on timing and left clk_line 0.9 ns off clk_core at the crossings
+# (route-008); bounded, it balances every tree within 0.4 ns, its routing reserve included.
+export CTS_ARGS ?= -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -max_skew 0.4
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
