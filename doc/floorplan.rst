@@ -260,7 +260,9 @@ clock gates (``CLOCK_TREES=designed``) took this to 3.9 to 4.7 ns, but left
 clk_mem 1.6 ns off clk_core at the crossings (runs/cts-001). The wrapper
 registers spread through the strip rather than standing at the channel ends,
 so clk_mem has 94 leaf clusters instead of about 12, and that is the next
-change to make.
+change to make. The flow bounds the stock builder's skew to 0.4 ns and delays
+clk_line by two delay cells behind its select, which balances the divided
+trees against clk_core at the crossings (runs/route-009).
 
 Power grid
 ----------

@@ -99,3 +99,12 @@ marks a figure the stage does not produce.
      - 290 edges at global route, none after
      - 0
      - 61,966 cells, 49.23% of the core
+   * - `route-009 <route-009.rst>`_
+     - 3cb39ba
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.639 (func, ss)
+     - 0.00
+     - +0.077 (func, ff)
+     - 285 edges at global route, none after
+     - 0
+     - 61,186 cells, 49.07% of the core
