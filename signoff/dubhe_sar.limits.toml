@@ -105,3 +105,9 @@ max = 8
 [[goal]]
 figure = "bench_workload_cells_min_stream"
 min = 100
+
+# Frozen outline: the core that 45% utilization of the synthesized cells and the ten SRAMs gives at 3.5:1,
+# 1483.04 x 5189.76 um, and the die around it, 1491.28 x 5199.48 um = 7.754 mm2, rounded up.
+[[goal]]
+figure = "die_area_um2"
+max = 7760000
