@@ -7,6 +7,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 4
 
+include flow/content.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/scan_sim.mk

@@ -56,15 +56,16 @@ final: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds route-images congestion-image
 
 # run-time SRAM views
-$(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.py
+$(SRAM_LEF) $(SRAM_LIB) &: $(call content,sram-views,flow/sram_views.py,SRAM_KIT SRAM)
 	$(PYTHON) flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(MACRO_VIEWS)
 
 # synthesis
-$(FLOW_OUT)/synth/files.f: design.json
+$(FLOW_OUT)/synth/files.f: $(call content,files,design.json)
 	mkdir -p $(dir $@)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
 
-$(FLOW_OUT)/synth/$(TOP).v: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(FLOW_OUT)/synth/$(TOP).v: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF) $(call content,synth,$(RTL_FILES) \
+    $(filter-out constraints/shift.sdc,$(SDC_FILES)) tools/synth.tcl,SYNTH_RUN CELL_LIB TECH_LEF CELL_LEF)
 	mkdir -p $(dir $@)
 	THREADS=$(THREADS) $(SYNTH_RUN) $(dir $@) $(RTL_LIST) constraints/func.sdc \
 	    $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) -- $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
@@ -72,7 +73,7 @@ $(FLOW_OUT)/synth/$(TOP).v: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tc
 	grep -E "FLOW-04[0-9]|^area" $(dir $@)synth.log
 
 # floorplan: outline, macro column, pins, scan flops, taps and grid
-$(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/synth/$(TOP).v $(FLOW_SCRIPTS)
+$(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/synth/$(TOP).v $(call content,floorplan,$(FLOW_SCRIPTS),FLOW_HOME PDK_ROOT PNR_EXE)
 	rm -rf $(ORFS_RESULTS) $(ORFS_OUT)/logs
 	mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_OUT)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
@@ -81,22 +82,23 @@ $(FLOW_OUT)/floorplan.def: $(FLOW_OUT)/synth/$(TOP).v $(FLOW_SCRIPTS)
 	ODB=$(ORFS_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # placement: global placement, scan stitch, repair, detailed placement
-$(FLOW_OUT)/placed.def: $(FLOW_OUT)/floorplan.def $(PLACE_SCRIPTS)
+$(FLOW_OUT)/placed.def: $(FLOW_OUT)/floorplan.def $(call content,place,$(PLACE_SCRIPTS))
 	$(ORFS_MAKE) do-place
 	ODB=$(ORFS_RESULTS)/3_place.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # clock tree, then setup and hold repair against the built tree
-$(FLOW_OUT)/cts.def: $(FLOW_OUT)/placed.def $(CTS_SCRIPTS) $(SDC_FILES)
+$(FLOW_OUT)/cts.def: $(FLOW_OUT)/placed.def $(call content,cts,$(CTS_SCRIPTS) $(SDC_FILES),CLOCK_TREES CTS_ARGS)
 	$(ORFS_MAKE) do-cts
 	ODB=$(ORFS_RESULTS)/4_cts.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # global route, repair on its wires and antenna repair
-$(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def flow/global_route.tcl flow/modes.tcl flow/antenna_repair.tcl $(SDC_FILES)
+$(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def \
+    $(call content,groute,flow/global_route.tcl flow/modes.tcl flow/antenna_repair.tcl $(SDC_FILES))
 	$(ORFS_MAKE) do-5_1_grt
 	ODB=$(ORFS_RESULTS)/5_1_grt.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # decap, detailed route and fill
-$(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def flow/decap.tcl
+$(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def $(call content,route,flow/decap.tcl)
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
@@ -106,14 +108,15 @@ $(FLOW_OUT)/final.def: $(FLOW_OUT)/routed.def
 	cp $(ORFS_RESULTS)/6_final.def $@
 
 # stream out, with the pin shapes drawn
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds_pins.py
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(call content,gds,flow/gds_pins.py)
 	$(ORFS_MAKE) do-gds
 	$(PYTHON) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@
 
-$(FLOW_OUT)/placed.v: $(FLOW_OUT)/placed.def flow/write_verilog.tcl
+$(FLOW_OUT)/placed.v: $(FLOW_OUT)/placed.def $(call content,placed-netlist,flow/write_verilog.tcl)
 	ODB=$(ORFS_RESULTS)/3_place.odb VERILOG=$@ $(PNR_RUN) flow/write_verilog.tcl
 
-$(FLOW_OUT)/placed_timing.rpt: $(FLOW_OUT)/placed.def
+$(FLOW_OUT)/placed_timing.rpt: $(FLOW_OUT)/placed.def \
+    $(call content,placed-timing,flow/report_timing.tcl $(filter-out constraints/shift.sdc,$(SDC_FILES)))
 	ODB=$(ORFS_RESULTS)/3_place.odb LIBS="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	    $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	mv $@.log $@
@@ -136,7 +139,8 @@ equiv: $(EQUIV_NETLIST) $(FLOW_OUT)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(SR
 CLOCK_DEF ?= $(FLOW_OUT)/final.def
 CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(FLOW_OUT)/clocks/$(mode)_$(corner).rpt))
 clock-report: $(CLOCK_REPORTS)
-$(CLOCK_REPORTS): $(FLOW_OUT)/clocks/%.rpt: $(CLOCK_DEF) scripts/clock_report.tcl
+$(CLOCK_REPORTS): $(FLOW_OUT)/clocks/%.rpt: $(CLOCK_DEF) \
+    $(call content,clocks,scripts/clock_report.tcl $(SDC_FILES),CLOCK_DEF SPEF_DIR)
 	mkdir -p $(dir $@)
 	DEF=$(CLOCK_DEF) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SRAM_LIB=$(SRAM_LIB) SPEF_DIR=$(SPEF_DIR) \
 	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
@@ -153,7 +157,8 @@ signoff-early: $(FLOW_OUT)/placed.def
 	signoff run signoff/$(TOP).toml -D build=$(abspath $(BUILD)) --early $(FLOW_OUT)/placed.def
 
 # pictures
-flow-images: $(FLOW_OUT)/placed.def
+flow-images: $(FLOW_OUT)/placed.png
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.def $(call content,images,flow/save_image.tcl)
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/floorplan.def IMAGE_GRID=1 \
 	    IMAGE=$(FLOW_OUT)/floorplan.png $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FLOW_OUT)/placed.def IMAGE_GRID=0 \

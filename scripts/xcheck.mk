@@ -16,7 +16,7 @@ XCHECK_FAULT := $(XCHECK_OUT)/fault
 .PHONY: xcheck xcheck-netlist xcheck-fault
 
 # rtl: kit cells for the clock cells, sources in the order of design.json, then the bench
-$(XCHECK_OUT)/rtl/sources.f: design.json scripts/xcheck.mk
+$(XCHECK_OUT)/rtl/sources.f: $(call content,xcheck-sources,design.json scripts/xcheck.mk,XCHECK_MODELS XCHECK_BENCH)
 	mkdir -p $(dir $@)
 	printf '%s\n' $(XCHECK_MODELS) > $@.new
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $@.new
