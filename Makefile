@@ -12,6 +12,7 @@ include flow/content.mk
 -include flow/flow.mk
 -include scripts/scan_sim.mk
 -include scripts/xcheck.mk
+-include flow/views.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff
 
@@ -23,6 +24,7 @@ help:
 	@echo "make signoff   the whole flow to GDS and the full sign-off"
 	@echo "make xcheck    four-state reset check of the RTL (xcheck-netlist: of the routed netlist)"
 	@echo "make scan-sim  scan shift through every chain of the routed netlist"
+	@echo "make views     abstract, timing models, netlists, parasitics and constraints for the top, with their checks"
 
 lock:
 	signoff lock
