@@ -1,0 +1,418 @@
+Integration notes
+=================
+
+``dubhe_sar`` is delivered to the chip as a hard macro of 1491.28 by 5199.48 um
+with a core of 1483.04 by 5189.76 um (route-009). It holds about 61,000 placed
+cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in a column along
+the west side. Signals are routed on met1 to met4, and met5 carries only the
+supply straps. The layout of route-009 passes the sign-off in both modes at
+every corner. Each figure below names the run it comes from. Figures marked
+as estimates rest on the SRAM's typical view, the only one the kit has.
+
+Pins stand on all four edges, on met3 on the west and east edges and on met2 on
+the north and south edges (route-009, final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Interface
+   * - West
+     - 45
+     - both UTOPIA ports and ``utp_clk``
+   * - East
+     - 261
+     - AXI4 master, ``irq``, ``clk_core``, ``rst_n``
+   * - South
+     - 81
+     - register port, ``clk_mgmt``, ``mgmt_rst_n``
+   * - North
+     - 18
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The UTOPIA pins run from 3233.06 um (``utp0_rx_clav``) down to 2934.54 um
+(``utp1_tx_soc``) above the south edge, 6.8 um apart, in the order of
+Floorplan, section Pins, which the top must keep.
+
+Clocks
+------
+
+The block takes two clocks and forwards one. ``clk_mem`` (25 ns) and
+``clk_line`` (50 ns) are divided from ``clk_core`` inside the block, beside the
+``clk_core`` pin, so the top delivers only ``clk_core`` and ``clk_mgmt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin (route-009)
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - in, east edge, met3, 2672.06 um above the south edge
+     - 12.5 ns, 50 ns in shift mode
+     - 18,269 clock pins, and through the dividers 898 on ``clk_mem`` (the
+       macros' 20 included) and 298 on ``clk_line``
+   * - ``clk_mgmt``
+     - in, south edge, met2, 751.87 um from the west edge
+     - 40 ns, asynchronous to ``clk_core``
+     - 85 clock pins
+   * - ``utp_clk``
+     - out, west edge, met3, 3084.14 um above the south edge
+     - 50 ns
+     - the framer
+
+The project's clock report on the final layout of route-009 and its extracted
+parasitics gives the latencies below, in ns from the ``clk_core`` pin (from the
+``clk_mgmt`` pin for ``clk_mgmt`` in functional mode). Each is the mean of the
+early and late arrival at a clock pin, and the range spans one tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - clk_core
+     - clk_mem
+     - clk_line
+     - clk_mgmt
+     - Crossing skew core-mem, core-line
+   * - func, ss
+     - 4.71 to 5.27
+     - 4.93 to 5.31
+     - 5.03 to 5.07
+     - 4.64 to 4.85
+     - 0.47, 0.22
+   * - func, tt
+     - 2.60 to 2.92
+     - 2.70 to 2.90
+     - 2.71 to 2.73
+     - 2.53 to 2.65
+     - 0.22, 0.19
+   * - func, ff
+     - 1.73 to 1.94
+     - 1.78 to 1.93
+     - 1.77 to 1.79
+     - 1.67 to 1.74
+     - 0.13, 0.15
+   * - shift, ss
+     - 4.71 to 5.27
+     - 5.09 to 5.47
+     - 5.23 to 5.27
+     - 4.30 to 4.50
+     - 0.62, 0.42
+   * - shift, tt
+     - 2.60 to 2.92
+     - 2.83 to 3.04
+     - 2.87 to 2.89
+     - 2.32 to 2.44
+     - 0.35, 0.18
+   * - shift, ff
+     - 1.73 to 1.94
+     - 1.89 to 2.03
+     - 1.89 to 1.91
+     - 1.52 to 1.60
+     - 0.23, 0.11
+
+The AXI budgets (input delay 5.0 ns, output delay 5.6 ns) and the register port
+budgets (16 and 18 ns) are taken against the mean arrival of the clock at the
+block's registers, not against the pin. The route-009 sign-off put that arrival
+at 4.99, 2.76 and 1.84 ns after the ``clk_core`` pin at ss, tt and ff, and at
+4.76, 2.60 and 1.71 ns after the ``clk_mgmt`` pin. The top must therefore time
+the host bridge and the register port master against the pin's clock plus this
+latency, which the Liberty models carry.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``utp_clk`` is ``clk_line`` taken off its tree at the UTOPIA channel through a
+delay buffer of its own, and it leaves between the two ports (position 23 of 45).
+It stops low at the third ``clk_core`` edge after ``rst_n`` falls and restarts
+at the third edge after ``rst_n`` rises. A high phase is never shorter than
+12.5 ns.
+
+The framer samples and launches on the rising edge of ``utp_clk``, and every
+UTOPIA budget is taken at the block's pins against ``utp_clk`` at its own pin.
+Inputs must be valid 26 ns after the rise and held 2 ns after the next rise, and
+outputs are valid 20 ns before the next rise and held 2 ns after it. The wires
+between the block and the framer, the clock's included, count against the
+framer's side of these budgets. The insertion delay of ``utp_clk`` to its pin is
+counted inside the block.
+
+.. list-table:: UTOPIA timing, route-009, functional constraints on extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - ``utp_clk`` at its pin, early to late
+     - 5.78 to 6.40 ns
+     - 3.17 to 3.51 ns
+     - 2.09 to 2.31 ns
+   * - Worst input setup, input hold
+     - +16.15, +4.23 ns
+     - +19.28, +3.23 ns
+     - +20.51, +2.79 ns
+   * - Worst output setup, output hold
+     - +16.46, +7.48 ns
+     - +22.54, +2.75 ns
+     - +24.45, +1.11 ns
+
+``utp_clk`` reaches its pin about 1.0 ns after the UTOPIA registers' clock at ss
+(0.6 ns at tt, 0.4 ns at ff). The UTOPIA outputs meet their 2 ns hold with
+delay cells sized at ff.
+
+Shift-mode clocking
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 the three clock selects pass ``clk_core`` through a
+delay matched to a divider's clock-to-output to the ``clk_mem``, ``clk_line``
+and ``clk_mgmt`` trees. Every register then shifts from the ``clk_core`` pin,
+and the ``clk_mgmt`` pin is not used (the scan shift check holds it at 0). The matched
+delay is 0.16 ns slower than a divider at ss, so in shift mode ``clk_mem``
+arrives up to 0.62 ns after ``clk_core`` at the crossing registers (route-009).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin (route-009)
+     - Resets
+   * - ``rst_n``
+     - east edge, met3, 2659.82 um above the south edge
+     - every control register on ``clk_core``, ``clk_mem`` and ``clk_line``, and
+       the dividers
+   * - ``mgmt_rst_n``
+     - south edge, met2, 761.07 um from the west edge
+     - the ``clk_mgmt`` side of the register port only
+
+Both are active low, may assert at any time and release through two-flop
+synchronizers in each domain. ``rst_n`` must also reset the host bridge's AXI
+port, so that transactions abandoned by the block get no response after the
+release.
+
+``rst_n`` alone loses every cell in the ports, the receive buffer and the
+transmit FIFOs, and abandons the AXI transactions in flight. ``reg_ack`` does not
+rise until the block is ready again, and a register request pending at the
+assertion is served then, on the reset values. ``mgmt_rst_n`` alone lowers
+``reg_ack`` and returns the ``clk_mgmt`` side to idle. Registers, tables and
+traffic are untouched. A write in flight at ``mgmt_rst_n`` takes effect once or
+not at all, so the host must read the register back.
+
+The dividers have no asynchronous reset. They stop low at the third ``clk_core``
+edge after ``rst_n`` falls, and at power-up they are unknown until then.
+``clk_core`` must therefore run while ``rst_n`` is low, for at least three
+rising edges. ``clk_mgmt`` must run for ``mgmt_rst_n`` to release.
+
+.. list-table:: Release of ``rst_n``
+   :header-rows: 1
+
+   * - After ``rst_n`` rises
+     - Event
+   * - 2nd ``clk_core`` edge
+     - ``clk_core`` domain leaves reset
+   * - 3rd ``clk_core`` edge
+     - dividers restart, first edge of ``clk_mem``, ``clk_line`` and ``utp_clk``
+   * - 5th and 7th ``clk_core`` edges
+     - ``clk_mem`` and ``clk_line`` domains leave reset
+   * - then 512 ``clk_mem`` cycles
+     - each unit that owns a macro clears it
+   * - about 12.9 us
+     - STATUS.core_ready rises, and the ports, AXI and the register port start
+
+Until ``core_ready`` neither UTOPIA port asserts an enable, no AXI request is
+issued, ``axi_rready`` and ``axi_bready`` are 0 and no register access is
+acknowledged.
+
+Scan
+----
+
+The block has full scan in 8 chains between ``scan_in[7:0]`` and
+``scan_out[7:0]`` on the north edge. ``test_mode`` and ``scan_en``, on the same
+edge, are static. Both are 0 in functional mode. In shift mode both are 1, and
+every domain shifts from the ``clk_core`` pin at 20 MHz (50 ns). ``test_mode``
+then also takes the synchronized resets straight from the pins, so the tester
+must hold ``rst_n`` and ``mgmt_rst_n`` at 1, and ``scan_en`` enables every clock
+gate. The shift constraints give the tester 10 ns
+of input and output delay against the mean arrival of ``clk_core`` at the
+registers. The ``scan_in`` pins stand at 847.55 to 1127.23 um from the west edge
+and the ``scan_out`` pins at 1167.25 to 1447.39 um, about 40 um apart, with
+``test_mode`` at 807.53 um and ``scan_en`` at 767.51 um (route-009).
+
+The chains were traced through the final netlist of route-009 in shift mode.
+Every chain is non-inverting, and the 19,530 scan flip-flops sit on exactly one
+chain each. The rest of each chain is on ``clk_core``. The macros are not in
+the chains, and their wrapper registers are.
+
+.. list-table:: Chains of route-009
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - On clk_mem, clk_line, clk_mgmt
+   * - 0
+     - 2,442
+     - 152, 37, 0
+   * - 1
+     - 2,442
+     - 65, 78, 0
+   * - 2
+     - 2,441
+     - 47, 16, 0
+   * - 3
+     - 2,441
+     - 55, 4, 0
+   * - 4
+     - 2,441
+     - 78, 163, 0
+   * - 5
+     - 2,441
+     - 140, 0, 0
+   * - 6
+     - 2,441
+     - 35, 0, 0
+   * - 7
+     - 2,441
+     - 306, 0, 85
+
+One load takes 2,442 cycles, 122.1 us at 20 MHz. The scan shift check of
+route-009 shifted four patterns through every chain of the final netlist
+without an error, in 12,274 cycles (Scan shift check).
+
+In functional mode each ``scan_out`` bit is the last flip-flop of its chain.
+``scan_out[1]`` and ``scan_out[3]`` end on registers without a reset and stayed
+unknown in the four-state reset check of the route-009 netlist, so a four-state
+simulation of the chip sees them unknown too. The top should not use
+``scan_out`` outside shift mode.
+
+Power
+-----
+
+The block has one supply pair at 1.8 V, ``VDD`` and ``VSS``, which also feeds
+the macros' ``vccd1`` and ``vssd1`` rings. Both pins are the met5 straps of the
+grid, 1.6 um wide, 27.2 um apart within a net and spanning the core width from
+4.14 to 1487.18 um. ``VDD`` has 190 straps centred from 32.64 to 5173.44 um
+above the south edge and ``VSS`` has 191 from 19.04 to 5187.04 um (route-009).
+Below them the grid has met4 straps of 1.6 um at 27.14 um, which stop short of
+the macros, and met1 rails on every row. The met5 straps drop onto the met4
+sides of each macro's ring.
+
+The top joins the met5 straps at both long edges. The IR drop below assumes
+that each net is fed at every eighth strap (217.6 um apart) at 10 um and
+1400 um from the west edge, so the top must connect at least those straps.
+
+.. list-table:: Power, route-009 sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total power at tt, workload activity
+     - 108.05 mW, about 60 mA per rail (estimate)
+   * - Of which the ten macros
+     - 72.3 mW (estimate)
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 2.6 mV (0.14%) and 3.0 mV (0.17%), limit 54 mV (3%) (estimate)
+
+The activity comes from the workload simulation without cell delays, so glitch
+power is left out. The kit gives the SRAM a typical view only, so the project
+takes each macro at 5 mW (50 mW for the ten) in the power and IR drop figures,
+and the sign-off adds that to what the typical view gives under the workload,
+about 2.2 mW per macro. The block's drop adds to that of the chip's grid, and
+the 3% is the block's share of the chip's budget.
+
+Host-side requirements
+----------------------
+
+The block cannot check these at its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Basis
+   * - Read latency must stay within 4 us for full transmit rate.
+     - Each transmit FIFO holds four cells. With single-cell PDUs at 4 us of read
+       latency, the longest cell gap was then 53 line cycles on every seed in
+       simulation (Dubhe-SAR specification, section Host read latency).
+   * - Write responses must return within about 1 us for full receive rate with
+       single-cell PDUs.
+     - The last done entry of a PDU waits for every earlier write response, and a
+       PDU ends every 1.33 us. Slower responses lose no data, but the receive
+       buffer fills and ``rx_enb_n`` is held high (Dubhe-SAR interface, section
+       Integration requirements).
+   * - The two beats of a descriptor must come from one snapshot of host memory.
+     - The phase bit is in the second beat. A bridge that reads each 64-byte line
+       as one snapshot meets this.
+   * - The bridge supplies fixed values for the AXI lock, cache, protection, QoS,
+       region and user signals.
+     - The block has none of them.
+   * - The host should plan on about 300 of the 512 receive connections for
+       random VPI/VCI keys.
+     - For 2,000 sets of random keys the first failed insert came after 295 keys
+       on average, 234 to 353 for 90% of the sets. Keys that differ only in the
+       low nine bits fill the table completely (Dubhe-SAR specification, section
+       header_lookup). A failed insert returns status 2.
+
+Hand-off views
+--------------
+
+The views are built from the final layout by ``make views``, except the GDS,
+which ``make gds`` writes. ``views/`` holds the committed LEF, Liberty models,
+SDC and pin order. The GDS, netlists and SPEF are built into ``build/`` and
+never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout with the kit's SRAM cells
+   * - Abstract LEF
+     - outline, signal and supply pins, obstructions on met1 to met4, antenna
+       areas on the pins
+   * - Liberty at ss, tt, ff
+     - clock latencies, port arcs, setup and hold against ``clk_core``,
+       ``utp_clk`` and ``clk_mgmt``
+   * - Netlist
+     - final netlist, with and without supply pins
+   * - SPEF
+     - extracted parasitics at each corner
+   * - Block SDC
+     - clocks, the forwarded ``utp_clk``, port budgets and exceptions for the top
+   * - UTOPIA pin order
+     - name, edge, order and coordinates of every UTOPIA pin
+
+Not checked
+-----------
+
+The route-009 sign-off passed, with these limits on what the pass says:
+
+* The SRAMs have a typical timing view only. Paths through a macro are timed on
+  it at every corner, with twice the cells' derate (10% against 5%), so every
+  slack of such a path is an estimate.
+* DRC and LVS treat the SRAMs as the kit's black boxes and do not check inside
+  them.
+* DRC checked no density. The chip's fill and density check must cover the
+  block.
+* The sign-off's comparison of the netlist with the RTL rests 22 of 59,416
+  compare points (``u_reassembly.decoded_residue``) on 20,000 random cycles,
+  not on a proof.
+* The equivalence check of the placed netlist with the RTL leaves free the
+  values that the RTL reads past the end of an array, which it holds as
+  unknown and the netlist may fill in as it likes.
+* Both comparisons hold ``scan_en`` at 0 and leave ``scan_out`` out. Scan
+  capture (``test_mode`` at 1, ``scan_en`` at 0) is not timed.
+
+Two targets of the block are not met in route-009, and both are open items of
+the project, so the figures are the status of that layout:
+
+* The clock insertion delay is 4.50 to 5.47 ns at ss across the trees, in both
+  modes, against 3.5 ns. At tt and ff it is 3.04 ns at most.
+* In shift mode at ss ``clk_mem`` stands 0.62 ns off ``clk_core`` at the
+  crossing registers, against 0.6 ns. Every other pair, mode and corner meets
+  it.
