@@ -222,6 +222,12 @@ When the receive buffer has no free slot, ``rx_enb_n`` stays high at the next ce
 in the framer. A cell is never dropped for lack of a slot. Clearing CONTROL.rx_enable lets the cell in progress
 complete and then holds ``rx_enb_n`` high. Cells already in the receive buffer are still processed.
 
+The receive buffer holds 36 cells. Reassembly takes a cell's payload out of the buffer before it has a host
+buffer for the cell, so while that cell waits for its buffer, for example behind a free-ring read that the
+host bridge holds, the two ports deliver 37 cells between them and the 38th waits in the framer. Each port
+keeps two slots reserved for its next cells, so a port that receives alone in that case delivers 35. The cells
+that wait follow once the read completes, and none is lost.
+
 A complete cell is counted in rx_cells_port0 or rx_cells_port1 when it leaves the receive buffer, whatever
 happens to it then.
 
@@ -1093,9 +1099,10 @@ at 0, so the tables can be set up before traffic starts.
      - 0
 
 Argument bits not listed are ignored, and so is bit 9 of the TX_OPEN port field. A peak interval of 0 acts as an
-interval of 1. Codes 0 and 10 to 15 end at once with status 15 and do not set busy. The state bits of RX_READ
-are those of the receive state entry, laid out in doc/specification.rst with the reassembly unit. A connection
-is active (TX_READ) while it has a PDU in progress, is scheduled, or has a descriptor read outstanding.
+interval of 1. Codes 0 and 10 to 15 end at once with status 15 and do not set busy. They reach no unit, so they
+also end at once while a unit holds a command back, and arguments written after them are stored. The state bits of
+RX_READ are those of the receive state entry, laid out in doc/specification.rst with the reassembly unit. A
+connection is active (TX_READ) while it has a PDU in progress, is scheduled, or has a descriptor read outstanding.
 
 Command rules
 -------------
@@ -1135,6 +1142,10 @@ requests for a connection that it has just opened.
        first of them.
    * - TX_OPEN of a closing connection
      - status 6, nothing changes. The host polls TX_READ until closing is 0.
+   * - transmit command and a full transmit done ring
+     - Segmentation takes a command between cell passes, and not while a cell waits behind a done entry
+       that finds the ring full. The command can therefore stay busy until the host has read entries and
+       written TXDONE_CONS.
    * - TX_READ, RX_READ and traffic
      - The command passes the state pipeline between two requests and returns the state after one cell and
        before the next. The order of the read and the cells around it is free.

@@ -27,6 +27,13 @@ lib = { slow = "$build/dubhe_sar/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8
 name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
 reason = "the SRAM view asks for 0.04 ns at its address and mask pins, which no cell of the kit drives; they are held to the SDC's 1.5 ns"
 
+# the clock gate checker reaches inside the design, which the bench itself may not
+[[extra_bench]]
+top = "dubhe_sar_tb"
+files = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/sar_ref_model.sv", "tb/sar_tests.sv", "tb/axi_host_model.sv",
+         "tb/utopia_phy_model.sv", "tb/reg_host.sv", "tb/dubhe_sar_tb.sv", "tb/clock_gate_check.sv"]
+plusargs = ["+test=workload +gate_checks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -203,7 +203,7 @@ module dubhe_sar_tb;
   );
 
   reg_host regs (
-    .clk_mgmt   (clk_mgmt),
+    .clk_mgmt   (host_clk),
     .mgmt_rst_n (mgmt_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
@@ -249,6 +249,12 @@ module dubhe_sar_tb;
       sar_model::fail("irq not low during reset");
     if (seen_reset && reset_cycles > 4 && test_mode === 1'b0 && utp_clk !== 1'b0)
       sar_model::fail("utp_clk not held low during reset");
+
+    // gated clock counts start again at each rst_n, as the counters and caches do
+    sar_link::reset_seen = seen_reset;
+    sar_link::reset_cycles = reset_cycles;
+    if (rst_n !== 1'b1)
+      sar_link::clear_gate_counts();
   end
 
   // a rise counts only when the window was open at the edge before as well, since reg_ack may have
@@ -289,20 +295,68 @@ module dubhe_sar_tb;
   end
 
   // clocks: clk_mgmt at 40 ns with a phase that is no multiple of the core period
+  logic clk_mgmt_free;
+  logic host_clk;
+  logic mgmt_from_core;
+  logic mgmt_pin_on;
+  logic line_before;
+  int line_step;
+  realtime mgmt_fall_time;
+
+  initial begin
+    clk_mgmt_free = 1'b0;
+    #7.3;
+    forever #20.0 clk_mgmt_free = ~clk_mgmt_free;
+  end
+
+  // test mode entry and exit
+  // The register host moves to clk_core, the clk_mgmt pin stops, and the test sets test_mode on
+  // mgmt_switched. The switch falls in a low phase of clk_core where clk_mem, clk_line (and on entry
+  // clk_mgmt) are low, a quarter period after the edge so that the edge is judged in the old mode. That
+  // low phase is stretched by a period, and the pin restarts at a falling edge of clk_mgmt, so that no
+  // clock gets a phase shorter than a core cycle. line_step counts core cycles from a clk_line rise,
+  // free-running in test mode, where the dividers go on.
   initial begin
     real half;
     half = 6.25;
     if ($value$plusargs("period_ns=%f", half))
       half = half / 2.0;
+    mgmt_from_core = 1'b0;
+    mgmt_pin_on = 1'b1;
+    line_before = 1'b0;
+    line_step = 0;
+    mgmt_fall_time = 0.0;
     clk_core = 1'b0;
-    forever #(half) clk_core = ~clk_core;
+    forever begin
+      #(half) clk_core = 1'b1;
+      #(half);
+      if (test_mode !== 1'b1) begin
+        line_step = (utp_clk === 1'b1 && line_before === 1'b0) ? 0 : (line_step + 1) % 4;
+        line_before = utp_clk;
+      end else begin
+        line_step = (line_step + 1) % 4;
+      end
+      clk_core = 1'b0;
+      if (drive_mgmt_from_core !== mgmt_from_core && line_step == 3 &&
+          (mgmt_from_core === 1'b1 || (clk_mgmt_free === 1'b0 && $realtime + half < mgmt_fall_time + 20.0))) begin
+        #(0.5 * half);
+        mgmt_from_core = drive_mgmt_from_core;
+        if (mgmt_from_core)
+          mgmt_pin_on = 1'b0;
+        -> mgmt_switched;
+        #(1.5 * half);
+      end
+    end
   end
 
-  initial begin
-    clk_mgmt = 1'b0;
-    #7.3;
-    forever #20.0 clk_mgmt = ~clk_mgmt;
+  always @(negedge clk_mgmt_free) begin
+    mgmt_fall_time = $realtime;
+    if (!mgmt_from_core)
+      mgmt_pin_on = 1'b1;
   end
+
+  assign clk_mgmt = mgmt_pin_on ? clk_mgmt_free : 1'b0;
+  assign host_clk = mgmt_from_core ? clk_core : clk_mgmt;
 
   initial begin
     string name;
@@ -324,7 +378,7 @@ module dubhe_sar_tb;
     -> core_edge;
   end
 
-  always @(posedge clk_mgmt)
+  always @(posedge host_clk)
     -> mgmt_edge;
 
   always @(posedge reg_req)
@@ -348,6 +402,7 @@ module dubhe_sar_tb;
     void'($value$plusargs("test=%s", test_name));
     sar_link::clear();
     sar_link::period_ns = period;
+    sar_link::gate_checks = $test$plusargs("gate_checks");
     sar_model::random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     sar_model::error_count = 0;
     reset_cycles = 0;
@@ -367,6 +422,7 @@ module dubhe_sar_tb;
     drive_mgmt_rst_n = 1'b1;
     scan_en = 1'b0;
     drive_test_mode = 1'b0;
+    drive_mgmt_from_core = 1'b0;
     scan_in = 8'h00;
     sar_bench::init();
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period);

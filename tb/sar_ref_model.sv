@@ -1003,9 +1003,11 @@ package sar_ref_model;
   event reg_ack_rise;
   event reg_queued;
   event reg_served;
+  event mgmt_switched;
   logic drive_rst_n;
   logic drive_mgmt_rst_n;
   logic drive_test_mode;
+  logic drive_mgmt_from_core;
 
   class sar_link;
 
@@ -1024,6 +1026,21 @@ package sar_ref_model;
     static logic write_beat_seen;
     static int utp_pulses;
     static int utp_rises;
+
+    // clock gate checks, with tb/clock_gate_check.sv bound in (+gate_checks)
+    static bit gate_checks;
+
+    // pulses of each event counter's gated clock since rst_n, and the gates found
+    static int counter_pulses[17];
+    static int counter_gates;
+
+    // state cache entries (receive, transmit) loaded since rst_n, and the entries found
+    static bit entry_loaded[2][64];
+    static int store_entries[2];
+
+    // core cycles of the present rst_n pulse, once a first one has come
+    static bit reset_seen;
+    static longint reset_cycles;
 
     // host model settings and statistics
     static int axi_read_latency[3];
@@ -1060,6 +1077,14 @@ package sar_ref_model;
       return reg_tickets_issued;
     endfunction
 
+    static function automatic void clear_gate_counts();
+      for (int k = 0; k < 17; k++)
+        counter_pulses[k] = 0;
+      for (int store = 0; store < 2; store++)
+        for (int i = 0; i < 64; i++)
+          entry_loaded[store][i] = 0;
+    endfunction
+
     static function automatic void start_measure(input int port);
       measure[port] = 1;
       rx_last_start[port] = -1;
@@ -1079,6 +1104,9 @@ package sar_ref_model;
       write_beat_seen = 1'b0;
       utp_pulses = 0;
       utp_rises = 0;
+      reset_seen = 0;
+      reset_cycles = 0;
+      clear_gate_counts();
       for (int i = 0; i < 3; i++) begin
         axi_read_latency[i] = 8;
         axi_reads_accepted[i] = 0;

@@ -435,6 +435,7 @@ package sar_tests;
       logic [31:0] enable_mask;
       int unsigned low;
       int unsigned high;
+      int unsigned pulses;
       for (int k = 0; k < 17; k++) begin
         reg_read(REG_COUNTERS + 12'(4 * k), value);
         low = sar_model::counter_low[k];
@@ -448,6 +449,13 @@ package sar_tests;
             sar_model::fail($sformatf("counter %0d: state write-back took %0d core cycles", k, value));
         end else if (value < low || value > high) begin
           sar_model::fail($sformatf("counter %0d is %0d, expected %0d..%0d", k, value, low, high));
+        end
+
+        // one gated clock pulse per event; counter 16 may take two events in one pulse
+        if (sar_link::gate_checks && k != CNT_REASM_WRITEBACK && k != CNT_SEG_WRITEBACK) begin
+          pulses = sar_link::counter_pulses[k];
+          if ((k == CNT_SHORT) ? (pulses > value || value > 2 * pulses) : (pulses != value))
+            sar_model::fail($sformatf("counter %0d: %0d pulses of its gated clock for a count of %0d", k, pulses, value));
         end
       end
       reg_read(REG_IRQ_STATUS, status);
@@ -603,6 +611,24 @@ package sar_tests;
       $display("FIGURE workload_cells_min_stream %0d", cells);
       if (reasm == 0 || seg == 0)
         sar_model::fail("workload: a state write-back counter stayed 0");
+      if (sar_link::gate_checks)
+        check_cache_entries();
+    endtask
+
+    // with more connections than cache entries, every entry of both state caches has been loaded
+    static task automatic check_cache_entries();
+      string names[2];
+      int loaded;
+      names = '{"receive", "transmit"};
+      for (int store = 0; store < 2; store++) begin
+        loaded = 0;
+        for (int i = 0; i < sar_link::store_entries[store]; i++)
+          loaded += int'(sar_link::entry_loaded[store][i]);
+        $display("%s state cache: %0d of %0d entries loaded", names[store], loaded, sar_link::store_entries[store]);
+        if (sar_link::store_entries[store] == 0 || loaded != sar_link::store_entries[store])
+          sar_model::fail($sformatf("%s state cache: %0d of %0d entries loaded", names[store], loaded,
+                                    sar_link::store_entries[store]));
+      end
     endtask
 
     // transmit lengths checked by the model and by the block's own receive path through a loopback
@@ -647,6 +673,39 @@ package sar_tests;
         sar_model::fail($sformatf("lengths: port 1 gap of %0d line cycles behind the long connection", sar_link::tx_gap_max[1]));
     endtask
 
+    // receive buffer full
+    // With the free-ring read held, the first cell waits in reassembly for its buffer and nothing more
+    // leaves the receive buffer, so the ports deliver 37 cells between them (36 in the buffer) and the
+    // next one waits in the framer.
+    static task automatic check_rx_capacity(input int connections[2][4]);
+      int taken;
+      int quiet;
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 4; i++)
+          sar_traffic::rx_pdu(connections[p][i], 200, GOOD, i, -1);
+        sar_traffic::rx_flush_lanes(p);
+      end
+      taken = -1;
+      quiet = 0;
+      for (int i = 0; i < 100 && quiet < 8; i++) begin
+        wait_us(2.65);
+        if (sar_link::rx_cells_taken[0] + sar_link::rx_cells_taken[1] == taken) begin
+          quiet++;
+        end else begin
+          taken = sar_link::rx_cells_taken[0] + sar_link::rx_cells_taken[1];
+          quiet = 0;
+        end
+      end
+      $display("free-ring read held: %0d cells taken (%0d and %0d), %0d waiting in the framer", taken,
+               sar_link::rx_cells_taken[0], sar_link::rx_cells_taken[1],
+               sar_model::rx_source[0].size() + sar_model::rx_source[1].size());
+      if (taken != 37)
+        sar_model::fail($sformatf("%0d cells taken with the free-ring read held, expected 36 in the receive buffer and 1 in reassembly",
+                                  taken));
+      sar_link::axi_read_stall = 0;
+      wait_drain(300.0, "full receive buffer");
+    endtask
+
     static task automatic test_rx_errors();
       int connections[2][4];
       logic [28:0] closed_key;
@@ -665,8 +724,10 @@ package sar_tests;
         end
       closed_key = sar_traffic::new_key(0);
       command_expect(CMD_LOOKUP_INSERT, closed_key, 220, 0, 2, sar_model::lookup_insert(closed_key, 9'd220));
+      sar_link::axi_read_stall = 1;
       enable(0, 1);
       host_enable = 1;
+      check_rx_capacity(connections);
 
       // errors of every kind on both ports
       for (int p = 0; p < 2; p++) begin
@@ -902,10 +963,36 @@ package sar_tests;
       wait_core(8);
     endtask
 
+    // registers in test mode, scan_en low, the clk_mgmt pin stopped
+    // The shaper reads its wheel once per cell time and asserts that the data return on the clk_mem
+    // schedule, which test mode breaks. The accesses therefore fit between its first two reads after
+    // the sweep, whose end the first read waits for.
+    static task automatic check_test_mode_registers();
+      logic [31:0] value;
+      realtime start;
+      reg_expect(REG_ID, 32'h4453_4152, 32'hFFFF_FFFF);
+      start = $realtime;
+      drive_mgmt_from_core = 1'b1;
+      @(mgmt_switched);
+      drive_test_mode = 1'b1;
+      reg_write(REG_IRQ_ENABLE, 32'hA);
+      reg_write(REG_TXQ_BASE, 32'h5AC3_9600);
+      reg_read(REG_ID, value);
+      if (value !== 32'h4453_4152)
+        sar_model::fail($sformatf("test mode: ID reads %08h", value));
+      reg_expect(REG_IRQ_ENABLE, 32'hA, 32'hFFFF_FFFF);
+      reg_expect(REG_TXQ_BASE, 32'h5AC3_9600, 32'hFFFF_FFFF);
+      drive_mgmt_from_core = 1'b0;
+      @(mgmt_switched);
+      drive_test_mode = 1'b0;
+      $display("test mode: entry, five register accesses and exit in %0.0f ns", $realtime - start);
+    endtask
+
     static task automatic test_reset_core();
       logic [31:0] value;
       realtime release_time;
       apply_reset();
+      check_test_mode_registers();
       check_register_patterns();
       check_shift_clock();
       apply_reset();
@@ -1411,6 +1498,46 @@ package sar_tests;
       finish_run("transmit control", 1500.0);
     endtask
 
+    // unknown command codes
+    // They reach no unit, so the arguments written next are stored even while segmentation holds its
+    // commands behind the full transmit done ring. A TX_READ then shows that it was holding them.
+    static task automatic check_unknown_codes();
+      int codes[7];
+      logic [31:0] pattern;
+      logic [31:0] status;
+      codes = '{0, 10, 11, 12, 13, 14, 15};
+      foreach (codes[n]) begin
+        pattern = sar_model::random32();
+        reg_write(REG_CMD, 32'(codes[n]));
+        reg_expect(REG_CMD_STATUS, 32'hF0, 32'h1FF);
+        for (int i = 0; i < 3; i++)
+          reg_write(REG_CMD_ARG0 + 12'(4 * i), pattern ^ 32'(i));
+        for (int i = 0; i < 3; i++)
+          reg_expect(REG_CMD_ARG0 + 12'(4 * i), pattern ^ 32'(i), 32'hFFFF_FFFF);
+      end
+      reg_write(REG_CMD_ARG0, 32'd90);
+      arg_shadow[0] = 32'd90;
+      arg_known[0] = 1;
+      arg_known[1] = 0;
+      arg_known[2] = 0;
+      reg_write(REG_CMD, CMD_TX_READ);
+      reg_read(REG_CMD_STATUS, status);
+      if (!status[0])
+        sar_model::fail("rings: TX_READ was not held behind the full transmit done ring, so no unit was busy for the unknown codes");
+    endtask
+
+    static task automatic wait_transmit_command();
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_CMD_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 2000);
+      if (status[0] || status[8:4] != 0)
+        sar_model::fail($sformatf("TX_READ behind the full transmit done ring: CMD_STATUS %03h", status[8:0]));
+    endtask
+
     static task automatic test_rings();
       logic [31:0] value;
       int connections[$];
@@ -1469,7 +1596,9 @@ package sar_tests;
       reg_read(REG_TXDONE_PROD, value);
       if (((value[11:0] - txdone_cons) & 12'hFFF) > 4)
         sar_model::fail($sformatf("TXDONE_PROD %0d runs more than a ring ahead of consumer %0d", value[11:0], txdone_cons));
+      check_unknown_codes();
       host_hold_txdone = 0;
+      wait_transmit_command();
       wait_drain(300.0, "full transmit done ring");
 
       // receive done ring full: the block holds cells back, loses none
@@ -1534,6 +1663,8 @@ package sar_tests;
                sar_link::axi_reads_accepted[1], sar_link::axi_reads_accepted[2]);
       if (sar_model::error_count == 0 && sar_link::utp_pulses < 100)
         sar_model::fail("utp_clk did not run");
+      if (sar_link::gate_checks && sar_link::counter_gates != 15)
+        sar_model::fail($sformatf("%0d event counter clock gates found, expected 15", sar_link::counter_gates));
       if (sar_model::error_count != 0) begin
         $display("%0d mismatches", sar_model::error_count);
         $display("BENCH FAIL");
