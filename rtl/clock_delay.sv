@@ -3,8 +3,16 @@ module clock_delay (
   output logic clk_out
 );
 
-  sky130_fd_sc_hd__clkdlybuf4s50_2 u_cell (
+  logic clk_mid;
+
+  // two delay cells that track the divider's clock-to-output at ss, tt and ff
+  sky130_fd_sc_hd__dlygate4sd1_1 u_first (
     .A (clk_in),
+    .X (clk_mid)
+  );
+
+  sky130_fd_sc_hd__dlymetal6s2s_1 u_second (
+    .A (clk_mid),
     .X (clk_out)
   );
 
