@@ -52,6 +52,19 @@ module shaper (
   logic step;
   assign step = mem_edge_next;
 
+  // memory domain out of reset
+  // The sweep waits for it, since the wheel wrapper drops every request while rst_mem_n is low and
+  // slot 0 would keep whatever the macro held.
+  logic mem_awake_q;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      mem_awake_q <= 1'b0;
+    end else begin
+      mem_awake_q <= 1'b1;
+    end
+  end
+
   // wheel memory
   logic        mem_wr_en;
   logic [8:0]  mem_wr_addr;
@@ -226,7 +239,7 @@ module shaper (
     write_mask = 4'b0000;
     case (main_state)
       M_SWEEP: begin
-        write_now = 1'b1;
+        write_now = mem_awake_q;
         write_addr = sweep_addr;
         write_mask = 4'b1111;
       end
@@ -328,10 +341,12 @@ module shaper (
     end else if (step) begin
       case (main_state)
         M_SWEEP: begin
-          sweep_addr <= sweep_addr + 9'd1;
-          if (sweep_addr == 9'd511) begin
-            main_state <= M_IDLE;
-            ready <= 1'b1;
+          if (mem_awake_q) begin
+            sweep_addr <= sweep_addr + 9'd1;
+            if (sweep_addr == 9'd511) begin
+              main_state <= M_IDLE;
+              ready <= 1'b1;
+            end
           end
         end
         M_IDLE: begin
