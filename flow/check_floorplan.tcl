@@ -254,6 +254,16 @@ proc follow {net} {
     }
     return $found
 }
+
+# scan_out is known after a reset only behind a flop whose asynchronous reset is not tied off
+proc reset_flop {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
 set lengths {}
 set chain_errors {}
 set stitched 0
@@ -293,6 +303,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$last ne "" && [string match *.stage1_q* [$last getName]]} {
         lappend chain_errors "chain $chain ends on the synchronizer stage [$last getName]"
     }
+    if {$last ne "" && ![reset_flop $last]} {
+        lappend chain_errors "chain $chain ends on [$last getName], which has no asynchronous reset"
+    }
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -300,7 +313,7 @@ foreach inst [$block getInsts] {
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 result scan/chains [expr {[llength $chain_errors] == 0 && [llength $lengths] == 8 && $stitched == $scan_flops && $spread >= 0 && $spread <= 1}] \
-    "8 chains of $lengths flops, $stitched of $scan_flops scan flops stitched[expr {[llength $chain_errors] ? "; [join $chain_errors {; }]" : ""}]"
+    "8 chains of $lengths flops, $stitched of $scan_flops scan flops stitched, each to end on a flop with a reset[expr {[llength $chain_errors] ? "; [join $chain_errors {; }]" : ""}]"
 
 # scan_en reaches every scan flop and clock gate through a buffer tree
 set scan_en_net [[$block findBTerm scan_en] getNet]

@@ -39,6 +39,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cell_padding.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# With the wrapper registers at the channel ends, the stock routing aim of 1.0 left the middle of the strip
+# about 100% full at global route. An aim of 0.9 brought that to 95% with less wire (place-003).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # repair
 export SETUP_SLACK_MARGIN = 0.0

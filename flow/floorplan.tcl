@@ -185,7 +185,7 @@ place_edge_pins [concat scan_en test_mode [ports_like scan_in*] [ports_like scan
 # buffer removal before global placement would otherwise take out of the shift clock paths
 set kept 0
 foreach inst [$block getInsts] {
-    if {[string match *.u_cell [$inst getName]]} {
+    if {[string match *.u_cell [$inst getName]] || [string match *.u_matched_delay.u_* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr kept
     }
@@ -213,6 +213,138 @@ if {$members == 0} {
     utl::error FLW 905 "no instance under u_clocks"
 }
 utl::report "clock generator: $members cells beside the clk_core pin"
+
+# SRAM wrapper registers
+# Each wrapper's registers stand in a band at the east end of the channel that their macro pins face, just
+# outside the keep-out, so that clk_mem reaches one cluster of leaves per channel end. A register joins the
+# face that holds most of the macro pins it drives or reads, and the rest of the read pipeline follows the read
+# data. The placer treats every region as a fence: it keeps all other cells out, and repair buffers on the
+# registers' nets join the band. A band is therefore sized at 55% fill by the registers' scan twins.
+set register_cells {^sky130_fd_sc_hd__s?e?df}
+set buffer_cells {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)_}
+set band_depth 40.0
+set band_fill 0.55
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set band_x0 [expr {$core_x0 + ceil(($channel_x1 - $core_x0) / $site_width) * $site_width}]
+
+proc macro_pins {net macro} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $macro} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# the scan swap follows the floorplan, so the twin's area is counted
+proc register_area {inst} {
+    set master [$inst getMaster]
+    set twin [[ord::get_db] findMaster [regsub {__} [$master getName] {__s}]]
+    if {$twin ne "NULL"} { set master $twin }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+set column [concat $column_north $column_south]
+set wrappers {}
+foreach owner $column {
+    set name [[dict get $srams $owner] getName]
+    dict set wrappers [string range $name 0 [expr {[string last . $name] - 1}]] $owner
+}
+set wrapper_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp $register_cells [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    if {[dict exists $wrappers $wrapper]} { dict lappend wrapper_registers $wrapper $inst }
+}
+
+set bands 0
+dict for {wrapper owner} $wrappers {
+    set macro [dict get $srams $owner]
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $wrapper_registers $wrapper]} {
+        utl::error FLW 906 "no register under $wrapper"
+    }
+
+    # face of each register
+    set sides {}
+    set read_side ""
+    set loose {}
+    foreach inst [dict get $wrapper_registers $wrapper] {
+        set pins {}
+        set q [$inst findITerm Q]
+        if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+            set pins [macro_pins [$q getNet] $macro]
+            foreach iterm [[$q getNet] getITerms] {
+                set next [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp $buffer_cells [[$next getMaster] getName]]} continue
+                foreach out [$next getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pins {*}[macro_pins [$out getNet] $macro] }
+                }
+            }
+        }
+        set reads 0
+        set d [$inst findITerm D]
+        if {$d ne "NULL" && [$d getNet] ne "NULL"} {
+            foreach iterm [macro_pins [$d getNet] $macro] {
+                if {[$iterm isOutputSignal]} { lappend pins $iterm; set reads 1 }
+            }
+        }
+        if {[llength $pins] == 0} {
+            lappend loose $inst
+            continue
+        }
+        set north 0
+        foreach iterm $pins {
+            set pin [$iterm getBBox]
+            if {[$pin yMin] + [$pin yMax] > 2 * $middle} { incr north }
+        }
+        set side [expr {2 * $north > [llength $pins] ? "north" : "south"}]
+        if {$reads} { set read_side $side }
+        dict lappend sides $side $inst
+    }
+    if {[dict size $sides] == 0} {
+        utl::error FLW 907 "no register of $wrapper reaches [$macro getName]"
+    }
+    if {[llength $loose]} {
+        if {$read_side eq ""} { set read_side [lindex [dict keys $sides] 0] }
+        dict lappend sides $read_side {*}$loose
+    }
+
+    # a band at the east end of the channel beyond each face, half of it where the next macro shares it
+    set index [lsearch $column $owner]
+    dict for {side registers} $sides {
+        if {$side eq "north"} {
+            set face [expr {[$box yMax] / double($dbu)}]
+            set neighbour [expr {$index > 0 ? [lindex $column [expr {$index - 1}]] : ""}]
+            set far [expr {$neighbour eq "" ? $core_y1 : [[[dict get $srams $neighbour] getBBox] yMin] / double($dbu)}]
+        } else {
+            set face [expr {[$box yMin] / double($dbu)}]
+            set neighbour [lindex $column [expr {$index + 1}]]
+            set far [expr {$neighbour eq "" ? $core_y0 : [[[dict get $srams $neighbour] getBBox] yMax] / double($dbu)}]
+        }
+        set gap [expr {abs($far - $face)}]
+        set depth [expr {min($band_depth, $neighbour eq "" ? $gap : $gap / 2)}]
+        set y0 [expr {$side eq "north" ? $face : $face - $depth}]
+        set y1 [expr {$side eq "north" ? $face + $depth : $face}]
+        set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $row_height - 1e-6) * $row_height}]
+        set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $row_height + 1e-6) * $row_height}]
+        set area [tcl::mathop::+ {*}[lmap inst $registers { register_area $inst }]]
+        set length [expr {ceil($area / $band_fill / ($y1 - $y0) / $site_width) * $site_width}]
+
+        set name "[string map {. _} $wrapper]_$side"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($band_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round(($band_x0 + $length) * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $registers { $group addInst $inst }
+        incr bands
+        utl::report "[format %-28s $name] [format %2d [llength $registers]] registers, band [format %.1f $length] x [format %.1f [expr {$y1 - $y0}]] um at ([format %.1f $band_x0], [format %.1f $y0])"
+    }
+}
+utl::report "$bands register bands at the channel ends"
 
 set placed 0
 foreach bterm [$block getBTerms] {

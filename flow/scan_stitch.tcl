@@ -44,6 +44,19 @@ if {[llength $flops] < $chain_count} {
     utl::error FLW 921 "only [llength $flops] scan flops"
 }
 
+# a reset pin tied off by a constant cell doesn't count
+proc can_end {inst mgmt_names} {
+    if {[string match *.stage1_q* [$inst getName]] || [dict exists $mgmt_names [$inst getName]]} { return 0 }
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+set mgmt_names {}
+foreach member $mgmt_flops { dict set mgmt_names [[lindex $member 0] getName] 1 }
+
 proc serpentine {members band} {
     set top [lindex [lsort -integer -decreasing -index 2 $members] 0 2]
     set keyed {}
@@ -70,13 +83,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set ordered [concat [lrange $ordered 0 end-1] [serpentine $mgmt_flops $band] [lrange $ordered end end]]
     }
 
-    # a synchronizer's first stage never drives a scan output, so it moves up the chain
+    # The last flop in the stitch order that has an asynchronous reset moves to the end, so that scan_out is
+    # known after a reset in functional mode. A synchronizer's first stage or a clk_mgmt flop never ends a chain.
     set last [expr {[llength $ordered] - 1}]
     for {set back $last} {$back >= 0} {incr back -1} {
-        if {![string match *.stage1_q* [[lindex $ordered $back] getName]]} break
+        if {[can_end [lindex $ordered $back] $mgmt_names]} break
     }
     if {$back < 0} {
-        utl::error FLW 922 "chain $chain holds only synchronizer first stages"
+        utl::error FLW 922 "chain $chain holds no flop with an asynchronous reset to end on"
     }
     if {$back != $last} {
         set ordered [concat [lreplace $ordered $back $back] [list [lindex $ordered $back]]]
