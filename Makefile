@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := dubhe_sar
 CONFIG := signoff/$(TOP).toml
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 
 include flow/content.mk
 -include tools/tools.mk
@@ -49,7 +49,7 @@ test-flow: place check-floorplan equiv signoff-early
 # the whole flow to GDS, the full sign-off and the project's own checks; each step runs even when
 # an earlier one fails, and the target fails if any did
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-signoff: gds
+signoff: gds views-build views-check
 	status=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \

@@ -3,3 +3,6 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# hold misses left after the repair on the global route
+source [file join $::env(PROJECT_DIR) flow hold_classes.tcl]

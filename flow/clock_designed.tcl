@@ -1,43 +1,107 @@
-# clk_mgmt from its pin to the select
-# The port on the south edge is some 3 mm of wire from the select beside clk_core. Buffers at even
-# steps of less than 0.9 mm carry it, the first at the pin.
-set mgmt_port [$block findBTerm clk_mgmt]
-set mgmt_input [[$block findInst u_clocks.u_mgmt_mux.u_cell] findITerm A0]
-set mgmt_pin [[lindex [$mgmt_port getBPins] 0] getBBox]
-set from_x [expr {([$mgmt_pin xMin] + [$mgmt_pin xMax]) / 2}]
-set from_y [expr {[[$block getCoreArea] yMin] + 5 * $dbu}]
-lassign [$mgmt_input getAvgXY] found to_x to_y
-set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-set steps [expr {int(ceil($span / (900.0 * $dbu)))}]
-set feed [$mgmt_port getNet]
-$feed setDoNotTouch 0
-for {set step 0} {$step < $steps} {incr step} {
-    set relay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_relay_$step]
-    set net [odb::dbNet_create $block clock_relay_${step}_net]
-    $net setSigType CLOCK
-    [$relay findITerm A] connect $feed
-    [$relay findITerm X] connect $net
-    $relay setLocation [expr {$from_x + ($to_x - $from_x) * $step / $steps}] [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
-    $relay setPlacementStatus PLACED
-    set feed $net
+# clk_mgmt select beside its registers
+# The select leaves the clock generator for the middle of the registers that it clocks, so that clk_mgmt
+# runs from its pin on the south edge to them without a trip to the clk_core pin and back.
+source [file join $::env(PROJECT_DIR) flow clock_build.tcl]
+set mgmt_mux [$block findInst u_clocks.u_mgmt_mux.u_cell]
+set mgmt_sinks {}
+foreach iterm [[[$mgmt_mux findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set gclk [[$iterm getInst] findITerm GCLK]
+    if {$gclk eq "NULL"} {
+        lappend mgmt_sinks [clock_build::item $iterm 0]
+        continue
+    }
+    foreach load [[$gclk getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend mgmt_sinks [clock_build::item $load 0] }
+    }
 }
-[$mgmt_input getInst] setDoNotTouch 0
-$mgmt_input disconnect
-$mgmt_input connect $feed
-[$mgmt_input getInst] setDoNotTouch 1
-utl::report "clk_mgmt: $steps buffers over [expr {$span / $dbu}] um"
+if {[$mgmt_mux getGroup] ne "NULL"} { [$mgmt_mux getGroup] removeInst $mgmt_mux }
+$mgmt_mux setDoNotTouch 0
+clock_build::place $mgmt_mux {*}[clock_build::center $mgmt_sinks]
+
+# clock buffers at even steps of less than 0.9 mm from a pin to a clock input, the first at the pin
+proc relay {port iterm prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set from_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin] + 5 * $dbu), [[$block getCoreArea] xMax] - 5 * $dbu)}]
+    set from_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin] + 5 * $dbu), [[$block getCoreArea] yMax] - 5 * $dbu)}]
+    lassign [clock_build::pin_xy $iterm] to_x to_y
+    set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(ceil($span / (900.0 * $dbu)))}]
+    set feed [$port getNet]
+    for {set step 0} {$step < $steps} {incr step} {
+        set relay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_$step]
+        set net [odb::dbNet_create $block ${prefix}_${step}_net]
+        $net setSigType CLOCK
+        clock_build::attach [$relay findITerm A] $feed
+        [$relay findITerm X] connect $net
+        clock_build::place $relay [expr {$from_x + ($to_x - $from_x) * $step / $steps}] [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+        set feed $net
+    }
+    clock_build::attach $iterm $feed
+    utl::report "[$port getName] to [[$iterm getInst] getName]: $steps buffers over [expr {$span / $dbu}] um"
+}
+
+relay [$block findBTerm clk_mgmt] [$mgmt_mux findITerm A0] clock_relay
 
 # trees
-source [file join $::env(PROJECT_DIR) flow clock_build.tcl]
-set root_pin [$tree_root findITerm X]
-utl::report "clock tree core: [clock_build::build core [$root_pin getNet] $root_pin 1] levels"
+set levels {core 0 mem 0 line 0 mgmt 0 mem_column 1}
+if {[info exists ::env(CLOCK_LEVELS)]} { set levels [dict merge $levels $::env(CLOCK_LEVELS)] }
+
+# The registers of each SRAM's wrapper stand together beside it, so clk_mem takes large leaf clusters. The
+# leaf cells of clk_core and clk_line drive clock pins of small input only, so a branch cell takes many.
+set clock_build::settings {mem {leaf_size 48 leaf_load 0.12} core {branch_size 32} line {branch_size 32}}
+if {[info exists ::env(CLOCK_SETTINGS)]} { set clock_build::settings $::env(CLOCK_SETTINGS) }
+
+# the clk_core sinks leave the pin net, which keeps the dividers and the matched delay
+set core_sinks [odb::dbNet_create $block clk_core_sinks]
+$clk_core setDoNotTouch 0
+foreach iterm $tree_loads { clock_build::attach $iterm $core_sinks }
+set core_x [expr {[[$block getCoreArea] xMax] - 20 * $dbu}]
+set core_levels [clock_build::build core $core_sinks $clk_core $core_x $pin_y [dict get $levels core]]
+utl::report "clock tree core: $core_levels levels"
+odb::dbNet_destroy $core_sinks
+$clk_core setDoNotTouch 1
+
+# In shift mode the clk_mgmt select takes clk_core by buffers of its own from the clk_core pin, which
+# arrive there about when the clk_core tree's middle levels do.
+relay [$block findBTerm clk_core] [$mgmt_mux findITerm A1] clock_shift_relay
+
 foreach {tree mux} {mem u_mem_mux line u_line_mux mgmt u_mgmt_mux} {
     set driver [[$block findInst u_clocks.$mux.u_cell] findITerm X]
-    utl::report "clock tree $tree: [clock_build::build $tree [$driver getNet] $driver 1] levels"
+    set net [$driver getNet]
+    $net setDoNotTouch 0
+    if {$tree eq "mem" && [dict get $levels mem_column]} {
+        clock_build::column_tree $tree $net {*}[clock_build::pin_xy $driver]
+        continue
+    }
+    utl::report "clock tree $tree: [clock_build::build $tree $net $net {*}[clock_build::pin_xy $driver] [dict get $levels $tree]] levels"
 }
+# The long wires of the trunks, from the clk_core pin's buffers and across and along the macro column, take
+# double width and spacing, which cut their resistance and coupling.
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set trunks 0
 foreach inst [$block getInsts] {
-    if {[string match clock_*_* [$inst getName]] && [$inst getMaster] ne "NULL"} {
-        $inst setDoNotTouch 1
-        [[clock_build::output $inst] getNet] setDoNotTouch 1
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    if {![string match clock_* $name] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[regexp {^clock_mem_[23]_} $name] || ([string match clock_core_* $name] && [$input getNet] eq $clk_core)} {
+        assign_ndr -ndr clock_trunk -net [[[clock_build::output $inst] getNet] getName]
+        incr trunks
+    }
+}
+utl::report "clock trunks: $trunks nets at double width and spacing"
+
+# The cells at the roots join the clock generator's region beside the clk_core pin. Left out, legalization
+# pushed them up to 150 um away, and the pin's wire then slowed the dividers by 0.3 ns.
+set root_box [list [expr {$core_x - 60 * $dbu}] [expr {$pin_y - 60 * $dbu}] [expr {$core_x + 60 * $dbu}] [expr {$pin_y + 60 * $dbu}]]
+foreach inst [$block getInsts] {
+    if {![string match clock_*_* [$inst getName]] || [$inst getMaster] eq "NULL"} continue
+    $inst setDoNotTouch 1
+    [[clock_build::output $inst] getNet] setDoNotTouch 1
+    lassign [$inst getLocation] x y
+    if {$group ne "NULL" && $x >= [lindex $root_box 0] && $x <= [lindex $root_box 2] && $y >= [lindex $root_box 1] && $y <= [lindex $root_box 3]} {
+        $group addInst $inst
     }
 }

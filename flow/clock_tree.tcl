@@ -11,19 +11,36 @@ foreach mux [$block getInsts] {
     foreach input {A0 A1} {
         foreach iterm [[[$mux findITerm $input] getNet] getITerms] {
             if {![$iterm isOutputSignal]} continue
+
+            # back through the matched delay's cells to the one on the clk_core net
             set driver [$iterm getInst]
-            foreach pin {CLK A} {
-                set load [$driver findITerm $pin]
-                if {$load ne "NULL"} {
-                    dict set root_loads [$driver getName] $load
-                    break
+            while {1} {
+                set load [$driver findITerm CLK]
+                if {$load eq "NULL"} { set load [$driver findITerm A] }
+                if {$load eq "NULL" || [[$load getNet] getName] eq "clk_core"} break
+                [$load getNet] setDoNotTouch 1
+                foreach upstream [[$load getNet] getITerms] {
+                    if {[$upstream isOutputSignal]} { set driver [$upstream getInst] }
                 }
             }
+            if {$load ne "NULL"} { dict set root_loads [$driver getName] $load }
         }
     }
 }
 if {[dict size $root_loads] != 3} {
     utl::error FLW 941 "expected two dividers and the matched delay on the clock muxes, found [dict keys $root_loads]"
+}
+
+# The dividers take the strongest flop of their kind. With the smallest, the divider ran 0.14 ns behind the
+# matched delay at ss, and clk_mem reached the crossings that much later than clk_core.
+foreach name [dict keys $root_loads] {
+    set inst [$block findInst $name]
+    if {[string match *dfxtp* [[$inst getMaster] getName]]} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_4]
+        $inst setDoNotTouch $kept
+    }
 }
 
 # The nets from the dividers and the matched delay into the muxes get no tree. Left free, the tree builder
@@ -65,32 +82,26 @@ foreach iterm [$clk_core getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact [dict values $root_loads] $iterm] < 0} { lappend tree_loads $iterm }
 }
 set designed [expr {[info exists ::env(CLOCK_TREES)] && $::env(CLOCK_TREES) eq "designed"}]
-set tree_root [root_buffer clock_tree_root sky130_fd_sc_hd__clkbuf_16 clk_core_tree $tree_loads]
-set root_cells {}
-if {!$designed} {
-    set divider_root [root_buffer clock_divider_root sky130_fd_sc_hd__clkbuf_8 clk_core_dividers [dict values $root_loads]]
-    set tree_delay [root_buffer clock_tree_delay sky130_fd_sc_hd__clkdlybuf4s50_2 clk_core_delayed [list [$tree_root findITerm A]]]
-    [$divider_root findITerm A] connect $clk_core
-    [$tree_delay findITerm A] connect $clk_core
-    set root_cells [list $divider_root $tree_delay]
-} else {
-    [$tree_root findITerm A] connect $clk_core
-}
-foreach buffer $root_cells {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm X] getNet] setDoNotTouch 1
-}
-$clk_core setDoNotTouch 1
-
-# the root cells join the clock generator beside the pin
 set dbu [$block getDbUnitsPerMicron]
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
 set group [[[lindex [dict values $root_loads] 0] getInst] getGroup]
-set placements [list $tree_root 20]
+set placements {}
 if {!$designed} {
-    lappend placements $divider_root 30 $tree_delay 40
+    set tree_root [root_buffer clock_tree_root sky130_fd_sc_hd__clkbuf_16 clk_core_tree $tree_loads]
+    set divider_root [root_buffer clock_divider_root sky130_fd_sc_hd__clkbuf_8 clk_core_dividers [dict values $root_loads]]
+    set tree_delay [root_buffer clock_tree_delay sky130_fd_sc_hd__clkdlybuf4s50_2 clk_core_delayed [list [$tree_root findITerm A]]]
+    [$divider_root findITerm A] connect $clk_core
+    [$tree_delay findITerm A] connect $clk_core
+    foreach buffer [list $divider_root $tree_delay] {
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
+    }
+    set placements [list $tree_root 20 $divider_root 30 $tree_delay 40]
 }
+$clk_core setDoNotTouch 1
+
+# the root cells join the clock generator beside the pin
 foreach {buffer offset} $placements {
     $buffer setLocation [expr {[[$block getCoreArea] xMax] - $offset * $dbu}] $pin_y
     $buffer setPlacementStatus PLACED

@@ -30,11 +30,12 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/route_layers.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/cell_padding.tcl
-CTS_SCRIPTS := flow/clock_tree.tcl flow/clock_designed.tcl flow/clock_build.tcl flow/post_cts.tcl flow/modes.tcl flow/cell_padding.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/clock_designed.tcl flow/clock_build.tcl flow/post_cts.tcl flow/modes.tcl flow/cell_padding.tcl \
+    flow/hold_classes.tcl
 
 # clock trees: the stock tree builder, or CLOCK_TREES=designed for trees built level by level by
 # flow/clock_build.tcl, which the builder then only keeps
-CLOCK_TREES ?= stock
+CLOCK_TREES ?= designed
 export CLOCK_TREES
 ifeq ($(CLOCK_TREES),designed)
 export CTS_ARGS = -keep_tree -apply_ndr none
@@ -42,7 +43,7 @@ endif
 ROUTE_SCRIPTS := flow/global_route.tcl flow/antenna_repair.tcl flow/decap.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/async.sdc
 
-.PHONY: synth floorplan place cts groute route final gds check-floorplan signoff-early flow-images route-images congestion-image
+.PHONY: synth floorplan place cts groute route eco final gds check-floorplan signoff-early flow-images route-images congestion-image
 .PHONY: clean-flow
 .PHONY: clock-report utilization
 
@@ -52,6 +53,7 @@ place: $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v $(FLOW_OUT)/placed_timing.rpt
 cts: $(FLOW_OUT)/cts.def
 groute: $(FLOW_OUT)/groute.def
 route: $(FLOW_OUT)/routed.def
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds route-images congestion-image
 
@@ -93,7 +95,7 @@ $(FLOW_OUT)/cts.def: $(FLOW_OUT)/placed.def $(call content,cts,$(CTS_SCRIPTS) $(
 
 # global route, repair on its wires and antenna repair
 $(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def \
-    $(call content,groute,flow/global_route.tcl flow/modes.tcl flow/antenna_repair.tcl $(SDC_FILES))
+    $(call content,groute,flow/global_route.tcl flow/modes.tcl flow/antenna_repair.tcl flow/hold_classes.tcl $(SDC_FILES))
 	$(ORFS_MAKE) do-5_1_grt
 	ODB=$(ORFS_RESULTS)/5_1_grt.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
@@ -102,8 +104,22 @@ $(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def $(call content,route,flow/decap.t
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
+# ECO on the routed database, kept as route.odb; its result takes the routed database's place for the finish
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.def $(call content,eco,flow/eco.tcl flow/modes.tcl $(SDC_FILES))
+	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_OUT)/route.odb
+	mkdir -p $(FLOW_OUT)/eco
+	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(FLOW_OUT)/eco \
+	    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	    $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/eco/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco/eco.log; exit 1)
+	mv $@.part $@
+	grep "^eco" $(FLOW_OUT)/eco/eco.log
+
 # final database, netlist and extracted timing
-$(FLOW_OUT)/final.def: $(FLOW_OUT)/routed.def
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/eco.odb
+	cp $(FLOW_OUT)/eco.odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS_MAKE) do-finish
 	cp $(ORFS_RESULTS)/6_final.def $@
 

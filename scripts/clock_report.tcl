@@ -97,6 +97,59 @@ foreach pin [all_registers -clock_pins] {
     dict lappend member_pins $tree $name
 }
 
+# stages from the source pin to a sink, walked up the netlist; a select passes its test input in shift
+# mode, and inverted stages take the falling arrival
+proc clock_stages {sink} {
+    set select [expr {$::env(MODE) eq "shift" ? "A1" : "A0"}]
+    set iterm [sta::sta_to_db_pin [get_pins $sink]]
+    set stages {}
+    set limit [get_property [get_pins $sink] arrival_max_rise]
+    while {1} {
+        set net [$iterm getNet]
+        set arrival [arrival_near [get_pins [pin_name $iterm]] $limit]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} {
+            set port [lindex [$net getBTerms] 0]
+            lappend stages [list [$port getName] port "" "" $arrival]
+            break
+        }
+        set inst [$driver getInst]
+        set output [get_pins [pin_name $driver]]
+        set out_arrival [arrival_near $output $arrival]
+        set input ""
+        foreach pin [list CLK $select A] {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} break
+        }
+        if {$input eq "NULL"} { fail "no clock input on [$inst getName]" }
+        set in_arrival [arrival_near [get_pins [pin_name $input]] $out_arrival]
+        set load [expr {[[get_nets -of_objects $output] capacitance [sta::cmd_scene] max] * 1e12}]
+        lappend stages [list [$inst getName] [[$inst getMaster] getName] $load \
+            [expr {$out_arrival - $in_arrival}] $arrival]
+        set iterm $input
+        set limit $in_arrival
+    }
+    return [lreverse $stages]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival_near {pin limit} {
+    set best ""
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set value [get_property $pin $property]
+        if {$value eq ""} continue
+        if {$value <= $limit + 1e-6 && ($best eq "" || $value > $best)} { set best $value }
+    }
+    if {$best eq ""} { fail "no clock arrival at [get_full_name $pin]" }
+    return $best
+}
+
 set misses 0
 puts "clock_report: $::env(MODE) at $::env(CORNER), parasitics $parasitics"
 foreach tree {core mem line mgmt} {
@@ -112,6 +165,20 @@ foreach tree {core mem line mgmt} {
     puts [format "tree %-5s %6d sinks  latency %5.2f to %5.2f ns  skew %5.2f (limit %.1f)  insertion %5.2f (limit %.1f)  %s" \
         $tree [llength $values] $low $high $skew $skew_limit $high $insertion_limit $verdict]
     puts "    earliest $earliest, latest $latest"
+    foreach end {latest earliest} {
+    puts "    stages to the $end sink"
+    set previous 0.0
+    foreach stage [clock_stages [set $end]] {
+        lassign $stage name cell load delay arrival
+        if {$cell eq "port"} {
+            puts [format "    %-58s %-18s %20s at %5.2f" $name port "" $arrival]
+        } else {
+            puts [format "    %-58s %-18s %5.3f pF  cell %4.2f  wire %4.2f  at %5.2f" $name \
+                [string map {sky130_fd_sc_hd__ ""} $cell] $load $delay [expr {$arrival - $previous - $delay}] $arrival]
+        }
+        set previous $arrival
+    }
+    }
 }
 
 # crossings between the clk_core tree and the divided trees, from the worst setup and hold path to each end
