@@ -139,3 +139,20 @@ sources.VSS = [
     ["met5", 10.0, 4371.04], ["met5", 1400.0, 4371.04], ["met5", 10.0, 4588.64], ["met5", 1400.0, 4588.64],
     ["met5", 10.0, 4806.24], ["met5", 1400.0, 4806.24],
 ]
+
+# hand-off views, committed from the signed-off layout and rebuilt by make views on every full run
+[[rebuilt]]
+committed = "views/dubhe_sar.lef"
+built = "$build/dubhe_sar/views/dubhe_sar.lef"
+
+[[rebuilt]]
+committed = "views/dubhe_sar_*.lib"
+built = "$build/dubhe_sar/views/dubhe_sar_*.lib"
+
+[[rebuilt]]
+committed = "views/dubhe_sar.sdc"
+built = "$build/dubhe_sar/views/dubhe_sar.sdc"
+
+[[rebuilt]]
+committed = "views/utopia_pins.csv"
+built = "$build/dubhe_sar/views/utopia_pins.csv"
