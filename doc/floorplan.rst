@@ -162,9 +162,51 @@ Keep-outs
 Rows are cut 10 µm east and west of each macro and 5 µm north and south of it,
 so no cell stands against a macro's pins. The west gap and every channel carry a
 soft placement blockage: global placement keeps logic out of them, and repair and
-legalization may still put a buffer or a macro's own register there. The clock
-generator (every cell under ``u_clocks``) is held in a 60 µm by 60 µm region
-against the east edge, centred on the ``clk_core`` pin.
+legalization may still put a buffer there (761 buffers in runs/place-003).
+
+Regions
+-------
+
+Placement regions hold two kinds of cells in place. The clock generator (every
+cell under ``u_clocks``) stands in a 60 µm by 60 µm region against the east edge,
+centred on the ``clk_core`` pin. The registers of each SRAM wrapper (the input
+registers of both ports and the read-data register, all on ``clk_mem``) stand in
+bands at the east end of the channels that their macro pins face, so that
+``clk_mem`` meets them in one group at each channel end.
+
+A wrapper's registers are found by name under the macro's parent instance
+(``u_seg_state.u_bank0`` for ``u_seg_state.u_bank0.u_ram``). Each register joins
+the face that holds most of the macro pins it drives, directly or through one
+inverter, or reads. Registers that reach no macro pin (``rd_pending_q``,
+``rd_valid``) follow the read data. Since ``addr1[2]`` to ``addr1[8]`` leave the
+macro on its port 0 face and on the end of its east face next to it, seven of the
+nine read-address registers stand with the write registers:
+
+.. list-table:: Registers by face
+   :header-rows: 1
+
+   * - Face
+     - Registers
+     - Count
+   * - Port 0
+     - ``wr_en_q``, ``wr_addr_q``, ``wr_data_q``, ``wr_mask_q``, ``rd_addr_q[8:2]``
+     - 53
+   * - Port 1
+     - ``rd_data``, ``rd_addr_q[1:0]``, ``rd_en_q``, ``rd_pending_q``, ``rd_valid``
+     - 37, or 35 where banks read together share one read pipeline; 23 for the wheel, which uses 20 read bits
+
+A band starts at the column's east keep-out (10 µm east of the macros) and spans
+whole rows of its channel from the macro's face: half the channel where two macros
+share it, the whole of an end channel, and 40 µm at most. Its length holds the
+registers' scan twins at 55% fill, which leaves room for the repair buffers on
+their nets. In runs/place-003 the 20 bands are 29.9 to 38.1 µm deep and 29.4 to
+85.1 µm long, and hold 874 of the 878 ``clk_mem`` registers.
+
+The placer treats every region as a fence, whether inclusive or suggested: it
+keeps all other cells out of it, and repair buffers on the nets of a region's
+cells join that region. A soft guide that only draws a unit towards its macros is
+therefore not available, and the units are placed by their connections alone
+(runs/place-003).
 
 Pins
 ----
@@ -218,51 +260,123 @@ to south in this order, which the top level must keep:
 
 The forwarded clock sits between the two ports, at the middle of the channel.
 
-clk_mem trunk
--------------
+Clock trees
+-----------
 
-The dividers and clock muxes sit beside the ``clk_core`` pin at the middle of the
-east edge. ``clk_mem`` leaves them westward across the strip at that height,
-through the UTOPIA channel's latitude, to the column's east keep-out, and then
-runs north and south along the column with a branch into each channel. The
-``clk1`` pins lie on the north and south faces next to the column's east side.
-The ``clk0`` pins lie on the west faces, so their branches cross a port 0 channel
-and turn into the west gap. The trunk is to be built of ``clkbuf_16`` (or
-``clkinv_16`` pairs) with double-width wire on met3 across and met4 along the
-column.
+The dividers, the matched delay and the ``clk_mem`` and ``clk_line`` selects sit
+beside the ``clk_core`` pin at the middle of the east edge. Every tree is built
+from its sinks up by ``flow/clock_build.tcl`` before the tree stage, which then
+keeps it. Each sink has exactly one cell right above it (the leaf), and an even
+number of inversions lies between the tree's source and every leaf, so every
+sink of a tree sits the same number of cells below the source.
 
-.. list-table:: Longest clk_mem path in runs/place-001
+* ``clk_core``. Each clock gate is copied once for each cluster of its
+  registers (at most 24 registers and 0.05 pF), and each copy stands among its
+  registers, so a gate is the leaf of its own registers. The registers that no
+  gate drives get a clock buffer for each cluster, sized so that its delay comes
+  closest to the median delay of the gate copies. Above the leaves, inverter
+  levels group the cells by location (at most 0.35 pF a cell), and at the pin one
+  buffer drives each of the top branches. The pin then sees four small inputs
+  (about 0.03 pF), which speeds up the dividers behind it.
+* ``clk_mem``. Behind the select one inverter drives the 0.75 mm across the strip
+  to the column's east keep-out at the pin's height. There, two inverters drive
+  the spine north (one for the near half of the taps, one for the far half) and
+  two the spine south. Each macro has a tap beside the middle of its east edge,
+  which drives one inverter for each cluster of the wrapper registers of the
+  bands nearest to it (at most 48 registers and 0.12 pF) and one for each macro
+  clock pin. The ``clk0`` leaf stands at the tap and drives the 0.7 mm to the
+  west face itself. The four registers far from the column (the ``clk_mem`` reset
+  synchronizer and the two state stores' ``mem_awake_q``) hang on the near
+  spine behind two delay buffers, which bring them to the column's arrival.
+* ``clk_line`` is built like ``clk_core`` and has no gates, so its leaves are
+  inverters.
+* ``clk_mgmt``. The select leaves the clock generator for the middle of the
+  ``clk_mgmt`` registers by the south edge. ``clk_mgmt`` reaches it from its pin
+  through clock buffers at even steps of less than 0.9 mm, and in shift mode a
+  second chain of buffers brings ``clk_core`` from its pin to the select's test
+  input, so the shift clock takes no detour through the clock generator.
+
+In shift mode the selects pass ``clk_core`` through the matched delay, a
+``dlygate4sd1_1`` and a ``dlymetal6s2s_1`` in series, whose delay tracks the
+divider's clock-to-output within 0.03 ns at ss, tt and ff (0.80, 0.40 and 0.26 ns
+against 0.83, 0.41 and 0.26 ns, Liberty at the loads of the layout).
+
+Budget
+^^^^^^
+
+The budget is counted from the Liberty of the ss corner (100 C, 1.60 V) for the
+latest sink of each tree, with the input slew of each stage taken as 0.3 ns and
+wires at 0.22 fF per µm. The 5% late derate adds about 0.15 ns to each total, and
+the insertion delay that the limit applies to is the mean of the early and the
+late arrival. The aim is 3.3 ns, so that extraction leaves margin under the
+limit of 3.5 ns.
+
+.. list-table:: clk_mem, to the ``clk0`` pin of the end macro
    :header-rows: 1
 
-   * - Stretch
-     - Length
-   * - Clock generator to the column keep-out, westward
-     - 0.72 mm
-   * - Along the column to the channel above ``u_reasm_state.u_bank2``
-     - 2.19 mm
-   * - Across that channel and into the west gap to ``clk0``
-     - 0.77 mm
+   * - Stage
+     - Cell
+     - Load
+     - Delay
+   * - ``clk_core`` pin, driven by ``buf_2`` (the constraints' driving cell)
+     -
+     - 0.03 pF
+     - 0.20 ns
+   * - Divider, clock to output
+     - ``dfxtp_1``
+     - 0.016 pF
+     - 0.85 ns
+   * - Select
+     - ``mux2_8``
+     - 0.045 pF
+     - 0.40 ns
+   * - Across the strip, 0.75 mm on met3
+     - ``clkinv_16``
+     - 0.32 pF
+     - 0.40 ns
+   * - Spine to the far taps, 2.2 mm on met4
+     - ``clkinv_16``
+     - 0.45 pF
+     - 0.60 ns, wire included
+   * - Tap at the macro
+     - ``clkinv_16``
+     - 0.30 pF
+     - 0.38 ns
+   * - Leaf, 0.7 mm to the west face
+     - ``clkinv_16``
+     - 0.16 pF
+     - 0.32 ns, wire included
    * - Total
-     - 3.67 mm
+     -
+     -
+     - 3.15 ns
 
-With the stage figures of the clock section of the specification (root 0.3 ns,
-divider 0.5 to 0.8 ns, clock mux 0.5 ns, 0.4 ns per mm of buffered trunk, leaf
-0.45 ns) this gives 3.2 to 3.5 ns of insertion delay at ss, against a limit of
-3.5 ns. The margin is thin, so the clock-tree stage derives the delay again from
-the cells it places, and the floorplan changes (narrower port 0 channels, or the
-clock generator moved towards the column) if the trunk can't meet 3.5 ns.
+.. list-table:: Latest sink of the other trees
+   :header-rows: 1
 
-The trunk is not built as planned yet. The stock tree builder takes clk_mem
-through about ten buffers after the select and delays it to meet clk_core, whose own
-tree is 10 to 13 buffers deep, so clk_mem arrives 5.1 to 5.7 ns after the
-``clk_core`` pin at ss. Trees built level by level with inverters above the
-clock gates (``CLOCK_TREES=designed``) took this to 3.9 to 4.7 ns, but left
-clk_mem 1.6 ns off clk_core at the crossings (runs/cts-001). The wrapper
-registers spread through the strip rather than standing at the channel ends,
-so clk_mem has 94 leaf clusters instead of about 12, and that is the next
-change to make. The flow bounds the stock builder's skew to 0.4 ns and delays
-clk_line by two delay cells behind its select, which balances the divided
-trees against clk_core at the crossings (runs/route-009).
+   * - Tree
+     - Stages after the pin
+     - Total
+   * - ``clk_core``
+     - pin 0.20, branch buffer ``clkbuf_16`` at 0.35 pF 0.65, four inverter
+       levels at 0.2 to 0.35 pF 1.50, gate copy ``sdlclkp_4`` at 0.05 pF 0.52
+     - 2.87 ns
+   * - ``clk_line``
+     - pin 0.20, divider 0.85, select 0.40, three inverter levels 1.05, leaf
+       inverter 0.20
+     - 2.70 ns
+   * - ``clk_mgmt``
+     - pin 0.20, two ``clkbuf_16`` at 0.2 pF 1.04, select 0.40, two inverter
+       levels 0.60, gate copy 0.50
+     - 2.74 ns
+
+``clk_line`` and ``clk_mgmt`` run through one or two cells less than
+``clk_core`` and ``clk_mem``, and their crossings with ``clk_core`` keep the same
+margin as long as each tree lies within 0.3 ns of 3.0 ns. The floorplan reaches
+the budget without change: the column is as long as the ten macros and their
+channels need, and the trunk's two long wires are driven by one inverter each.
+``scripts/clock_report.tcl`` prints the same stages for the latest and the
+earliest sink of each tree, and runs/cts-002 compares them with this budget.
 
 Power grid
 ----------
@@ -333,8 +447,11 @@ the scan flops are stitched by location into 8 chains whose lengths differ by
 one at most: the flops are taken from north to south, cut into eight groups, and
 ordered within each group in serpentine bands 50 µm high. The clk_mgmt flops
 sit together near the end of the last chain, so that one chain crosses into that
-clock and back once. No chain ends on a synchronizer's first stage
-(``*.stage1_q``). Repair builds the buffer tree of ``scan_en``.
+clock and back once. Each chain ends on a flip-flop with an asynchronous reset, so
+that ``scan_out`` is known after a reset in functional mode: the last such flop in
+the stitch order moves to the end of its chain. A synchronizer's first stage
+(``*.stage1_q``) and a clk_mgmt flop never end a chain. Repair builds the buffer
+tree of ``scan_en``.
 
 .. list-table:: Scan in runs/place-001
    :header-rows: 1
