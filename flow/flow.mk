@@ -102,11 +102,12 @@ $(FLOW_OUT)/groute.def: $(FLOW_OUT)/cts.def \
 # decap, detailed route and fill
 $(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def $(call content,route,flow/decap.tcl)
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_OUT)/route.odb
 	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
-# ECO on the routed database, kept as route.odb; its result takes the routed database's place for the finish
+# ECO on the routed database, kept as route.odb when the route ends, since its result takes the routed
+# database's place for the finish
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.def $(call content,eco,flow/eco.tcl flow/modes.tcl $(SDC_FILES))
-	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_OUT)/route.odb
 	mkdir -p $(FLOW_OUT)/eco
 	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(FLOW_OUT)/eco \
