@@ -128,34 +128,16 @@ Routed netlist
 On ``6_final.v`` every control output is known in every sample, the read is acknowledged in the same cycle
 as on the RTL, and the qualified fields match the RTL. The RTL ties ``scan_out`` to 0, and in the netlist each
 bit is the last flip-flop of a scan chain, which holds design data in functional mode like any other register.
-It is therefore reported, not checked. Three chains end on registers that have no reset, so these bits stay
-unknown after reset (the routed run of this check lists them):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Bit
-     - Last flip-flop of the chain
-     - Unknown
-   * - ``scan_out[1]``
-     - ``u_seg_state.g_entry[5].entry_data_q[152]``
-     - the whole run, nothing loads it
-   * - ``scan_out[3]``
-     - ``u_segmentation.g_beat[4].beat_q[26]``
-     - the whole run, nothing loads it
-   * - ``scan_out[7]``
-     - ``u_reasm_state.u_bank2.wr_mask_q[3]``
-     - until the first ``clk_mem`` edge after the release (281.25 ns)
-
-A chip-level four-state simulation of functional mode sees these bits unknown. The chains would have to end
-on flip-flops with a reset, or ``scan_out`` be gated with ``scan_en``, to avoid that.
+It is therefore reported, not checked. Since the stitch ends every chain on a flip-flop with an asynchronous
+reset (doc/floorplan.rst, Scan), every bit of ``scan_out`` is known from the reset onward (runs/route-010).
+Up to runs/route-009 three chains ended on registers without a reset, and ``scan_out[1]`` and ``scan_out[3]``
+stayed unknown for the whole run.
 
 Not covered
 -----------
 
 * Four-state RTL takes an unknown ``if`` or ``case`` condition as false, so an x can vanish in the RTL run.
-  The netlist run does not hide it in this way, and apart from ``scan_out`` it agrees with the RTL.
+  The netlist run does not hide it in this way, and it agrees with the RTL.
 * Only the power-up reset with idle inputs is run. A reset in mid-traffic, ``mgmt_rst_n`` alone and traffic
   after the sweep are left to the main testbench.
 * An x that appears and clears between two samples is not seen.
