@@ -271,21 +271,25 @@ number of inversions lies between the tree's source and every leaf, so every
 sink of a tree sits the same number of cells below the source.
 
 * ``clk_core``. Each clock gate is copied once for each cluster of its
-  registers (at most 24 registers and 0.05 pF), and each copy stands among its
+  registers (at most 24 registers and 0.035 pF, which keeps the edge at the
+  registers within 150 ps at tt), and each copy stands among its
   registers, so a gate is the leaf of its own registers. The registers that no
   gate drives get a clock buffer for each cluster, sized so that its delay comes
   closest to the median delay of the gate copies. Above the leaves, inverter
-  levels group the cells by location (at most 0.35 pF a cell), and at the pin one
-  buffer drives each of the top branches. The pin then sees four small inputs
-  (about 0.03 pF), which speeds up the dividers behind it.
+  levels group the cells by location (at most 0.35 pF a cell), and one cell
+  beside the pin drives each of the top branches. A root buffer at the pin drives
+  the dividers, the matched delay and one feed buffer for the branch cells. The
+  pin thus sees one small input and the dividers a sharp clock edge, and the feed
+  buffer is the stage that matches the divider and select of the divided trees,
+  so that clk_core reaches the crossing registers with them.
 * ``clk_mem``. Behind the select one inverter drives the 0.75 mm across the strip
   to the column's east keep-out at the pin's height. There, two inverters drive
   the spine north (one for the near half of the taps, one for the far half) and
   two the spine south. Each macro has a tap beside the middle of its east edge,
   which drives one inverter for each cluster of the wrapper registers of the
   bands nearest to it (at most 48 registers and 0.12 pF) and one for each macro
-  clock pin. The ``clk0`` leaf stands at the tap and drives the 0.7 mm to the
-  west face itself. The four registers far from the column (the ``clk_mem`` reset
+  clock pin. The tap drives the 0.7 mm to the west face, where the ``clk0`` leaf
+  stands beside its pin, so that the pin sees a sharp edge. The four registers far from the column (the ``clk_mem`` reset
   synchronizer and the two state stores' ``mem_awake_q``) hang on the near
   spine behind two delay buffers, which bring them to the column's arrival.
 * ``clk_line`` is built like ``clk_core`` and has no gates, so its leaves are
@@ -294,7 +298,8 @@ sink of a tree sits the same number of cells below the source.
   ``clk_mgmt`` registers by the south edge. ``clk_mgmt`` reaches it from its pin
   through clock buffers at even steps of less than 0.9 mm, and in shift mode a
   second chain of buffers brings ``clk_core`` from its pin to the select's test
-  input, so the shift clock takes no detour through the clock generator.
+  input, so the shift clock takes no detour through the clock generator. A third
+  chain carries ``test_mode`` to the select from beside the other selects.
 
 In shift mode the selects pass ``clk_core`` through the matched delay, a
 ``dlygate4sd1_1`` and a ``dlymetal6s2s_1`` in series, whose delay tracks the
@@ -308,8 +313,11 @@ The budget is counted from the Liberty of the ss corner (100 C, 1.60 V) for the
 latest sink of each tree, with the input slew of each stage taken as 0.3 ns and
 wires at 0.22 fF per µm. The 5% late derate adds about 0.15 ns to each total, and
 the insertion delay that the limit applies to is the mean of the early and the
-late arrival. The aim is 3.3 ns, so that extraction leaves margin under the
-limit of 3.5 ns.
+late arrival. The aim was 3.3 ns, so that extraction leaves margin under the
+limit of 3.5 ns. clk_mem comes to 3.36 ns, because the root buffer that sign-off's
+tree rule needs and the 0.7 mm to the ``clk0`` pins cost more than the aim
+allowed, and it keeps 0.14 ns. Sign-off also wants an edge of 150 ps at most at every clock pin
+at tt, which sets the loads of the leaf cells (0.04 pF on a gate copy).
 
 .. list-table:: clk_mem, to the ``clk0`` pin of the end macro
    :header-rows: 1
@@ -320,12 +328,16 @@ limit of 3.5 ns.
      - Delay
    * - ``clk_core`` pin, driven by ``buf_2`` (the constraints' driving cell)
      -
-     - 0.03 pF
-     - 0.20 ns
+     - 0.02 pF
+     - 0.15 ns
+   * - Root buffer
+     - ``clkbuf_16``
+     - 0.02 pF
+     - 0.30 ns
    * - Divider, clock to output
-     - ``dfxtp_1``
+     - ``dfxtp_4``
      - 0.016 pF
-     - 0.85 ns
+     - 0.80 ns
    * - Select
      - ``mux2_8``
      - 0.045 pF
@@ -338,18 +350,18 @@ limit of 3.5 ns.
      - ``clkinv_16``
      - 0.45 pF
      - 0.60 ns, wire included
-   * - Tap at the macro
+   * - Tap at the macro, 0.7 mm to the west face
      - ``clkinv_16``
-     - 0.30 pF
-     - 0.38 ns
-   * - Leaf, 0.7 mm to the west face
+     - 0.45 pF
+     - 0.55 ns, wire included
+   * - Leaf beside the ``clk0`` pin
      - ``clkinv_16``
-     - 0.16 pF
-     - 0.32 ns, wire included
+     - 0.02 pF
+     - 0.16 ns
    * - Total
      -
      -
-     - 3.15 ns
+     - 3.36 ns
 
 .. list-table:: Latest sink of the other trees
    :header-rows: 1
@@ -358,13 +370,14 @@ limit of 3.5 ns.
      - Stages after the pin
      - Total
    * - ``clk_core``
-     - pin 0.20, branch buffer ``clkbuf_16`` at 0.35 pF 0.65, four inverter
-       levels at 0.2 to 0.35 pF 1.50, gate copy ``sdlclkp_4`` at 0.05 pF 0.52
-     - 2.87 ns
+     - pin 0.15, root buffer 0.30, feed buffer 0.25, branch buffer ``clkbuf_16``
+       at 0.2 pF 0.50, three inverter levels at 0.2 to 0.35 pF 1.15, level above
+       the leaves 0.30, gate copy ``sdlclkp_4`` at 0.035 pF 0.50
+     - 3.15 ns
    * - ``clk_line``
-     - pin 0.20, divider 0.85, select 0.40, three inverter levels 1.05, leaf
-       inverter 0.20
-     - 2.70 ns
+     - pin 0.15, root buffer 0.30, divider 0.80, select 0.40, three inverter
+       levels 1.05, leaf inverter 0.20
+     - 2.90 ns
    * - ``clk_mgmt``
      - pin 0.20, two ``clkbuf_16`` at 0.2 pF 1.04, select 0.40, two inverter
        levels 0.60, gate copy 0.50

@@ -12,7 +12,7 @@ namespace eval clock_build {
     variable wire_cap 0.00022
     variable leaf_size 24
     variable leaf_load 0.075
-    variable gate_load 0.05
+    variable gate_load 0.035
     variable tap_reach 400
     variable branch_size 8
     variable branch_load 0.35
@@ -22,11 +22,11 @@ namespace eval clock_build {
     # delay at ss (ns) as intrinsic plus slope times load (pF), for an input slew of 0.3 ns, and the largest
     # load that keeps each cell's output slew short
     variable fits {clkinv_2 {0.164 4.39 0.04} clkinv_4 {0.158 2.27 0.10} clkinv_8 {0.150 1.26 0.20} clkinv_16 {0.146 0.78 inf}
-        clkbuf_2 {0.262 5.36 0.02} clkbuf_4 {0.339 2.79 0.05} clkbuf_8 {0.329 1.55 0.10} clkbuf_16 {0.336 0.90 inf}
+        clkbuf_2 {0.262 5.36 0.02} clkbuf_4 {0.339 2.79 0.035} clkbuf_8 {0.329 1.55 0.06} clkbuf_16 {0.336 0.90 inf}
         clkdlybuf4s18_2 {0.411 5.21 0.04} clkdlybuf4s25_2 {0.564 5.77 0.04}
         sdlclkp_2 {0.385 4.24 0.03} sdlclkp_4 {0.405 2.35 inf}}
-    variable families {inverter {clkinv_2 clkinv_4 clkinv_8 clkinv_16} inverter_strong {clkinv_4 clkinv_8 clkinv_16}
-        buffer {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s18_2 clkdlybuf4s25_2} gate {sdlclkp_2 sdlclkp_4}}
+    variable families {inverter {clkinv_8 clkinv_16} inverter_strong {clkinv_16}
+        buffer {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s18_2 clkdlybuf4s25_2} gate {sdlclkp_4}}
     variable input_cap {clkdlybuf4s18_2 0.0021 clkdlybuf4s25_2 0.0022 clkbuf_2 0.0022 sdlclkp_2 0.0034 clkinv_2 0.0050 clkinv_4 0.0103 clkinv_8 0.0204 clkinv_16 0.0383 clkbuf_4 0.0021 clkbuf_8 0.0039
         clkbuf_16 0.0075 sdlclkp_4 0.0040}
     variable sink_cap 0.0020
@@ -289,8 +289,9 @@ proc clock_build::pick {family load target} {
 }
 
 # inverter levels from the leaf cells on net up to the source net, whose driver stands at x y; at least
-# min_levels, and as many as keep the clock's polarity at the sinks
-proc clock_build::build {tree net source x y min_levels} {
+# min_levels, and as many as keep the clock's polarity at the sinks; with branches set, each top branch gets
+# a cell of its own at the source
+proc clock_build::build {tree net source x y min_levels {branches 0}} {
     variable inverter_cells
     set branch_size [setting $tree branch_size]
     set branch_load [setting $tree branch_load]
@@ -333,39 +334,35 @@ proc clock_build::build {tree net source x y min_levels} {
         incr level
     }
 
-    # At a port the top inverter gives way to one cell beside the pin for each of its branches, so that each
-    # long wire has a driver of its own and the pin sees small inputs, which speeds up the dividers behind
-    # it. The branch cells are buffers, or inverters behind one buffer where that keeps the polarity.
+    # At the root the top inverter gives way to one cell for each of its branches, so that each long wire has
+    # a driver of its own. The branch cells are buffers, or inverters where that keeps the polarity, behind
+    # one buffer that gives the root a small load and the tree the stage that the divided trees spend in
+    # their divider and select.
     set inversions $level
-    if {[llength [$source getBTerms]] && $level > 1} {
+    if {$branches && $level > 1} {
         set top [lindex [dict get $made [expr {$level - 1}]] 0]
-        set branches [lmap iterm [[[output $top] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set tops [lmap iterm [[[output $top] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
         odb::dbInst_destroy $top
         set inverted [expr {($level + $inverting) % 2 == 0}]
         set items {}
-        if {$inverted} {
-            set feed [new_cell $tree $level clkbuf_16 $x $y]
-            lappend items [item [$feed findITerm A] [dict get $input_cap clkbuf_16]]
-        } else {
+        set feed [new_cell $tree $level clkbuf_16 $x $y]
+        lappend items [item [$feed findITerm A] [dict get $input_cap clkbuf_16]]
+        if {!$inverted} {
             incr inversions -1
         }
         # a short branch gets a weaker driver, so that every branch arrives with the longest
         set family [expr {$inverted ? "inverter" : "buffer"}]
         set strongest [expr {$inverted ? "clkinv_16" : "clkbuf_16"}]
         set loads {}
-        foreach branch $branches {
+        foreach branch $tops {
             set cap [dict get $input_cap [string map {sky130_fd_sc_hd__ ""} [[[$branch getInst] getMaster] getName]]]
             lappend loads [load [list [list "" $x $y 0.0] [item $branch $cap]]]
         }
         set target [tcl::mathfunc::max {*}[lmap load $loads { delay $strongest $load }]]
-        foreach branch $branches load $loads {
+        foreach branch $tops load $loads {
             set cell [new_cell $tree [expr {$level - 1}] [pick $family $load $target] $x $y]
             attach $branch [[output $cell] getNet]
-            if {$inverted} {
-                [$cell findITerm A] connect [[output $feed] getNet]
-            } else {
-                lappend items [item [$cell findITerm A] [dict get $input_cap clkbuf_16]]
-            }
+            [$cell findITerm A] connect [[output $feed] getNet]
         }
     }
 
@@ -465,15 +462,15 @@ proc clock_build::column_tree {tree net x y} {
         set tap [new_cell $tree 1 clkinv_16 $tap_x $tap_y]
         [$tap findITerm A] connect [[output $feed] getNet]
 
-        # each macro clock pin gets a leaf of its own beside the tap, which drives the wire to the pin, so
-        # that the tap's load stays small
+        # Each macro clock pin gets a leaf of its own beside it, so that the pin sees a sharp edge; the tap
+        # drives the wire to the west face.
         set pins [lsearch -all -inline -exact -real -index 3 $sinks [set clock_build::macro_cap]]
         set flops [lsearch -all -inline -not -exact -real -index 3 $sinks [set clock_build::macro_cap]]
         set clusters [lmap pin $pins { list $pin }]
         if {[llength $flops]} { lappend clusters {*}[split $flops $leaf_size $leaf_load] }
         foreach group $clusters {
             set pin_leaf [expr {[llength $group] == 1 && [lindex $group 0 3] == [set clock_build::macro_cap]}]
-            set at [expr {$pin_leaf ? [list $tap_x $tap_y] : [center $group]}]
+            set at [center $group]
             set cell [expr {$pin_leaf ? "clkinv_16" : [sized $leaf_inverters [load $group]]}]
             set leaf [new_cell $tree leaf $cell {*}$at]
             [$leaf findITerm A] connect [[output $tap] getNet]

@@ -19,31 +19,42 @@ if {[$mgmt_mux getGroup] ne "NULL"} { [$mgmt_mux getGroup] removeInst $mgmt_mux 
 $mgmt_mux setDoNotTouch 0
 clock_build::place $mgmt_mux {*}[clock_build::center $mgmt_sinks]
 
-# clock buffers at even steps of less than 0.9 mm from a pin to a clock input, the first at the pin
-proc relay {port iterm prefix} {
+# buffers at even steps of less than 0.9 mm from a point on a net to an input, the first at the point
+proc relay {feed from_x from_y iterm prefix master} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    set from_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin] + 5 * $dbu), [[$block getCoreArea] xMax] - 5 * $dbu)}]
-    set from_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin] + 5 * $dbu), [[$block getCoreArea] yMax] - 5 * $dbu)}]
+    set core [$block getCoreArea]
+    set from_x [expr {min(max($from_x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+    set from_y [expr {min(max($from_y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
     lassign [clock_build::pin_xy $iterm] to_x to_y
     set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set steps [expr {int(ceil($span / (900.0 * $dbu)))}]
-    set feed [$port getNet]
     for {set step 0} {$step < $steps} {incr step} {
-        set relay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_$step]
+        set relay [odb::dbInst_create $block [clock_build::master $master] ${prefix}_$step]
         set net [odb::dbNet_create $block ${prefix}_${step}_net]
-        $net setSigType CLOCK
+        $net setSigType [$feed getSigType]
         clock_build::attach [$relay findITerm A] $feed
         [$relay findITerm X] connect $net
         clock_build::place $relay [expr {$from_x + ($to_x - $from_x) * $step / $steps}] [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
         set feed $net
     }
     clock_build::attach $iterm $feed
-    utl::report "[$port getName] to [[$iterm getInst] getName]: $steps buffers over [expr {$span / $dbu}] um"
+    utl::report "[[$iterm getInst] getName] [[$iterm getMTerm] getName]: $steps buffers over [expr {$span / $dbu}] um"
 }
 
-relay [$block findBTerm clk_mgmt] [$mgmt_mux findITerm A0] clock_relay
+proc pin_center {port} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set mgmt_port [$block findBTerm clk_mgmt]
+relay [$mgmt_port getNet] {*}[pin_center $mgmt_port] [$mgmt_mux findITerm A0] clock_relay clkbuf_16
+
+# The select's own test_mode input now lies 2.6 mm from the other selects, which its driver can't reach
+# within the slew limit: a chain of buffers starts beside the clock generator.
+set select [$mgmt_mux findITerm S]
+relay [$select getNet] {*}[clock_build::pin_xy [[$block findInst u_clocks.u_mem_mux.u_cell] findITerm S]] $select \
+    clock_select_relay buf_8
 
 # trees
 set levels {core 0 mem 0 line 0 mgmt 0 mem_column 1}
@@ -54,19 +65,31 @@ if {[info exists ::env(CLOCK_LEVELS)]} { set levels [dict merge $levels $::env(C
 set clock_build::settings {mem {leaf_size 48 leaf_load 0.12} core {branch_size 32} line {branch_size 32}}
 if {[info exists ::env(CLOCK_SETTINGS)]} { set clock_build::settings $::env(CLOCK_SETTINGS) }
 
-# the clk_core sinks leave the pin net, which keeps the dividers and the matched delay
-set core_sinks [odb::dbNet_create $block clk_core_sinks]
-$clk_core setDoNotTouch 0
-foreach iterm $tree_loads { clock_build::attach $iterm $core_sinks }
+# One buffer beside the pin drives the dividers, the matched delay and the clk_core tree. The pin alone
+# gave the dividers a clock edge as slow as the driving cell's, and sign-off wants a tree between a clock
+# pin and its registers.
 set core_x [expr {[[$block getCoreArea] xMax] - 20 * $dbu}]
-set core_levels [clock_build::build core $core_sinks $clk_core $core_x $pin_y [dict get $levels core]]
+$clk_core setDoNotTouch 0
+set root [odb::dbInst_create $block [clock_build::master clkbuf_16] clock_core_root]
+set root_net [odb::dbNet_create $block clk_core_root]
+$root_net setSigType CLOCK
+foreach iterm [dict values $root_loads] { clock_build::attach $iterm $root_net }
+[$root findITerm A] connect $clk_core
+[$root findITerm X] connect $root_net
+clock_build::place $root $core_x $pin_y
+
+# the clk_core sinks leave the root net, which keeps the dividers and the matched delay
+set core_sinks [odb::dbNet_create $block clk_core_sinks]
+foreach iterm $tree_loads { clock_build::attach $iterm $core_sinks }
+set core_levels [clock_build::build core $core_sinks $root_net $core_x $pin_y [dict get $levels core] 1]
 utl::report "clock tree core: $core_levels levels"
 odb::dbNet_destroy $core_sinks
 $clk_core setDoNotTouch 1
 
 # In shift mode the clk_mgmt select takes clk_core by buffers of its own from the clk_core pin, which
 # arrive there about when the clk_core tree's middle levels do.
-relay [$block findBTerm clk_core] [$mgmt_mux findITerm A1] clock_shift_relay
+set core_port [$block findBTerm clk_core]
+relay [$core_port getNet] {*}[pin_center $core_port] [$mgmt_mux findITerm A1] clock_shift_relay clkbuf_16
 
 foreach {tree mux} {mem u_mem_mux line u_line_mux mgmt u_mgmt_mux} {
     set driver [[$block findInst u_clocks.$mux.u_cell] findITerm X]
@@ -86,7 +109,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set input [$inst findITerm A]
     if {![string match clock_* $name] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
-    if {[regexp {^clock_mem_[23]_} $name] || ([string match clock_core_* $name] && [$input getNet] eq $clk_core)} {
+    if {[regexp {^clock_mem_[23]_} $name] || ([string match clock_core_* $name] && [$input getNet] eq $root_net)} {
         assign_ndr -ndr clock_trunk -net [[[clock_build::output $inst] getNet] getName]
         incr trunks
     }
