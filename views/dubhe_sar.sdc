@@ -3,9 +3,9 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.449 clk_mgmt 2.385}
-    tt_025C_1v80 {clk_core 1.382 clk_mgmt 1.324}
-    ff_n40C_1v95 {clk_core 0.940 clk_mgmt 0.886}
+    ss_100C_1v60 {clk_core 2.771 clk_mgmt 2.356}
+    tt_025C_1v80 {clk_core 1.576 clk_mgmt 1.304}
+    ff_n40C_1v95 {clk_core 1.081 clk_mgmt 0.872}
 }
 if {![info exists sar_corner]} {
     set sar_corner ss_100C_1v60
