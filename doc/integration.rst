@@ -1,16 +1,17 @@
 Integration notes
 =================
 
-``dubhe_sar`` is delivered to the chip as a hard macro of 1491.28 by 5199.48 um
-with a core of 1483.04 by 5189.76 um (route-009). It holds about 61,000 placed
-cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in a column along
-the west side. Signals are routed on met1 to met4, and met5 carries only the
-supply straps. The layout of route-009 passes the sign-off in both modes at
-every corner. Each figure below names the run it comes from. Figures marked
-as estimates rest on the SRAM's typical view, the only one the kit has.
+``dubhe_sar`` is delivered to the chip as a hard macro of 1490.94 by 5198.29 um
+with a core of 1482.58 by 5187.04 um (route-010, commit bf58a9b). It holds
+about 59,800 placed cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+in a column along the west side. Signals are routed on met1 to met4, and met5
+carries only the supply straps. The layout of route-010 passes the sign-off in
+both modes at every corner, with 30 checks passed and four not applicable. Each
+figure below names the run it comes from. Figures marked as estimates rest on
+the SRAM's typical view, the only one the kit has.
 
 Pins stand on all four edges, on met3 on the west and east edges and on met2 on
-the north and south edges (route-009, final DEF):
+the north and south edges (route-010, final DEF):
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ the north and south edges (route-009, final DEF):
      - 18
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
-The UTOPIA pins run from 3233.06 um (``utp0_rx_clav``) down to 2934.54 um
-(``utp1_tx_soc``) above the south edge, 6.8 um apart, in the order of
+The UTOPIA pins run from 3226.26 um (``utp0_rx_clav``) down to 2934.54 um
+(``utp1_tx_soc``) above the south edge, 6.12 or 6.8 um apart, in the order of
 Floorplan, section Pins, which the top must keep.
 
 Clocks
@@ -46,27 +47,49 @@ The block takes two clocks and forwards one. ``clk_mem`` (25 ns) and
    :header-rows: 1
 
    * - Clock
-     - Pin (route-009)
+     - Pin (route-010)
      - Period
      - Sinks
    * - ``clk_core``
-     - in, east edge, met3, 2672.06 um above the south edge
+     - in, east edge, met3, 2670.70 um above the south edge
      - 12.5 ns, 50 ns in shift mode
-     - 18,269 clock pins, and through the dividers 898 on ``clk_mem`` (the
+     - 18,269 clock pins, and through the dividers 899 on ``clk_mem`` (the
        macros' 20 included) and 298 on ``clk_line``
    * - ``clk_mgmt``
      - in, south edge, met2, 751.87 um from the west edge
      - 40 ns, asynchronous to ``clk_core``
      - 85 clock pins
    * - ``utp_clk``
-     - out, west edge, met3, 3084.14 um above the south edge
+     - out, west edge, met3, 3080.06 um above the south edge
      - 50 ns
      - the framer
 
-The project's clock report on the final layout of route-009 and its extracted
+Every tree is built from its sinks up (Floorplan, section Clock trees). A root
+buffer (``clock_core_root``, a ``clkbuf_16``) at the ``clk_core`` pin drives the
+two dividers, the matched delay and a feed buffer, so the pin sees one small
+load and the dividers a sharp edge. The feed buffer, also a ``clkbuf_16``,
+drives the cells at the head of the ``clk_core`` branches. It stands against the
+divider and select of the divided trees, so that ``clk_core`` reaches the
+crossing registers together with ``clk_mem`` and ``clk_line``. Below the
+branches, inverter levels group the leaves by location. Each clock gate is
+copied for every cluster of its registers, and each copy, an ``sdlclkp_4``,
+stands among its registers as their leaf. The clusters are sized for 0.035 pF,
+and after extraction the largest load of a copy is 0.041 pF at ss. ``clk_line``
+is built the same way below its select, with inverters as its leaves.
+``clk_mem`` crosses the strip to a spine along the macro column, with a tap
+beside each macro, and the leaf of each macro's ``clk0`` stands beside its pin
+on the west face. The ``clk_mgmt`` select stands among the ``clk_mgmt``
+registers by the south edge, and ``clk_mgmt`` reaches it from its pin through a
+chain of clock buffers.
+
+The project's clock report on the final layout of route-010 and its extracted
 parasitics gives the latencies below, in ns from the ``clk_core`` pin (from the
 ``clk_mgmt`` pin for ``clk_mgmt`` in functional mode). Each is the mean of the
-early and late arrival at a clock pin, and the range spans one tree.
+early and late arrival at a clock pin, and the range spans one tree. Every tree
+stays within the project's limits of 3.5 ns insertion delay and 0.6 ns skew,
+and every crossing within 0.6 ns. At ss the crossings keep 0.05 ns of margin
+or less, and in shift mode the crossing from ``clk_core`` to ``clk_line`` reaches
+the limit (0.60 ns).
 
 .. list-table::
    :header-rows: 1
@@ -78,58 +101,59 @@ early and late arrival at a clock pin, and the range spans one tree.
      - clk_mgmt
      - Crossing skew core-mem, core-line
    * - func, ss
-     - 4.71 to 5.27
-     - 4.93 to 5.31
-     - 5.03 to 5.07
-     - 4.64 to 4.85
-     - 0.47, 0.22
+     - 2.73 to 3.20
+     - 2.91 to 3.36
+     - 2.47 to 2.93
+     - 2.38 to 2.52
+     - 0.59, 0.57
    * - func, tt
-     - 2.60 to 2.92
-     - 2.70 to 2.90
-     - 2.71 to 2.73
-     - 2.53 to 2.65
-     - 0.22, 0.19
+     - 1.54 to 1.81
+     - 1.62 to 1.89
+     - 1.33 to 1.59
+     - 1.31 to 1.43
+     - 0.32, 0.39
    * - func, ff
-     - 1.73 to 1.94
-     - 1.78 to 1.93
-     - 1.77 to 1.79
-     - 1.67 to 1.74
-     - 0.13, 0.15
+     - 1.06 to 1.23
+     - 1.11 to 1.29
+     - 0.88 to 1.06
+     - 0.87 to 0.96
+     - 0.22, 0.29
    * - shift, ss
-     - 4.71 to 5.27
-     - 5.09 to 5.47
-     - 5.23 to 5.27
-     - 4.30 to 4.50
-     - 0.62, 0.42
+     - 2.73 to 3.20
+     - 2.87 to 3.32
+     - 2.44 to 2.90
+     - 2.14 to 2.29
+     - 0.55, 0.60
    * - shift, tt
-     - 2.60 to 2.92
-     - 2.83 to 3.04
-     - 2.87 to 2.89
-     - 2.32 to 2.44
-     - 0.35, 0.18
+     - 1.54 to 1.81
+     - 1.64 to 1.90
+     - 1.35 to 1.62
+     - 1.18 to 1.30
+     - 0.34, 0.36
    * - shift, ff
-     - 1.73 to 1.94
-     - 1.89 to 2.03
-     - 1.89 to 1.91
-     - 1.52 to 1.60
-     - 0.23, 0.11
+     - 1.06 to 1.23
+     - 1.14 to 1.32
+     - 0.91 to 1.09
+     - 0.78 to 0.87
+     - 0.25, 0.26
 
 The AXI budgets (input delay 5.0 ns, output delay 5.6 ns) and the register port
 budgets (16 and 18 ns) are taken against the mean arrival of the clock at the
-block's registers, not against the pin. The route-009 sign-off put that arrival
-at 4.99, 2.76 and 1.84 ns after the ``clk_core`` pin at ss, tt and ff, and at
-4.76, 2.60 and 1.71 ns after the ``clk_mgmt`` pin. The top must therefore time
+block's registers, not against the pin. The route-010 sign-off put that arrival
+at 2.97, 1.68 and 1.15 ns after the ``clk_core`` pin at ss, tt and ff, and at
+2.46, 1.36 and 0.91 ns after the ``clk_mgmt`` pin. The top must therefore time
 the host bridge and the register port master against the pin's clock plus this
-latency, which the Liberty models carry.
+latency. The Liberty models carry it from an ideal edge at the pin (2.77, 1.58
+and 1.08 ns for ``clk_core``), and the top's own driver adds to that.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``utp_clk`` is ``clk_line`` taken off its tree at the UTOPIA channel through a
-delay buffer of its own, and it leaves between the two ports (position 23 of 45).
-It stops low at the third ``clk_core`` edge after ``rst_n`` falls and restarts
-at the third edge after ``rst_n`` rises. A high phase is never shorter than
-12.5 ns.
+leaf inverter and a delay buffer of its own, and it leaves between the two ports
+(position 23 of 45). It stops low at the third ``clk_core`` edge after ``rst_n``
+falls and restarts at the third edge after ``rst_n`` rises. A high phase is
+never shorter than 12.5 ns.
 
 The framer samples and launches on the rising edge of ``utp_clk``, and every
 UTOPIA budget is taken at the block's pins against ``utp_clk`` at its own pin.
@@ -139,7 +163,7 @@ between the block and the framer, the clock's included, count against the
 framer's side of these budgets. The insertion delay of ``utp_clk`` to its pin is
 counted inside the block.
 
-.. list-table:: UTOPIA timing, route-009, functional constraints on extracted parasitics
+.. list-table:: UTOPIA timing, route-010, functional constraints on extracted parasitics
    :header-rows: 1
 
    * - Figure
@@ -147,31 +171,35 @@ counted inside the block.
      - tt
      - ff
    * - ``utp_clk`` at its pin, early to late
-     - 5.78 to 6.40 ns
-     - 3.17 to 3.51 ns
-     - 2.09 to 2.31 ns
+     - 3.45 to 3.82 ns
+     - 1.93 to 2.14 ns
+     - 1.30 to 1.44 ns
    * - Worst input setup, input hold
-     - +16.15, +4.23 ns
-     - +19.28, +3.23 ns
-     - +20.51, +2.79 ns
+     - +17.35, +3.72 ns
+     - +19.84, +2.95 ns
+     - +20.84, +2.61 ns
    * - Worst output setup, output hold
-     - +16.46, +7.48 ns
-     - +22.54, +2.75 ns
-     - +24.45, +1.11 ns
+     - +16.13, +7.22 ns
+     - +22.50, +2.73 ns
+     - +24.45, +1.08 ns
 
-``utp_clk`` reaches its pin about 1.0 ns after the UTOPIA registers' clock at ss
-(0.6 ns at tt, 0.4 ns at ff). The UTOPIA outputs meet their 2 ns hold with
+``utp_clk`` reaches its pin about 0.9 ns after the UTOPIA registers' clock at ss
+(0.5 ns at tt, 0.4 ns at ff). The UTOPIA outputs meet their 2 ns hold with
 delay cells sized at ff.
 
 Shift-mode clocking
 ~~~~~~~~~~~~~~~~~~~
 
-With ``test_mode`` at 1 the three clock selects pass ``clk_core`` through a
-delay matched to a divider's clock-to-output to the ``clk_mem``, ``clk_line``
-and ``clk_mgmt`` trees. Every register then shifts from the ``clk_core`` pin,
-and the ``clk_mgmt`` pin is not used (the scan shift check holds it at 0). The matched
-delay is 0.16 ns slower than a divider at ss, so in shift mode ``clk_mem``
-arrives up to 0.62 ns after ``clk_core`` at the crossing registers (route-009).
+With ``test_mode`` at 1 the ``clk_mem`` and ``clk_line`` selects pass
+``clk_core`` from the root buffer through a delay matched to a divider's
+clock-to-output (a ``dlygate4sd1_1`` and a ``dlymetal6s2s_1`` in series), and
+the ``clk_mgmt`` select takes ``clk_core`` from its pin through a chain of two
+clock buffers of its own. ``test_mode`` reaches the ``clk_mgmt`` select through
+a buffer chain from beside the other selects. Every register then shifts from
+the ``clk_core`` pin, and the ``clk_mgmt`` pin is not used (the scan shift
+check holds it at 0). In route-010 the divided trees arrive within 0.04 ns of
+their functional-mode latency at every corner, and ``clk_mem`` stands at most
+0.55 ns off ``clk_core`` at the crossing registers.
 
 Resets
 ------
@@ -180,10 +208,10 @@ Resets
    :header-rows: 1
 
    * - Port
-     - Pin (route-009)
+     - Pin (route-010)
      - Resets
    * - ``rst_n``
-     - east edge, met3, 2659.82 um above the south edge
+     - east edge, met3, 2658.46 um above the south edge
      - every control register on ``clk_core``, ``clk_mem`` and ``clk_line``, and
        the dividers
    * - ``mgmt_rst_n``
@@ -240,15 +268,15 @@ must hold ``rst_n`` and ``mgmt_rst_n`` at 1, and ``scan_en`` enables every clock
 gate. The shift constraints give the tester 10 ns
 of input and output delay against the mean arrival of ``clk_core`` at the
 registers. The ``scan_in`` pins stand at 847.55 to 1127.23 um from the west edge
-and the ``scan_out`` pins at 1167.25 to 1447.39 um, about 40 um apart, with
-``test_mode`` at 807.53 um and ``scan_en`` at 767.51 um (route-009).
+and the ``scan_out`` pins at 1167.25 to 1446.93 um, about 40 um apart, with
+``test_mode`` at 807.53 um and ``scan_en`` at 767.51 um (route-010).
 
-The chains were traced through the final netlist of route-009 in shift mode.
-Every chain is non-inverting, and the 19,530 scan flip-flops sit on exactly one
+The chains were traced through the final netlist of route-010 in shift mode.
+Every chain is non-inverting, and the 19,531 scan flip-flops sit on exactly one
 chain each. The rest of each chain is on ``clk_core``. The macros are not in
 the chains, and their wrapper registers are.
 
-.. list-table:: Chains of route-009
+.. list-table:: Chains of route-010
    :header-rows: 1
 
    * - Chain
@@ -256,38 +284,38 @@ the chains, and their wrapper registers are.
      - On clk_mem, clk_line, clk_mgmt
    * - 0
      - 2,442
-     - 152, 37, 0
+     - 306, 54, 0
    * - 1
      - 2,442
-     - 65, 78, 0
+     - 1, 60, 0
    * - 2
-     - 2,441
-     - 47, 16, 0
+     - 2,442
+     - 37, 5, 0
    * - 3
      - 2,441
-     - 55, 4, 0
+     - 37, 11, 0
    * - 4
      - 2,441
-     - 78, 163, 0
+     - 108, 168, 0
    * - 5
      - 2,441
-     - 140, 0, 0
+     - 70, 0, 0
    * - 6
      - 2,441
-     - 35, 0, 0
+     - 0, 0, 0
    * - 7
      - 2,441
-     - 306, 0, 85
+     - 320, 0, 85
 
 One load takes 2,442 cycles, 122.1 us at 20 MHz. The scan shift check of
-route-009 shifted four patterns through every chain of the final netlist
+route-010 shifted four patterns through every chain of the final netlist
 without an error, in 12,274 cycles (Scan shift check).
 
 In functional mode each ``scan_out`` bit is the last flip-flop of its chain.
-``scan_out[1]`` and ``scan_out[3]`` end on registers without a reset and stayed
-unknown in the four-state reset check of the route-009 netlist, so a four-state
-simulation of the chip sees them unknown too. The top should not use
-``scan_out`` outside shift mode.
+Every chain ends on a flip-flop with an asynchronous reset (``sdfrtp_1`` in
+route-010), so a reset gives every ``scan_out`` bit a known value, and the
+four-state reset check of the route-010 netlist read ``scan_out`` known in every
+sample. The top should not use ``scan_out`` outside shift mode.
 
 Power
 -----
@@ -295,8 +323,8 @@ Power
 The block has one supply pair at 1.8 V, ``VDD`` and ``VSS``, which also feeds
 the macros' ``vccd1`` and ``vssd1`` rings. Both pins are the met5 straps of the
 grid, 1.6 um wide, 27.2 um apart within a net and spanning the core width from
-4.14 to 1487.18 um. ``VDD`` has 190 straps centred from 32.64 to 5173.44 um
-above the south edge and ``VSS`` has 191 from 19.04 to 5187.04 um (route-009).
+4.14 to 1486.72 um. ``VDD`` has 190 straps centred from 32.64 to 5173.44 um
+above the south edge and ``VSS`` has 191 from 19.04 to 5187.04 um (route-010).
 Below them the grid has met4 straps of 1.6 um at 27.14 um, which stop short of
 the macros, and met1 rails on every row. The met5 straps drop onto the met4
 sides of each macro's ring.
@@ -305,17 +333,17 @@ The top joins the met5 straps at both long edges. The IR drop below assumes
 that each net is fed at every eighth strap (217.6 um apart) at 10 um and
 1400 um from the west edge, so the top must connect at least those straps.
 
-.. list-table:: Power, route-009 sign-off
+.. list-table:: Power, route-010 sign-off
    :header-rows: 1
 
    * - Figure
      - Value
    * - Total power at tt, workload activity
-     - 108.05 mW, about 60 mA per rail (estimate)
+     - 119.27 mW, about 66 mA per rail (estimate)
    * - Of which the ten macros
      - 72.3 mW (estimate)
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 2.6 mV (0.14%) and 3.0 mV (0.17%), limit 54 mV (3%) (estimate)
+     - 2.7 mV (0.15%) and 2.9 mV (0.16%), limit 54 mV (3%) (estimate)
 
 The activity comes from the workload simulation without cell delays, so glitch
 power is left out. The kit gives the SRAM a typical view only, so the project
@@ -390,7 +418,7 @@ never committed.
 Not checked
 -----------
 
-The route-009 sign-off passed, with these limits on what the pass says:
+The route-010 sign-off passed, with these limits on what the pass says:
 
 * The SRAMs have a typical timing view only. Paths through a macro are timed on
   it at every corner, with twice the cells' derate (10% against 5%), so every
@@ -399,7 +427,7 @@ The route-009 sign-off passed, with these limits on what the pass says:
   them.
 * DRC checked no density. The chip's fill and density check must cover the
   block.
-* The sign-off's comparison of the netlist with the RTL rests 22 of 59,416
+* The sign-off's comparison of the netlist with the RTL rests 21 of 59,419
   compare points (``u_reassembly.decoded_residue``) on 20,000 random cycles,
   not on a proof.
 * The equivalence check of the placed netlist with the RTL leaves free the
@@ -407,12 +435,3 @@ The route-009 sign-off passed, with these limits on what the pass says:
   unknown and the netlist may fill in as it likes.
 * Both comparisons hold ``scan_en`` at 0 and leave ``scan_out`` out. Scan
   capture (``test_mode`` at 1, ``scan_en`` at 0) is not timed.
-
-Two targets of the block are not met in route-009, and both are open items of
-the project, so the figures are the status of that layout:
-
-* The clock insertion delay is 4.50 to 5.47 ns at ss across the trees, in both
-  modes, against 3.5 ns. At tt and ff it is 3.04 ns at most.
-* In shift mode at ss ``clk_mem`` stands 0.62 ns off ``clk_core`` at the
-  crossing registers, against 0.6 ns. Every other pair, mode and corner meets
-  it.

@@ -34,7 +34,7 @@ parasitics and logs stay in ``build/dubhe_sar/views/``.
 Abstract
 --------
 
-The abstract has the die outline (1491.28 by 5199.48 um in runs/route-009), every signal pin with its layer and
+The abstract has the die outline (1490.94 by 5198.29 um in route-010), every signal pin with its layer and
 shape, and the supply pins ``VDD`` and ``VSS`` as the met5 straps of the grid, which the top ties to its
 ``vccd1`` and ``vssd1``. li1 and met1 to met4 are obstructed over the whole block, and met5 is left free
 between the straps. Each signal pin carries the antenna figures of the cell pins on its net, read from the
@@ -69,7 +69,7 @@ writer would count into every arc, and the port delays, derates and uncertaintie
 
 The cut resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 ohm) come from the extraction section
 of the kit's magic technology file, since the technology LEF has none. The ``spef_extractor`` rules give about
-half the capacitance and are not used. On route-009 the three files equal the parasitics of the sign-off run,
+half the capacitance and are not used. On route-010 the three files equal the parasitics of the sign-off run,
 dates aside.
 
 ``write_timing_model`` gives setup and hold of the AXI and register-port inputs against ``clk_core`` and
@@ -91,6 +91,29 @@ mends what the writer leaves out or gets wrong:
 The models hold no derate. The top derates the block's arcs as it does its cells. They cover the functional
 mode only, with ``test_mode`` and ``scan_en`` at 0, so the scan ports have no arcs.
 
+Without the driving cell and the derates, the latencies of the models are 0.1 to 0.2 ns shorter at ss than
+those of the block's clock report (Integration notes, section Clocks). The rising edges of route-010, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` tree paths
+     - ``clk_mgmt`` tree paths
+     - Mean arrival in the constraints, ``clk_core``, ``clk_mgmt``
+   * - ss_100C_1v60
+     - 2.53 to 3.00
+     - 2.27 to 2.42
+     - 2.771, 2.356
+   * - tt_025C_1v80
+     - 1.44 to 1.70
+     - 1.25 to 1.37
+     - 1.576, 1.304
+   * - ff_n40C_1v95
+     - 0.98 to 1.16
+     - 0.83 to 0.92
+     - 1.081, 0.872
+
 Constraints
 -----------
 
@@ -110,9 +133,9 @@ same 45 pins in the same order from north to south, all on the west edge, at dis
 ``check_model.tcl`` times each model around a wrapper and the block with its parasitics at the model's corner,
 with the same clocks, zero port delays and 20 fF on the outputs. Each port's setup and hold slack, rise and
 fall, against its interface clock, and the latency of ``utp_clk`` at its pin must agree within 30 ps. The model
-lacks the clock reconvergence credit and interpolates its output tables between loads, which gave up to 25 ps
-at ss on route-009. A port with a slack on one side only fails, as does any path from an input straight to an
-output on one side only.
+lacks the clock reconvergence credit and interpolates its output tables between loads, which gave up to 24 ps
+at ss on route-010 (setup of ``axi_araddr[20]``, falling), 16 ps at tt and 14 ps at ff. A port with a slack on
+one side only fails, as does any path from an input straight to an output on one side only.
 
 Not checked
 -----------

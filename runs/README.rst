@@ -108,3 +108,30 @@ marks a figure the stage does not produce.
      - 285 edges at global route, none after
      - 0
      - 61,186 cells, 49.07% of the core
+   * - `place-003 <place-003.rst>`_
+     - 96852c9
+     - detailed placement, equivalence
+     - 0.00 (worst +0.93)
+     - 0.00
+     - -0.28 (ideal clocks)
+     - tightest spot 96% at global route
+     - \-
+     - 20 register bands, 28 clk_mem groups
+   * - `cts-002 <cts-002.rst>`_
+     - a41e30e, 1e0e9cf
+     - clock tree, five designs, one routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - insertion 2.56 to 3.22 ns at ss (routed)
+   * - `route-010 <route-010.rst>`_
+     - bf58a9b
+     - GDS, full sign-off from a clean checkout, SIGNOFF PASS
+     - +1.069 (func, ss)
+     - 0.00
+     - +0.087 (shift, ff)
+     - 2,564 edges at global route, none after
+     - 0
+     - 59,832 cells, 49.47% of the core
