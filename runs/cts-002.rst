@@ -67,6 +67,14 @@ All figures are the latest sink of each tree at ss in func mode, ns.
      - 2.86
      - 2.56
      - 0.61, 0.22
+   * - f
+     - e with a root buffer and a feed stage at the clk_core pin, gate copies of
+       0.035 pF at most, clk0 leaves at their pins (route-010, sign-off parasitics)
+     - 3.20
+     - 3.36
+     - 2.93
+     - 2.52
+     - 0.59, 0.57
 
 Attempts a to c ran on the placement of route-009 with the wrapper registers
 moved beside their macros by a scratch script, since the bands of runs/place-003
@@ -94,7 +102,17 @@ Causes and fixes
   0.43 ns at placement.
 * In e the divider ran 0.14 ns behind the matched delay, so clk_mem reached the
   crossings later in func than in shift, and core-mem crossed 0.61 ns. The
-  dividers take the strongest flop of their kind (route-010).
+  dividers take the strongest flop of their kind.
+* The first clean build of this design (commit 94c5757) failed three sign-off
+  checks: the dividers hung on the clk_core pin with no tree cell between, 559
+  clock pins had edges over 150 ps at tt (behind ``sdlclkp_2`` gate copies, the
+  clk0 leaves that drove 0.7 mm, and the dividers behind the pin's driving cell),
+  and the clk_mgmt select's ``test_mode`` input slewed 1.95 ns across 2.6 mm. In
+  f a root buffer drives the dividers, the matched delay and a feed buffer for
+  the clk_core branches, the gate copies are ``sdlclkp_4`` only, the clk0 leaves
+  stand at their pins, and a buffer chain carries ``test_mode``. The feed buffer
+  also brought core-mem from 0.73 back to 0.56 ns at placement, since the root
+  buffer had delayed the divided trees alone.
 
 Hold repair
 -----------
