@@ -472,6 +472,11 @@ Registers
      - RW
      - 0
      - [3:0] as IRQ_STATUS
+   * - 0x014
+     - IRQ_MODERATION
+     - RW
+     - 0
+     - [7:0] count, [15:8] time in units of 128 ``clk_core`` cycles (1.6 us), see `Moderation`_
    * - 0x020
      - TXREQ_BASE
      - RW
@@ -660,6 +665,73 @@ A bit of IRQ_STATUS is set by its event:
 Writing 1 to a bit clears it, and writing 0 leaves it. When an event and a clearing write reach a bit in the
 same cycle, the bit stays set. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, taken from a flip-flop, so it
 follows both registers one ``clk_core`` cycle later.
+
+Moderation
+~~~~~~~~~~
+
+IRQ_MODERATION lets several done entries share one interrupt. The tx_done and rx_done bits are moderated each
+on their own, with the same two fields, count (C) and time (T). axi_error and rx_drop are not moderated.
+
+Without moderation a done entry sets its bit in a fixed cycle after its write response, called here its set
+cycle. With moderation the entries are counted in their set cycles, and the bit is set in the first cycle in
+which one of these holds:
+
+* the count of entries since the bit was last set by moderation reaches C, when C is 1 or more;
+* 128 x T ``clk_core`` cycles have passed since the set cycle of the first of those entries, when T is 1 or
+  more.
+
+Every entry whose set cycle is that cycle is signalled by that set. The count then returns to 0 and the timer
+stops, and the next entry starts both again. The bit is set whether or not it is still set from before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - C
+     - T
+     - Outcome
+   * - 0
+     - 0
+     - Every entry sets the bit in its set cycle, exactly as without moderation. This is the reset value.
+   * - 1
+     - any
+     - Every entry sets the bit in its set cycle.
+   * - 0
+     - 1 to 255
+     - The bit is set 128 x T cycles after the first entry of each group, however many follow it.
+   * - 2 to 255
+     - 0
+     - The bit is set by every C-th entry. Entries after the last full group wait with no time limit until
+       more entries complete the count or IRQ_MODERATION is written. A host that uses this setting also polls
+       the producer index.
+   * - 2 to 255
+     - 1 to 255
+     - The bit is set by the C-th entry or 128 x T cycles after the first, whichever comes first.
+
+The count holds at 255 and the timer at 32,767 cycles, so neither wraps while entries wait. Where events meet,
+the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - an entry in the cycle in which the time runs out
+     - The entry is counted and signalled by that set. The next entry starts a new group.
+   * - count reached in the cycle in which the time runs out
+     - One set. Count and timer start again with the next entry.
+   * - write to IRQ_MODERATION while entries are counted
+     - The counted entries stay counted, and the timer keeps running from the first of them. The new value
+       applies from the cycle after the write. When the count already meets a new C of 1 or more, the timer
+       has already reached a new T of 1 or more, or both new fields are 0, the bit is set at once, before the
+       write is acknowledged on the register port. No counted entry is lost.
+   * - clearing write to IRQ_STATUS in the cycle of a moderated set
+     - The bit stays set, as for any event.
+   * - ``rst_n`` while entries are counted
+     - IRQ_MODERATION returns to 0, and the count and timer are cleared together with the rings' indices.
+   * - ``mgmt_rst_n`` while entries are counted
+     - Counting and the timer go on unchanged, and IRQ_MODERATION keeps its value.
 
 Rings and indices
 -----------------
