@@ -16,3 +16,4 @@ tools-check:
 	@for tool in $(TOOL_COMMANDS); do \
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+SYNTH_GLUE_RUN = gatesyn tools/synth_glue.tcl
