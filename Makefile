@@ -13,6 +13,7 @@ include flow/content.mk
 -include scripts/scan_sim.mk
 -include scripts/xcheck.mk
 -include flow/views.mk
+-include eco/irqmod.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff
 
