@@ -654,9 +654,9 @@ A bit of IRQ_STATUS is set by its event:
    * - Bit
      - Event
    * - tx_done
-     - the write of a transmit done entry has completed without error
+     - the write of a transmit done entry has completed without error (subject to `Moderation`_)
    * - rx_done
-     - the write of a receive done entry has completed without error
+     - the write of a receive done entry has completed without error (subject to `Moderation`_)
    * - axi_error
      - an AXI error response arrived
    * - rx_drop
@@ -672,13 +672,15 @@ Moderation
 IRQ_MODERATION lets several done entries share one interrupt. The tx_done and rx_done bits are moderated each
 on their own, with the same two fields, count (C) and time (T). axi_error and rx_drop are not moderated.
 
-Without moderation a done entry sets its bit in a fixed cycle after its write response, called here its set
-cycle. With moderation the entries are counted in their set cycles, and the bit is set in the first cycle in
-which one of these holds:
+Without moderation a done entry sets its bit at the fourth ``clk_core`` edge after the edge that completes its
+write response (``axi_bvalid`` and ``axi_bready`` high), and ``irq`` follows one edge later. The cycle that this
+edge ends is called here the entry's set cycle. With moderation the entries are counted in their set cycles, and
+the bit is set in the first cycle in which one of these holds:
 
 * the count of entries since the bit was last set by moderation reaches C, when C is 1 or more;
 * 128 x T ``clk_core`` cycles have passed since the set cycle of the first of those entries, when T is 1 or
-  more.
+  more;
+* both fields are 0 and at least one entry is counted, which includes an entry in its own set cycle.
 
 Every entry whose set cycle is that cycle is signalled by that set. The count then returns to 0 and the timer
 stops, and the next entry starts both again. The bit is set whether or not it is still set from before.
@@ -702,8 +704,8 @@ stops, and the next entry starts both again. The bit is set whether or not it is
    * - 2 to 255
      - 0
      - The bit is set by every C-th entry. Entries after the last full group wait with no time limit until
-       more entries complete the count or IRQ_MODERATION is written. A host that uses this setting also polls
-       the producer index.
+       more entries complete the count, or until a write to IRQ_MODERATION makes one of the conditions hold.
+       A host that uses this setting also polls the producer index.
    * - 2 to 255
      - 1 to 255
      - The bit is set by the C-th entry or 128 x T cycles after the first, whichever comes first.
@@ -723,15 +725,19 @@ the outcome is:
      - One set. Count and timer start again with the next entry.
    * - write to IRQ_MODERATION while entries are counted
      - The counted entries stay counted, and the timer keeps running from the first of them. The new value
-       applies from the cycle after the write. When the count already meets a new C of 1 or more, the timer
-       has already reached a new T of 1 or more, or both new fields are 0, the bit is set at once, before the
-       write is acknowledged on the register port. No counted entry is lost.
+       applies from the cycle after the core performs the write. When the count already meets a new C of 1 or
+       more, the timer has already reached a new T of 1 or more, or both new fields are 0, the bit is set at
+       once, before the write is acknowledged on the register port. An entry whose set cycle falls between the
+       rise of ``reg_req`` and the rise of ``reg_ack`` is judged by the old value or by the new one, and it is
+       never lost.
    * - clearing write to IRQ_STATUS in the cycle of a moderated set
      - The bit stays set, as for any event.
    * - ``rst_n`` while entries are counted
      - IRQ_MODERATION returns to 0, and the count and timer are cleared together with the rings' indices.
    * - ``mgmt_rst_n`` while entries are counted
-     - Counting and the timer go on unchanged, and IRQ_MODERATION keeps its value.
+     - Counting and the timer go on unchanged, and IRQ_MODERATION keeps its value. A write to it in flight at
+       ``mgmt_rst_n`` takes effect once or not at all, and when it does, it acts as a write while entries are
+       counted.
 
 Rings and indices
 -----------------
@@ -772,7 +778,7 @@ producer comes back to entry 0.
 The block reads request and free entries up to eight ahead into a queue of its own. It writes a done entry
 only when the ring has room, counting the entries it has issued against the consumer index last written by the
 host. It advances the producer index when the entry's write response has arrived, and sets the done bit of
-IRQ_STATUS when that response is OKAY, so a host that reads the index or takes the interrupt finds the entry in
+IRQ_STATUS when that response is OKAY (subject to `Moderation`_), so a host that reads the index or takes the interrupt finds the entry in
 memory. While a done ring is full the path behind it waits. On receive this fills the receive buffer
 and then holds ``rx_enb_n`` high.
 
