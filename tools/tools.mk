@@ -17,3 +17,6 @@ tools-check:
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 SYNTH_GLUE_RUN = gatesyn tools/synth_glue.tcl
+
+# the router's own option for repair in an ECO: few cells on each repaired path
+ECO_REPAIR_ARGS := -few_cells
