@@ -46,7 +46,7 @@ remove_fillers
 global_route -start_incremental
 read_spef $::env(REPORTS_DIR)/before.spef
 set_mode func
-repair_timing -setup -hold -hold_margin 0.05 -few_cells
+repair_timing -setup -hold -hold_margin 0.05 {*}$::env(ECO_REPAIR_ARGS)
 repair_design
 detailed_placement
 global_route -end_incremental

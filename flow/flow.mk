@@ -107,9 +107,10 @@ $(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def $(call content,route,flow/decap.t
 
 # ECO on the routed database, kept as route.odb when the route ends, since its result takes the routed
 # database's place for the finish
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.def $(call content,eco,flow/eco.tcl flow/modes.tcl $(SDC_FILES))
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.def $(call content,eco,flow/eco.tcl flow/modes.tcl $(SDC_FILES),ECO_REPAIR_ARGS)
 	mkdir -p $(FLOW_OUT)/eco
 	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
 	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(FLOW_OUT)/eco \
 	    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
