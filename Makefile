@@ -40,23 +40,26 @@ model:
 	$(MAKE) -C models
 
 # what CI runs: the function checks, then the flow through placement with its checks
-test: test-function test-flow
+test: test-function test-flow irqmod-function
 
 test-function: xcheck
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early
 
-# the whole flow to GDS, the full sign-off and the project's own checks; each step runs even when
-# an earlier one fails, and the target fails if any did
+# the whole flow to GDS for release 1.0 and its ECO for release 1.1, the sign-off of both at the release bars
+# and the project's own checks on both layouts; each step runs even when an earlier one fails, and the
+# target fails if any did
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-signoff: gds views-build views-check
+signoff: gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check
 	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --release --record || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck xcheck-netlist || status=1; \
+	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(IRQMOD_SIGNOFF_OUT) --release --record || status=1; \
+	$(MAKE) irqmod-checks || status=1; \
 	exit $$status
 
 # small pictures for the documents and run records, made from the flow's own pictures; RUN names the

@@ -40,3 +40,89 @@ $(IRQMOD_OUT)/glue/irqmod_glue.v: $(IRQMOD_SRC)/design.json \
 	THREADS=$(THREADS) $(SYNTH_GLUE_RUN) $(dir $@) irqmod_glue $(dir $@)files.f eco/irqmod_glue.sdc \
 	    $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib -- $(TECH_LEF) $(CELL_LEF) \
 	    > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+
+# layout ECO on the final database of release 1.0; spare cells in 5 columns of 15 groups of 8
+.PHONY: irqmod-eco irqmod-final irqmod-gds
+irqmod-eco: $(IRQMOD_OUT)/eco.odb
+irqmod-final: $(IRQMOD_OUT)/final.def
+irqmod-gds: $(IRQMOD_OUT)/final.gds
+
+$(IRQMOD_OUT)/glue/glue.tcl: $(IRQMOD_OUT)/glue/irqmod_glue.v $(IRQMOD_OUT)/synth/$(TOP).v eco/glue_netlist.py
+	$(PYTHON) eco/glue_netlist.py $< $(IRQMOD_OUT)/synth/$(TOP).v eco_irqmod $@
+
+SPARE_COLUMNS ?= 5
+SPARE_ROWS ?= 15
+$(IRQMOD_OUT)/eco.odb: $(FLOW_OUT)/final.def $(IRQMOD_OUT)/glue/glue.tcl \
+    $(call content,irqmod-eco,eco/irqmod.tcl flow/modes.tcl flow/cell_padding.tcl $(SDC_FILES),SPARE_COLUMNS SPARE_ROWS)
+	mkdir -p $(IRQMOD_OUT)/eco
+	ODB_IN=$(ORFS_RESULTS)/6_final.odb ODB_OUT=$@.part GLUE_TCL=$(IRQMOD_OUT)/glue/glue.tcl \
+	    SPEF_SLOW=$(FLOW_OUT)/eco/after.spef SPEF_FAST=$(FLOW_OUT)/eco/after.spef \
+	    SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(IRQMOD_OUT)/eco \
+	    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	    $(PNR_RUN) eco/irqmod.tcl > $(IRQMOD_OUT)/eco/eco.log 2>&1 || (tail -20 $(IRQMOD_OUT)/eco/eco.log; exit 1)
+	mv $@.part $@
+	grep "^eco_irqmod" $(IRQMOD_OUT)/eco/eco.log
+
+# finish and stream out as the frozen flow does, in a work folder of its own
+IRQMOD_ORFS_OUT := $(IRQMOD_OUT)/orfs
+IRQMOD_RESULTS := $(IRQMOD_ORFS_OUT)/results/sky130hd/$(TOP)/base
+IRQMOD_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) PROJECT_DIR=$(CURDIR) MACRO_VIEWS=$(MACRO_VIEWS) \
+    WORK_HOME=$(IRQMOD_ORFS_OUT) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(IRQMOD_OUT)/synth/$(TOP).v
+
+$(IRQMOD_OUT)/final.def: $(IRQMOD_OUT)/eco.odb
+	rm -rf $(IRQMOD_ORFS_OUT)
+	mkdir -p $(IRQMOD_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.sdc $(IRQMOD_RESULTS)/5_route.sdc
+	cp $(IRQMOD_OUT)/eco.odb $(IRQMOD_RESULTS)/5_route.odb
+	$(IRQMOD_ORFS_MAKE) do-finish
+	cp $(IRQMOD_RESULTS)/6_final.def $@
+
+$(IRQMOD_OUT)/final.gds: $(IRQMOD_OUT)/final.def flow/gds_pins.py
+	$(IRQMOD_ORFS_MAKE) do-gds
+	$(PYTHON) flow/gds_pins.py $(IRQMOD_RESULTS)/6_final.gds $@
+
+# views of release 1.1 and the project's checks on its layout, by the frozen rules on the ECO's folder; the
+# ECO's final database counts as made, so that no frozen stage is run for that folder
+IRQMOD_SUBMAKE = $(MAKE) --no-print-directory -o $(IRQMOD_OUT)/final.def FLOW_OUT=$(IRQMOD_OUT) \
+    CONTENT_DIR=$(IRQMOD_OUT)/content MACRO_VIEWS=$(MACRO_VIEWS)
+IRQMOD_SIGNOFF_OUT := $(BUILD)/signoff/$(IRQMOD)
+IRQMOD_XCHECK_OUT := $(IRQMOD_OUT)/xcheck
+
+.PHONY: irqmod-views-build irqmod-views-check irqmod-views irqmod-function irqmod-checks irqmod-xcheck irqmod-xcheck-netlist
+irqmod-views-build: $(IRQMOD_OUT)/final.def
+	$(IRQMOD_SUBMAKE) views-build
+
+irqmod-views-check: $(IRQMOD_OUT)/final.def
+	$(IRQMOD_SUBMAKE) views-check
+
+irqmod-views: irqmod-views-build irqmod-views-check
+	mkdir -p views/1.1
+	cd $(IRQMOD_OUT)/views && cp $(notdir $(VIEW_COMMITTED)) $(CURDIR)/views/1.1/
+
+# what CI runs on the patched copy
+irqmod-function: $(IRQMOD_SRC)/design.json
+	signoff run $(IRQMOD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/irqmod_function
+
+# four-state reset checks of the patched RTL and of the ECO's netlist
+irqmod-xcheck: $(IRQMOD_SRC)/design.json
+	mkdir -p $(IRQMOD_XCHECK_OUT)/rtl
+	printf '%s\n' $(XCHECK_MODELS) $(IRQMOD_RTL) $(XCHECK_BENCH) > $(IRQMOD_XCHECK_OUT)/rtl/sources.f
+	THREADS=$(THREADS) $(XCHECK_RUN) $(IRQMOD_XCHECK_OUT)/rtl $(IRQMOD_XCHECK_OUT)/rtl/sources.f
+
+irqmod-xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_OUT=$(IRQMOD_XCHECK_OUT) XCHECK_NETLIST=$(IRQMOD_RESULTS)/6_final.v
+
+# clock report, utilization and scan shift on the ECO's layout, with the sign-off run's parasitics
+irqmod-checks: $(IRQMOD_OUT)/final.def
+	status=0; \
+	$(IRQMOD_SUBMAKE) -k clock-report CLOCK_DEF=$(IRQMOD_OUT)/final.def \
+	    SPEF_DIR=$(abspath $(IRQMOD_SIGNOFF_OUT))/parasitics || status=1; \
+	$(IRQMOD_SUBMAKE) utilization || status=1; \
+	$(IRQMOD_SUBMAKE) scan-sim || status=1; \
+	$(MAKE) --no-print-directory irqmod-xcheck irqmod-xcheck-netlist || status=1; \
+	exit $$status

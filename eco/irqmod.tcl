@@ -1,0 +1,472 @@
+# Release 1.1 on the released layout: the moderation logic and its glue are placed among the fixed cells,
+# joined to the clock tree, the reset, scan enable and one scan chain, spare cells are spread over the logic
+# area, and only what changed is routed again
+
+foreach corner {slow fast} {
+    set libs($corner) $::env([string toupper $corner]_LIB_FILES)
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
+}
+read_db $::env(ODB_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(PROJECT_DIR) flow modes.tcl]
+source [file join $::env(PROJECT_DIR) flow cell_padding.tcl]
+source $::env(GLUE_TCL)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+
+# start state, for the count of moved cells
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set start_count [dict size $start]
+
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc register {name} {
+    set prefix "[escaped $name]$"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} { return $inst }
+    }
+    utl::error ECO 901 "no register $name in the layout"
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        utl::error ECO 902 "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# glue ports on the frozen nets; the two events and the read data bits are cut from their flops' D pins
+set events {event_tx_done 0 event_rx_done 1}
+set port_nets {}
+set rewired {}
+foreach {direction port} $glue_ports {
+    if {$port in {clk_core}} continue
+    if {[regexp {^(access_step|access_addr|access_wdata)\[(\d+)\]$} $port -> bus bit]} {
+        dict set port_nets $port [pin_net [register "u_regs.$bus\[$bit\]"] Q]
+    } elseif {$port eq "access_we"} {
+        dict set port_nets $port [pin_net [register u_regs.access_we] Q]
+    } elseif {[dict exists $events $port]} {
+        set flop [register "u_regs.irq_events\[[dict get $events $port]\]"]
+        dict set port_nets $port [pin_net $flop D]
+        dict set rewired [expr {$port eq "event_tx_done" ? "tx_done_set" : "rx_done_set"}] $flop
+    } elseif {[regexp {^read_value\[(\d+)\]$} $port -> bit]} {
+        set flop [register "u_regs.read_data\[$bit\]"]
+        dict set port_nets $port [pin_net $flop D]
+        dict set rewired "read_next\[$bit\]" $flop
+    } elseif {$port eq "rst_core_n"} {
+        dict set port_nets $port [pin_net [register "u_regs.irq_events\[0\]"] RESET_B]
+    } elseif {$port eq "scan_en"} {
+        dict set port_nets $port [pin_net [register "u_regs.irq_events\[0\]"] SCE]
+    } elseif {$direction eq "output"} {
+        dict set port_nets $port [odb::dbNet_create $block [escaped "u_regs.$port"]]
+    } else {
+        utl::error ECO 903 "glue port $port has no place in the layout"
+    }
+}
+
+# the glue's anchor is the middle of the frozen flops that it reads and feeds
+set anchor_x 0
+set anchor_y 0
+set anchored 0
+foreach port [dict keys $port_nets] {
+    foreach iterm [[dict get $port_nets $port] getITerms] {
+        if {![string match u_regs.* [[$iterm getInst] getName]]} continue
+        lassign [center [$iterm getInst]] x y
+        set anchor_x [expr {$anchor_x + $x}]
+        set anchor_y [expr {$anchor_y + $y}]
+        incr anchored
+    }
+}
+set anchor_x [expr {$anchor_x / $anchored}]
+set anchor_y [expr {$anchor_y / $anchored}]
+utl::report [format "eco_irqmod: glue anchor at %.1f %.1f um" [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
+
+# fill gives way where the new cells go: the window grows until its fill area is three times theirs
+set bucket [expr {20 * $dbu}]
+set fill_buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    dict lappend fill_buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" \
+        [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc fill_in {x y half} {
+    global fill_buckets bucket
+    set found {}
+    for {set column [expr {($x - $half) / $bucket - 1}]} {$column <= ($x + $half) / $bucket} {incr column} {
+        for {set row [expr {($y - $half) / $bucket - 1}]} {$row <= ($y + $half) / $bucket} {incr row} {
+            if {![dict exists $fill_buckets "$column,$row"]} continue
+            foreach entry [dict get $fill_buckets "$column,$row"] {
+                lassign $entry name x_min y_min x_max y_max
+                if {$x_max < $x - $half || $x_min > $x + $half || $y_max < $y - $half || $y_min > $y + $half} continue
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+# cleared fill is put back, under its own name, wherever no new cell took its place
+set cleared_fill {}
+proc clear_fill {names} {
+    global cleared_fill
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lappend cleared_fill [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        incr cleared
+    }
+    return $cleared
+}
+
+proc restore_fill {} {
+    global cleared_fill bucket
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+            for {set row [expr {[$box yMin] / $bucket}]} {$row <= [$box yMax] / $bucket} {incr row} {
+                dict lappend taken "$column,$row" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set restored 0
+    foreach entry $cleared_fill {
+        lassign $entry name master_name x y orient
+        set master [$db findMaster $master_name]
+        set x_max [expr {$x + [$master getWidth]}]
+        set y_max [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach key [lsort -unique [list "[expr {$x / $bucket}],[expr {$y / $bucket}]" "[expr {$x_max / $bucket}],[expr {$y / $bucket}]" \
+                "[expr {$x / $bucket}],[expr {$y_max / $bucket}]" "[expr {$x_max / $bucket}],[expr {$y_max / $bucket}]"]] {
+            if {![dict exists $taken $key]} continue
+            foreach other [dict get $taken $key] {
+                lassign $other other_x other_y other_x_max other_y_max
+                if {$other_x < $x_max && $other_x_max > $x && $other_y < $y_max && $other_y_max > $y} { set free 0 }
+            }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    return $restored
+}
+
+proc area_of {names} {
+    set area 0.0
+    foreach name $names {
+        set master [[[ord::get_db_block] findInst $name] getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
+set glue_area 0.0
+foreach cell $glue_cells {
+    set master [$db findMaster [lindex $cell 1]]
+    set glue_area [expr {$glue_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set half [expr {20 * $dbu}]
+while {[area_of [fill_in $anchor_x $anchor_y $half]] < 3.0 * $glue_area} {
+    set half [expr {$half + 10 * $dbu}]
+}
+set removed_fill [fill_in $anchor_x $anchor_y $half]
+utl::report [format "eco_irqmod: %d fill cells cleared within %.0f um of the anchor" [llength $removed_fill] \
+    [expr {$half / double($dbu)}]]
+clear_fill $removed_fill
+
+# edits from here are rerouted at the end of the session
+global_route -start_incremental
+
+# glue cells, flops as their scan twins and clock gates at the size of the tree's gate copies
+set scan_twin {sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1}
+set gate_size {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4}
+set scan_en_net [dict get $port_nets scan_en]
+set new_flops {}
+set new_gates {}
+set new_cells {}
+foreach cell $glue_cells {
+    lassign $cell name master_name connections
+    if {[dict exists $scan_twin $master_name]} {
+        set master_name [dict get $scan_twin $master_name]
+    } elseif {[dict exists $gate_size $master_name]} {
+        set master_name [dict get $gate_size $master_name]
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    lappend new_cells $inst
+    foreach {pin net_name} $connections {
+        if {$net_name eq "clk_core"} continue
+        if {[dict exists $port_nets $net_name]} {
+            set net [dict get $port_nets $net_name]
+        } else {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+        [$inst findITerm SCE] connect $scan_en_net
+        lappend new_flops $inst
+    }
+    if {[string match *sdlclkp* $master_name]} { lappend new_gates $inst }
+    $inst setLocation $anchor_x $anchor_y
+    $inst setPlacementStatus PLACED
+}
+
+# the moderated events and the new read data take over the D pins of the frozen flops
+foreach {port flop} $rewired {
+    set d [$flop findITerm D]
+    $d disconnect
+    $d connect [dict get $port_nets $port]
+}
+utl::report "eco_irqmod: [llength $new_cells] glue cells, [llength $new_flops] scan flops, [llength $new_gates] clock gates"
+
+# spare cells in groups on a grid over the logic area, beside the macro column; inputs tied low
+set spare_kinds {
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__dfrtp_1
+}
+set macro_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set macro_edge [expr {max($macro_edge, [[$inst getBBox] xMax])}] }
+}
+set core [$block getCoreArea]
+set spare_columns $::env(SPARE_COLUMNS)
+set spare_rows $::env(SPARE_ROWS)
+set left [expr {$macro_edge + 120 * $dbu}]
+set right [expr {[$core xMax] - 30 * $dbu}]
+set bottom [expr {[$core yMin] + 40 * $dbu}]
+set top [expr {[$core yMax] - 40 * $dbu}]
+set spares {}
+set spare_fill 0
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set group "eco_spare_${row}_${column}"
+        set x [expr {int($left + ($column + 0.5) * ($right - $left) / $spare_columns)}]
+        set y [expr {int($bottom + ($row + 0.5) * ($top - $bottom) / $spare_rows)}]
+        set cleared [fill_in $x $y [expr {12 * $dbu}]]
+        incr spare_fill [clear_fill $cleared]
+        set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] "${group}_tie"]
+        set low [odb::dbNet_create $block "${group}_low"]
+        [$tie findITerm LO] connect $low
+        lappend spares $tie
+        set index 0
+        foreach kind $spare_kinds {
+            set inst [odb::dbInst_create $block [$db findMaster $kind] "${group}_[incr index]"]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $low }
+            }
+            lappend spares $inst
+        }
+        foreach inst [lrange $spares end-[llength $spare_kinds] end] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+utl::report "eco_irqmod: [llength $spares] spare cells in [expr {$spare_rows * $spare_columns}] groups, $spare_fill fill cells cleared"
+
+# only new cells move: every frozen cell is locked while they are legalized
+set frozen_status {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {400 400}
+
+# new clock gates join the nearest last level of the clk_core tree, beside the gate copies there
+proc tree_level_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_core_0_* [$inst getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        set feeds_gate 0
+        foreach iterm [[$out getNet] getITerms] {
+            if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
+        }
+        if {$feeds_gate} { lappend nets [list [$out getNet] {*}[center $inst]] }
+    }
+    return $nets
+}
+set level_nets [tree_level_nets]
+foreach gate $new_gates {
+    lassign [center $gate] x y
+    set best ""
+    set best_distance 0
+    foreach entry $level_nets {
+        lassign $entry net net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set kept [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    [$gate findITerm CLK] connect $best
+    $best setDoNotTouch $kept
+    utl::report [format "eco_irqmod: %s joins %s, %.1f um away" [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# the new flops go into the chain link nearest to them, between two clk_core flops of u_regs, in a
+# nearest-neighbour order, so that no other chain is reordered
+proc clocked_by_core {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk_core"}] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set next ""
+        foreach pin {A CLK A0} {
+            if {[$driver findITerm $pin] ne "NULL"} { set next [[$driver findITerm $pin] getNet]; break }
+        }
+        if {$next eq ""} { return 0 }
+        set net $next
+    }
+    return 0
+}
+set flop_x 0
+set flop_y 0
+foreach inst $new_flops {
+    lassign [center $inst] x y
+    set flop_x [expr {$flop_x + $x / [llength $new_flops]}]
+    set flop_y [expr {$flop_y + $y / [llength $new_flops]}]
+}
+set link ""
+set link_distance 0
+foreach inst [$block getInsts] {
+    if {![string match u_regs.* [$inst getName]] || ![dict exists $start [$inst getName]]} continue
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
+    set previous ""
+    foreach iterm [[$scd getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { set previous [$iterm getInst] }
+    }
+    if {$previous eq "" || ![string match u_regs.* [$previous getName]]} continue
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$link ne "" && $distance >= $link_distance} continue
+    if {![clocked_by_core $inst] || ![clocked_by_core $previous]} continue
+    set link [list $previous $inst]
+    set link_distance $distance
+}
+lassign $link previous next
+set order {}
+set remaining $new_flops
+lassign [center $previous] x y
+while {[llength $remaining]} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+        lassign [center [lindex $remaining $index]] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    set flop [lindex $remaining $best]
+    lappend order $flop
+    set remaining [lreplace $remaining $best $best]
+    lassign [center $flop] x y
+}
+set scan_net [[$next findITerm SCD] getNet]
+[$next findITerm SCD] disconnect
+foreach flop $order {
+    [$flop findITerm SCD] connect $scan_net
+    set scan_net [[$flop findITerm Q] getNet]
+}
+[$next findITerm SCD] connect $scan_net
+utl::report "eco_irqmod: [llength $order] flops stitched between [$previous getName] and [$next getName]"
+
+# repair of the new nets: the reset and scan enable fanout, then timing, on the frozen wires' extraction
+# frozen cells keep their size; repair buffers their nets where it must
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set_mode func
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells {u_regs.u_*moderation* eco_irqmod_*}]
+repair_design
+repair_timing -setup -hold -hold_margin 0.05
+detailed_placement -max_displacement {400 400}
+set restored [restore_fill]
+utl::report "eco_irqmod: [expr {[llength $cleared_fill] - $restored}] fill cells gave way, $restored put back"
+foreach {name status} $frozen_status {
+    [$block findInst $name] setPlacementStatus $status
+}
+
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+
+# what moved, what was added and removed
+set moved 0
+set resized 0
+set removed 0
+foreach {name state} $start {
+    lassign $state location master status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+        continue
+    }
+    if {[$inst getLocation] ne $location} { incr moved }
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} { incr added }
+}
+utl::report "eco_irqmod: cells added $added, removed $removed (fill), resized $resized, moved $moved"
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach {mode scene} {func slow func fast shift shift_slow shift_fast} {
+    set_mode $mode
+    foreach {check kind} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1]
+        set slack [expr {[llength $paths] ? [[lindex $paths 0] slack] : "none"}]
+        utl::report [format "eco_irqmod: %-10s %-5s worst slack %s" $scene $kind $slack]
+    }
+}
+set_mode func
+set moderation [get_cells {u_regs.u_*moderation*}]
+report_checks -through [get_pins -of_objects $moderation] -path_delay max -group_path_count 5 -digits 3 \
+    > $reports/moderation_setup.rpt
+report_checks -through [get_pins -of_objects $moderation] -path_delay min -group_path_count 5 -digits 3 \
+    > $reports/moderation_hold.rpt
+write_db $::env(ODB_OUT)
