@@ -236,3 +236,60 @@ All nine testbench runs pass on the integrated RTL in Verilator. The workload ru
      - 193
 
 The protocol models pass with the sizes and run times given in the specification, section Protocol models.
+
+Interrupt moderation (release 1.1)
+----------------------------------
+
+The interrupt moderation of release 1.1 changes the register map and the interrupt, so it was reviewed against
+the requirements and this interface description before its RTL and tests were written, with the planned
+implementation at hand. No serious fault was found. Rows M1 to M5 are the minor faults, all in the text of
+doc/interface.rst, section Moderation, which was fixed before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run
+   * - M1
+     - minor
+     - With IRQ_MODERATION at 0, neither condition of the rule applied (each needed a field of 1 or more), so
+       read literally the bit was never set, against the table and the requirement that 0 behaves as
+       release 1.0.
+     - A third condition: both fields 0 and an entry counted, which includes an entry in its own set cycle.
+     - a transmit PDU after reset with no write to IRQ_MODERATION, bit and ``irq`` as in release 1.0, and
+       every release 1.0 run unchanged
+     - ``test=moderation``, all runs
+   * - M2
+     - minor
+     - With C = 8 and T = 0 and three entries counted, the text said that any write to IRQ_MODERATION ends the
+       wait, but a rewrite of 8 (or 16) meets no condition and sets nothing.
+     - The wait ends when a write makes one of the conditions hold.
+     - the case above, then a write of C = 3 that sets the bit before ``reg_ack``
+     - ``test=moderation``
+   * - M3
+     - minor
+     - A write to IRQ_MODERATION in flight at ``mgmt_rst_n`` can take effect, while the text said that the
+       register keeps its value.
+     - The write takes effect once or not at all, and acts as a write while entries are counted.
+     - the register read back after the reset, either value taken, with no counted entry lost
+     - ``test=moderation``
+   * - M4
+     - minor
+     - The set cycle had no offset from any event at the ports, so 128 x T could not be checked to the cycle,
+       and an entry meeting a write to IRQ_MODERATION could be judged by either value.
+     - The set cycle is the fourth ``clk_core`` edge after the write response's handshake. An entry between
+       the rise of ``reg_req`` and of ``reg_ack`` is judged by either value and never lost.
+     - the offset measured with T = 0, then moderated sets checked to the cycle
+     - ``test=moderation``
+   * - M5
+     - minor
+     - Rings and indices, and the interrupt table, still said that an OKAY done entry sets its bit, which is
+       not so under moderation.
+     - Both refer to the moderation rules.
+     - an OKAY entry under C = 4 that moves the producer index without setting the bit
+     - ``test=moderation``

@@ -683,7 +683,9 @@ the bit is set in the first cycle in which one of these holds:
 * both fields are 0 and at least one entry is counted, which includes an entry in its own set cycle.
 
 Every entry whose set cycle is that cycle is signalled by that set. The count then returns to 0 and the timer
-stops, and the next entry starts both again. The bit is set whether or not it is still set from before.
+stops, and the next entry starts both again. The bit is set whether or not it is still set from before. A done
+entry whose write response is an error is not counted, as it sets no bit (see `Error responses`_). The timer
+runs while entries are counted whatever the value of T.
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,7 @@ set anchor_x [expr {$anchor_x / $anchored}]
 set anchor_y [expr {$anchor_y / $anchored}]
 utl::report [format "eco_irqmod: glue anchor at %.1f %.1f um" [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
 
-# fill gives way where the new cells go: the window grows until its fill area is three times theirs
+# fill gives way where the new cells go: the window grows until its fill area is five times theirs
 set bucket [expr {20 * $dbu}]
 set fill_buckets {}
 foreach inst [$block getInsts] {
@@ -194,7 +194,7 @@ foreach cell $glue_cells {
     set glue_area [expr {$glue_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set half [expr {20 * $dbu}]
-while {[area_of [fill_in $anchor_x $anchor_y $half]] < 3.0 * $glue_area} {
+while {[area_of [fill_in $anchor_x $anchor_y $half]] < 5.0 * $glue_area} {
     set half [expr {$half + 10 * $dbu}]
 }
 set removed_fill [fill_in $anchor_x $anchor_y $half]
@@ -236,8 +236,45 @@ foreach cell $glue_cells {
         lappend new_flops $inst
     }
     if {[string match *sdlclkp* $master_name]} { lappend new_gates $inst }
-    $inst setLocation $anchor_x $anchor_y
-    $inst setPlacementStatus PLACED
+}
+
+# The glue is spread over the cleared window in the order of the frozen cells that each part connects to,
+# since legalizing it from one point packs the middle of the window full and the router detours around it.
+set wanted {}
+foreach inst $new_cells {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {![dict exists $start [[$other getInst] getName]]} continue
+            lassign [center [$other getInst]] other_x other_y
+            incr x $other_x
+            incr y $other_y
+            incr count
+        }
+    }
+    if {$count} {
+        lappend wanted [list $inst [expr {$x / $count}] [expr {$y / $count}]]
+    } else {
+        lappend wanted [list $inst $anchor_x $anchor_y]
+    }
+}
+set columns [expr {int(ceil(sqrt([llength $wanted])))}]
+set rows [expr {int(ceil([llength $wanted] / double($columns)))}]
+set wanted [lsort -integer -index 2 $wanted]
+for {set row 0} {$row < $rows} {incr row} {
+    set members [lsort -integer -index 1 [lrange $wanted [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]]
+    set column 0
+    foreach member $members {
+        set x [expr {int($anchor_x - $half + ($column + 0.5) * 2 * $half / $columns)}]
+        set y [expr {int($anchor_y - $half + ($row + 0.5) * 2 * $half / $rows)}]
+        [lindex $member 0] setLocation $x $y
+        [lindex $member 0] setPlacementStatus PLACED
+        incr column
+    }
 }
 
 # the moderated events and the new read data take over the D pins of the frozen flops
@@ -412,15 +449,34 @@ foreach flop $order {
 [$next findITerm SCD] connect $scan_net
 utl::report "eco_irqmod: [llength $order] flops stitched between [$previous getName] and [$next getName]"
 
-# repair of the new nets: the reset and scan enable fanout, then timing, on the frozen wires' extraction
-# frozen cells keep their size; repair buffers their nets where it must
+# Repair of the new nets on the frozen wires' extraction. Frozen cells keep their size. Timing is repaired only
+# when a path through the new logic misses, since many signed-off paths sit at zero slack in shift mode, by
+# their port budgets, and a margin would buffer them all.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 set_mode func
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells {u_regs.u_*moderation* eco_irqmod_*}]
 repair_design
-repair_timing -setup -hold -hold_margin 0.05
+
+proc new_logic_misses {} {
+    set pins [get_pins -of_objects [get_cells {u_regs.u_*moderation* eco_irqmod_*}]]
+    set misses 0
+    foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
+        set_mode $mode
+        foreach check {max min} {
+            set paths [find_timing_paths -path_delay $check -scenes $scene -through $pins -slack_max 0 -group_path_count 1000]
+            incr misses [llength $paths]
+        }
+    }
+    set_mode func
+    return $misses
+}
+set misses [new_logic_misses]
+utl::report "eco_irqmod: $misses paths through the new logic miss before repair"
+if {$misses} {
+    repair_timing -setup -hold
+}
 detailed_placement -max_displacement {400 400}
 set restored [restore_fill]
 utl::report "eco_irqmod: [expr {[llength $cleared_fill] - $restored}] fill cells gave way, $restored put back"
@@ -455,7 +511,7 @@ foreach inst [$block getInsts] {
 utl::report "eco_irqmod: cells added $added, removed $removed (fill), resized $resized, moved $moved"
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach {mode scene} {func slow func fast shift shift_slow shift_fast} {
+foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
     set_mode $mode
     foreach {check kind} {max setup min hold} {
         set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1]
