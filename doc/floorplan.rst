@@ -478,6 +478,36 @@ tree of ``scan_en``.
    * - Pins driven by the ``scan_en`` port
      - 1 (a buffer tree reaches all 22,665 scan enables, clock gates included)
 
+ECO and spare cells
+-------------------
+
+Release 1.1 is a functional ECO on the final database of release 1.0 (eco/irqmod.tcl, runs/eco-001). The
+patched RTL is synthesized whole, with the design's settings, for the equivalence check, and the new logic with
+its glue to the frozen netlist (eco/irqmod_glue.sv) is synthesized on its own with the same settings. Its cells
+keep the names that the whole synthesis gives them under ``u_regs``: registers and clock gates as
+``u_regs.u_moderation.*``, ``u_regs.u_tx_moderation.*`` and ``u_regs.u_rx_moderation.*``, other glue cells as
+``eco_irqmod_*``. The glue reads the access registers of the register file and the D nets of irq_events[1:0]
+and read_data[15:0], whose D pins it then drives.
+
+The glue is placed around the middle of the frozen flops that it connects to (1131.8, 1844.4 um in eco-001),
+in a window from which fill cells are cleared until their area is five times the glue's. It is spread over the
+window in the order of its connections before legalization, since one starting point packs the middle of the
+window full and the router then detours around it. Every frozen cell is locked while the new cells are
+legalized, so only new cells move. Fill is put back, under its own name, wherever no new cell took its place.
+The flops are scan twins (``sdfrtp_1``) and are stitched into the chain link between two clk_core flops of the
+register file nearest to them, in a nearest-neighbour order, so the other chains keep their order. The three new
+clock gates are ``sdlclkp_4``, as the gate copies of the clk_core tree, and join the nearest net of the tree's
+last inverter level as leaves. Only nets that changed are routed again.
+
+While the base layers are open, 600 spare cells are placed for later metal-only changes, 1% of the placed
+cells. They stand in 75 groups on a grid of 5 columns and 15 rows over the logic area, from 120 um east of the
+macro column to 30 um inside the east edge of the core and 40 um inside its north and south edges. Each group
+holds ``inv_2``, ``inv_4``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``mux2_2`` and ``dfrtp_1`` with every input
+tied low by the group's ``conb_1``. A spare cell is named ``eco_spare_ROW_COLUMN_N`` and its tie cell
+``eco_spare_ROW_COLUMN_tie`` (row 0 in the south, column 0 in the west), so a query finds them, for example
+``get_cells eco_spare_*`` in OpenSTA, or the instances of the block whose name matches ``eco_spare_*`` in odb,
+with their master and location.
+
 Results
 -------
 

@@ -780,6 +780,17 @@ The counter events arrive as ``clk_core`` pulses, except the line-domain events 
 which are taken with ``line_edge_next``. The configuration registers are gated banks. ``irq`` is driven from a
 flip-flop.
 
+From release 1.1 the done events pass through two ``irq_moderation`` units, u_tx_moderation and
+u_rx_moderation, on their way into irq_events, and u_moderation holds IRQ_MODERATION as a gated bank of 16
+bits. Each unit keeps an 8-bit count and a 15-bit timer, both saturating, behind its own clock gate, which is
+open while the count is not 0 or an event arrives. In each cycle the unit adds the event to the count and sets
+its output when the sum is not 0 and either the count field is met, the timer has reached 128 times the time
+field with an entry already counted, or both fields are 0. The output then clears the count and the timer.
+Otherwise a first entry sets the timer to 1 and later cycles advance it, so that the timer holds the number of
+cycles since the first counted entry. With both fields 0 the output equals the event in every cycle, so
+irq_events, IRQ_STATUS and ``irq`` follow release 1.0 exactly. Release 1.1 is built as a functional ECO on the
+released layout (doc/floorplan.rst, section ECO and spare cells).
+
 clock_gen
 ---------
 

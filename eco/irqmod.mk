@@ -1,4 +1,7 @@
 # release 1.1: interrupt moderation as a functional ECO on the signed-off layout of release 1.0
+# The frozen rules run again on the ECO's folder from a nested make, which sets IRQMOD_NESTED and so leaves the
+# rules below out.
+ifndef IRQMOD_NESTED
 
 IRQMOD := $(TOP)_irqmod
 IRQMOD_CONFIG := signoff/$(IRQMOD).toml
@@ -88,7 +91,7 @@ $(IRQMOD_OUT)/final.gds: $(IRQMOD_OUT)/final.def flow/gds_pins.py
 
 # views of release 1.1 and the project's checks on its layout, by the frozen rules on the ECO's folder; the
 # ECO's final database counts as made, so that no frozen stage is run for that folder
-IRQMOD_SUBMAKE = $(MAKE) --no-print-directory -o $(IRQMOD_OUT)/final.def FLOW_OUT=$(IRQMOD_OUT) \
+IRQMOD_SUBMAKE = $(MAKE) --no-print-directory -o $(IRQMOD_OUT)/final.def IRQMOD_NESTED=1 FLOW_OUT=$(IRQMOD_OUT) \
     CONTENT_DIR=$(IRQMOD_OUT)/content MACRO_VIEWS=$(MACRO_VIEWS)
 IRQMOD_SIGNOFF_OUT := $(BUILD)/signoff/$(IRQMOD)
 IRQMOD_XCHECK_OUT := $(IRQMOD_OUT)/xcheck
@@ -126,3 +129,4 @@ irqmod-checks: $(IRQMOD_OUT)/final.def
 	$(IRQMOD_SUBMAKE) scan-sim || status=1; \
 	$(MAKE) --no-print-directory irqmod-xcheck irqmod-xcheck-netlist || status=1; \
 	exit $$status
+endif

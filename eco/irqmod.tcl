@@ -511,18 +511,27 @@ foreach inst [$block getInsts] {
 utl::report "eco_irqmod: cells added $added, removed $removed (fill), resized $resized, moved $moved"
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set moderation [get_pins -of_objects [get_cells {u_regs.u_*moderation* eco_irqmod_*}]]
+proc worst {check scene args} {
+    set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 {*}$args]
+    if {![llength $paths]} { return "none" }
+    return [format "%+.3f ns" [expr {[[lindex $paths 0] slack] * 1e9}]]
+}
 foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
     set_mode $mode
     foreach {check kind} {max setup min hold} {
-        set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1]
-        set slack [expr {[llength $paths] ? [[lindex $paths 0] slack] : "none"}]
-        utl::report [format "eco_irqmod: %-10s %-5s worst slack %s" $scene $kind $slack]
+        utl::report [format "eco_irqmod: %-10s %-5s worst slack %s, through the new logic %s" $scene $kind \
+            [worst $check $scene] [worst $check $scene -through $moderation]]
     }
 }
+
+# the worst paths through the new logic, setup at the slow corner and hold at the fast one, in both modes
+foreach mode {func shift} {
+    set_mode $mode
+    report_checks -through $moderation -path_delay max -scenes [expr {$mode eq "func" ? "slow" : "shift_slow"}] \
+        -group_path_count 5 -digits 3 > $reports/${mode}_setup.rpt
+    report_checks -through $moderation -path_delay min -scenes [expr {$mode eq "func" ? "fast" : "shift_fast"}] \
+        -group_path_count 5 -digits 3 > $reports/${mode}_hold.rpt
+}
 set_mode func
-set moderation [get_cells {u_regs.u_*moderation*}]
-report_checks -through [get_pins -of_objects $moderation] -path_delay max -group_path_count 5 -digits 3 \
-    > $reports/moderation_setup.rpt
-report_checks -through [get_pins -of_objects $moderation] -path_delay min -group_path_count 5 -digits 3 \
-    > $reports/moderation_hold.rpt
 write_db $::env(ODB_OUT)
