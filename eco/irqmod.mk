@@ -59,7 +59,6 @@ $(IRQMOD_OUT)/eco.odb: $(FLOW_OUT)/final.def $(IRQMOD_OUT)/glue/glue.tcl \
     $(call content,irqmod-eco,eco/irqmod.tcl flow/modes.tcl flow/cell_padding.tcl $(SDC_FILES),SPARE_COLUMNS SPARE_ROWS)
 	mkdir -p $(IRQMOD_OUT)/eco
 	ODB_IN=$(ORFS_RESULTS)/6_final.odb ODB_OUT=$@.part GLUE_TCL=$(IRQMOD_OUT)/glue/glue.tcl \
-	    SPEF_SLOW=$(FLOW_OUT)/eco/after.spef SPEF_FAST=$(FLOW_OUT)/eco/after.spef \
 	    SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(IRQMOD_OUT)/eco \
 	    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \

@@ -96,7 +96,59 @@ foreach port [dict keys $port_nets] {
 }
 set anchor_x [expr {$anchor_x / $anchored}]
 set anchor_y [expr {$anchor_y / $anchored}]
-utl::report [format "eco_irqmod: glue anchor at %.1f %.1f um" [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
+utl::report [format "eco_irqmod: frozen flops of the glue centred at %.1f %.1f um" [expr {$anchor_x / double($dbu)}] \
+    [expr {$anchor_y / double($dbu)}]]
+
+# New wires beside the clk_core tree's trunk add to its capacitance and delay every sink below it, and the
+# crossings to clk_line have 0.01 ns to spare. The glue therefore moves, by 350 um at most, to where its window
+# and the corridor back to the frozen flops overlap the least of the trunk nets' extents from the third level
+# up, each widened by 60 um.
+set trunks {}
+set margin [expr {60 * $dbu}]
+foreach net [$block getNets] {
+    if {![regexp {^clock_core_[3-9]_\d+_net$} [$net getName]] || [$net getWire] eq "NULL"} continue
+    set box [[$net getWire] getBBox]
+    lappend trunks [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+        [expr {[$box yMax] + $margin}]]
+}
+set macro_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set macro_edge [expr {max($macro_edge, [[$inst getBBox] xMax])}] }
+}
+set core [$block getCoreArea]
+
+proc overlap {boxes x_min y_min x_max y_max} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        set width [expr {min($box_x_max, $x_max) - max($box_x_min, $x_min)}]
+        set height [expr {min($box_y_max, $y_max) - max($box_y_min, $y_min)}]
+        if {$width > 0 && $height > 0} { set area [expr {$area + double($width) * $height}] }
+    }
+    return $area
+}
+
+set window [expr {80 * $dbu}]
+set lane [expr {20 * $dbu}]
+set step [expr {20 * $dbu}]
+set reach [expr {350 * $dbu}]
+set best {}
+for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy $step} {
+        if {abs($dx) + abs($dy) > $reach} continue
+        set x [expr {$anchor_x + $dx}]
+        set y [expr {$anchor_y + $dy}]
+        if {$x - $window < $macro_edge + 100 * $dbu || $x + $window > [$core xMax] || $y - $window < [$core yMin] || $y + $window > [$core yMax]} continue
+        set area [expr {[overlap $trunks [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]] + \
+            [overlap $trunks [expr {min($x, $anchor_x) - $lane}] [expr {min($y, $anchor_y) - $lane}] \
+                [expr {max($x, $anchor_x) + $lane}] [expr {max($y, $anchor_y) + $lane}]]}]
+        lappend best [list $area [expr {abs($dx) + abs($dy)}] $x $y]
+    }
+}
+lassign [lindex [lsort -real -index 0 [lsort -integer -index 1 $best]] 0] overlap distance anchor_x anchor_y
+utl::report [format "eco_irqmod: glue anchor at %.1f %.1f um, %.0f um away, %.0f um2 of trunk extents in its window" \
+    [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}] [expr {$distance / double($dbu)}] \
+    [expr {$overlap / double($dbu) / $dbu}]]
 
 # fill gives way where the new cells go: the window grows until its fill area is five times theirs
 set bucket [expr {20 * $dbu}]
@@ -182,7 +234,9 @@ proc restore_fill {} {
 proc area_of {names} {
     set area 0.0
     foreach name $names {
-        set master [[[ord::get_db_block] findInst $name] getMaster]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     return $area
@@ -211,6 +265,7 @@ set gate_size {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4}
 set scan_en_net [dict get $port_nets scan_en]
 set new_flops {}
 set new_gates {}
+set gate_cells {}
 set new_cells {}
 foreach cell $glue_cells {
     lassign $cell name master_name connections
@@ -238,10 +293,79 @@ foreach cell $glue_cells {
     if {[string match *sdlclkp* $master_name]} { lappend new_gates $inst }
 }
 
+# Each clock gate and its flops form a cluster in the window, on the side of its own driver of the clk_core
+# tree's last inverter level, so that the new wires stay inside the window and the clock stubs short.
+proc tree_level_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_core_0_* [$inst getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        set feeds_gate 0
+        foreach iterm [[$out getNet] getITerms] {
+            if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
+        }
+        if {$feeds_gate} { lappend nets [list [$out getNet] {*}[center $inst]] }
+    }
+    return $nets
+}
+
+proc nearest_level {x y level_nets taken {most 1}} {
+    set best ""
+    set best_distance 0
+    foreach entry $level_nets {
+        lassign $entry net net_x net_y
+        if {[llength [lsearch -all -exact $taken [$net getName]]] >= $most} continue
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc gate_flops {gate} {
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} { lappend flops [$iterm getInst] }
+    }
+    return $flops
+}
+
+set level_nets [tree_level_nets]
+set taken {}
+set clustered {}
+set inner [expr {$half - 20 * $dbu}]
+foreach gate $new_gates {
+    lassign [nearest_level $anchor_x $anchor_y $level_nets $taken] net x y
+    lappend taken [$net getName]
+    set x [expr {min(max($x, $anchor_x - $inner), $anchor_x + $inner)}]
+    set y [expr {min(max($y, $anchor_y - $inner), $anchor_y + $inner)}]
+    set members [concat [list $gate] [gate_flops $gate]]
+    set cluster_area 0.0
+    foreach inst $members {
+        set cluster_area [expr {$cluster_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+    set box [expr {10 * $dbu}]
+    while {[area_of [fill_in $x $y $box]] < 3.0 * $cluster_area} {
+        set box [expr {$box + 5 * $dbu}]
+    }
+    clear_fill [fill_in $x $y $box]
+    foreach inst $members {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set clustered [$inst getName] 1
+    }
+    utl::report [format "eco_irqmod: %s and its %d flops sit towards %s, %.0f um from the anchor" [$gate getName] \
+        [expr {[llength $members] - 1}] [$net getName] [expr {(abs($x - $anchor_x) + abs($y - $anchor_y)) / double($dbu)}]]
+}
+
 # The glue is spread over the cleared window in the order of the frozen cells that each part connects to,
 # since legalizing it from one point packs the middle of the window full and the router detours around it.
 set wanted {}
 foreach inst $new_cells {
+    if {[dict exists $clustered [$inst getName]]} continue
     set x 0
     set y 0
     set count 0
@@ -290,11 +414,6 @@ set spare_kinds {
     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
     sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__dfrtp_1
 }
-set macro_edge 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set macro_edge [expr {max($macro_edge, [[$inst getBBox] xMax])}] }
-}
-set core [$block getCoreArea]
 set spare_columns $::env(SPARE_COLUMNS)
 set spare_rows $::env(SPARE_ROWS)
 set left [expr {$macro_edge + 120 * $dbu}]
@@ -340,39 +459,51 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement {400 400}
 
-# new clock gates join the nearest last level of the clk_core tree, beside the gate copies there
-proc tree_level_nets {} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clock_core_0_* [$inst getName]]} continue
-        set out [$inst findITerm Y]
-        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-        set feeds_gate 0
-        foreach iterm [[$out getNet] getITerms] {
-            if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
-        }
-        if {$feeds_gate} { lappend nets [list [$out getNet] {*}[center $inst]] }
-    }
-    return $nets
-}
-set level_nets [tree_level_nets]
+# Gate copies of twelve flops at most, as the tree's gate copies, each at the middle of its flops, then every gate
+# joins the nearest level net that has fewer than three new loads
+set most_flops 12
 foreach gate $new_gates {
-    lassign [center $gate] x y
-    set best ""
-    set best_distance 0
-    foreach entry $level_nets {
-        lassign $entry net net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    set flops [lsort -integer -index 2 [lmap flop [gate_flops $gate] { list $flop {*}[center $flop] }]]
+    set clock [[$gate findITerm GCLK] getNet]
+    set copies [expr {int(ceil([llength $flops] / double($most_flops)))}]
+    set copy_flops [expr {int(ceil([llength $flops] / double($copies)))}]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+        set part [lrange $flops [expr {$copy * $copy_flops}] [expr {($copy + 1) * $copy_flops - 1}]]
+        set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
+        [$twin findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$twin findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        set twin_clock [odb::dbNet_create $block "[$clock getName]_$copy"]
+        [$twin findITerm GCLK] connect $twin_clock
+        set x 0
+        set y 0
+        foreach member $part {
+            set iterm [[lindex $member 0] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $twin_clock
+            incr x [lindex $member 1]
+            incr y [lindex $member 2]
         }
+        $twin setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $twin setPlacementStatus PLACED
+        lappend new_cells $twin
+        lappend gate_cells $twin
     }
-    set kept [$best isDoNotTouch]
-    $best setDoNotTouch 0
-    [$gate findITerm CLK] connect $best
-    $best setDoNotTouch $kept
-    utl::report [format "eco_irqmod: %s joins %s, %.1f um away" [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    lappend gate_cells $gate
+}
+detailed_placement -max_displacement {400 400}
+
+set taken {}
+foreach gate $gate_cells {
+    lassign [center $gate] x y
+    lassign [nearest_level $x $y $level_nets $taken 3] net net_x net_y
+    lappend taken [$net getName]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$gate findITerm CLK] connect $net
+    $net setDoNotTouch $kept
+    utl::report [format "eco_irqmod: %s (%d flops) joins %s, %.1f um away" [$gate getName] \
+        [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}] [$net getName] \
+        [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]]
 }
 
 # the new flops go into the chain link nearest to them, between two clk_core flops of u_regs, in a
@@ -449,44 +580,72 @@ foreach flop $order {
 [$next findITerm SCD] connect $scan_net
 utl::report "eco_irqmod: [llength $order] flops stitched between [$previous getName] and [$next getName]"
 
-# Repair of the new nets on the frozen wires' extraction. Frozen cells keep their size. Timing is repaired only
-# when a path through the new logic misses, since many signed-off paths sit at zero slack in shift mode, by
-# their port budgets, and a margin would buffer them all.
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-set_mode func
+# Repair touches only the new cells and the nets that they drive or read, first on wires estimated from the
+# placement, then on extracted wires after each route. Many signed-off paths sit at zero slack in shift mode
+# by their port budgets, so repair never runs with a margin on the frozen design.
+set new_pattern {u_regs.u_*moderation* eco_irqmod_*}
 set_dont_touch [get_cells *]
-unset_dont_touch [get_cells {u_regs.u_*moderation* eco_irqmod_*}]
-repair_design
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $new_pattern]
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $new_pattern]]]
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells {u_regs.u_*moderation*}] -filter "direction == input"]] {
+    if {[string match clock_core_* [get_full_name $net]]} { set_dont_touch $net }
+}
 
-proc new_logic_misses {} {
-    set pins [get_pins -of_objects [get_cells {u_regs.u_*moderation* eco_irqmod_*}]]
+proc extracted {stage} {
+    global reports
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $reports/$stage.spef
+    read_spef -corner slow $reports/$stage.spef
+    read_spef -corner fast $reports/$stage.spef
+}
+
+proc new_logic_misses {stage} {
+    set pins [get_pins -of_objects [get_cells $::new_pattern]]
     set misses 0
     foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
         set_mode $mode
         foreach check {max min} {
-            set paths [find_timing_paths -path_delay $check -scenes $scene -through $pins -slack_max 0 -group_path_count 1000]
-            incr misses [llength $paths]
+            incr misses [llength [find_timing_paths -path_delay $check -scenes $scene -through $pins -slack_max 0 \
+                -group_path_count 1000]]
         }
     }
     set_mode func
-    return $misses
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    utl::report "eco_irqmod: $stage: $misses timing misses through the new logic, $electrical slew and capacitance misses"
+    return [expr {$misses + $electrical}]
 }
-set misses [new_logic_misses]
-utl::report "eco_irqmod: $misses paths through the new logic miss before repair"
-if {$misses} {
-    repair_timing -setup -hold
-}
+
+set_mode func
+estimate_parasitics -placement
+new_logic_misses placed
+repair_design
+repair_timing -setup
 detailed_placement -max_displacement {400 400}
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
+
+# a second round where the routed wires still leave a miss
+extracted routed
+if {[new_logic_misses routed]} {
+    global_route -start_incremental
+    set_mode func
+    repair_design
+    repair_timing -setup -hold
+    detailed_placement -max_displacement {400 400}
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
+    extracted rerouted
+    new_logic_misses rerouted
+}
+
+# fill back where no new cell went, then the frozen cells take their own status again
 set restored [restore_fill]
 utl::report "eco_irqmod: [expr {[llength $cleared_fill] - $restored}] fill cells gave way, $restored put back"
 foreach {name status} $frozen_status {
     [$block findInst $name] setPlacementStatus $status
 }
-
-global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
 filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 global_connect
 
@@ -510,7 +669,6 @@ foreach inst [$block getInsts] {
 }
 utl::report "eco_irqmod: cells added $added, removed $removed (fill), resized $resized, moved $moved"
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set moderation [get_pins -of_objects [get_cells {u_regs.u_*moderation* eco_irqmod_*}]]
 proc worst {check scene args} {
     set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 {*}$args]

@@ -73,10 +73,25 @@ proc tree_of {net} {
     return $tree
 }
 
-# sinks: register and macro clock pins, less the dividers, whose output is a clock
+# sinks: register and macro clock pins, less the dividers, whose output is a clock, and less the spare
+# flops of an ECO, whose clock pins are tied low
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set latency {}
 set tree_pins {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$clock_net ne "NULL" && [tied_low $clock_net]} {
+        incr tied
+        continue
+    }
     set skip 0
     foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -152,6 +167,9 @@ proc arrival_near {pin limit} {
 
 set misses 0
 puts "clock_report: $::env(MODE) at $::env(CORNER), parasitics $parasitics"
+if {$tied} {
+    puts "clock_report: $tied register clock pins tied low (spare cells) are left out"
+}
 foreach tree {core mem line mgmt} {
     if {![dict exists $members $tree]} continue
     set values [dict get $members $tree]

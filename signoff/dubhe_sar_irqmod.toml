@@ -146,9 +146,14 @@ sources.VSS = [
 [frozen]
 start = "$build/dubhe_sar/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_moderation.*", "u_regs.u_tx_moderation.*", "u_regs.u_rx_moderation.*", "eco_irqmod_*", "eco_spare_*",
-          "FILLER_*", "ECO_FILL_*"]
-reason = "the moderation logic, its glue and the spare cells are new, their clock gates join the clk_core tree as leaves, and the fill cells that they replace give way"
+except = ["u_regs.u_moderation.*", "u_regs.u_tx_moderation.*", "u_regs.u_rx_moderation.*", "eco_spare_*"]
+reason = "the moderation registers and their clock gates join the clk_core tree as new sinks and leaves, and the spare flops are new sinks with their clock pins tied low"
+
+# the ECO adds the glue's 329 synthesized cells and 600 spare cells; a third of the glue again is allowed for
+# its gate copies and repair buffers, and no frozen cell may move
+[[goal]]
+figure = "cells_added"
+max = 1040
 
 [[goal]]
 figure = "cells_moved"
