@@ -481,7 +481,7 @@ tree of ``scan_en``.
 ECO and spare cells
 -------------------
 
-Release 1.1 is a functional ECO on the final database of release 1.0 (eco/irqmod.tcl, runs/eco-001). The
+Release 1.1 is a functional ECO on the final database of release 1.0 (eco/irqmod.tcl). The
 patched RTL is synthesized whole, with the design's settings, for the equivalence check, and the new logic with
 its glue to the frozen netlist (eco/irqmod_glue.sv) is synthesized on its own with the same settings. Its cells
 keep the names that the whole synthesis gives them under ``u_regs``: registers and clock gates as
@@ -489,15 +489,25 @@ keep the names that the whole synthesis gives them under ``u_regs``: registers a
 ``eco_irqmod_*``. The glue reads the access registers of the register file and the D nets of irq_events[1:0]
 and read_data[15:0], whose D pins it then drives.
 
-The glue is placed around the middle of the frozen flops that it connects to (1131.8, 1844.4 um in eco-001),
-in a window from which fill cells are cleared until their area is five times the glue's. It is spread over the
-window in the order of its connections before legalization, since one starting point packs the middle of the
-window full and the router then detours around it. Every frozen cell is locked while the new cells are
-legalized, so only new cells move. Fill is put back, under its own name, wherever no new cell took its place.
-The flops are scan twins (``sdfrtp_1``) and are stitched into the chain link between two clk_core flops of the
-register file nearest to them, in a nearest-neighbour order, so the other chains keep their order. The three new
-clock gates are ``sdlclkp_4``, as the gate copies of the clk_core tree, and join the nearest net of the tree's
-last inverter level as leaves. Only nets that changed are routed again.
+The frozen flops that the glue reads and feeds sit around 1131.8, 1844.4 um, right beside the trunk of the
+clk_core tree (``clock_core_4_542`` and ``clock_core_5_546``). New wires along a trunk add to its capacitance
+and delay every sink below it, and the crossing from clk_core to clk_line in shift mode has no margin at ss
+(0.60 ns against 0.6 in route-010). The glue therefore moves, by 350 um at most, to the window of 80 um half
+width that, together with the corridor back to those flops, overlaps the least of the extents of the tree's
+nets from the third level up, each widened by 60 um. In runs/eco-002 that window lies 240 um to the west, at
+901.8, 1834.4 um. Fill cells are cleared from it until their area is five times the glue's, and the glue is
+spread over it in the order of its connections before legalization, since one starting point packs the middle
+of the window full and the router then detours around it.
+
+Each of the three clock gates forms a cluster with its flops on the side of the window nearest to its own net
+of the tree's last inverter level. After legalization a gate is copied, as the tree's gate copies are, so that
+each copy drives twelve flops at most, and each copy joins the nearest net of that level that has fewer than
+three new loads. Every frozen cell is locked while the new cells are legalized, so only new cells move, and
+fill is put back, under its own name, wherever no new cell took its place. The flops are scan twins
+(``sdfrtp_1``) and are stitched into the chain link between two clk_core flops of the register file nearest to
+them, in a nearest-neighbour order, so the other chains keep their order. Repair may size and buffer only the
+new cells and the nets that they drive or read, first on wires estimated from the placement and then on the
+extracted wires of the route, and only nets that changed are routed again.
 
 While the base layers are open, 600 spare cells are placed for later metal-only changes, 1% of the placed
 cells. They stand in 75 groups on a grid of 5 columns and 15 rows over the logic area, from 120 um east of the

@@ -1,6 +1,4 @@
-# Release 1.1 on the released layout: the moderation logic and its glue are placed among the fixed cells,
-# joined to the clock tree, the reset, scan enable and one scan chain, spare cells are spread over the logic
-# area, and only what changed is routed again
+# release 1.1 on the final database of release 1.0
 
 foreach corner {slow fast} {
     set libs($corner) $::env([string toupper $corner]_LIB_FILES)
@@ -25,7 +23,6 @@ set start {}
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-set start_count [dict size $start]
 
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -100,9 +97,9 @@ utl::report [format "eco_irqmod: frozen flops of the glue centred at %.1f %.1f u
     [expr {$anchor_y / double($dbu)}]]
 
 # New wires beside the clk_core tree's trunk add to its capacitance and delay every sink below it, and the
-# crossings to clk_line have 0.01 ns to spare. The glue therefore moves, by 350 um at most, to where its window
-# and the corridor back to the frozen flops overlap the least of the trunk nets' extents from the third level
-# up, each widened by 60 um.
+# crossing to clk_line has no margin left in shift mode. The glue therefore moves, by 350 um at most, to where
+# its window and the corridor back to the frozen flops overlap the least of the trunk nets' extents from the
+# third level up, each widened by 60 um.
 set trunks {}
 set margin [expr {60 * $dbu}]
 foreach net [$block getNets] {
