@@ -48,7 +48,7 @@ $(IRQMOD_OUT)/glue/irqmod_glue.v: $(IRQMOD_SRC)/design.json \
 .PHONY: irqmod-eco irqmod-final irqmod-gds
 irqmod-eco: $(IRQMOD_OUT)/eco.odb
 irqmod-final: $(IRQMOD_OUT)/final.def
-irqmod-gds: $(IRQMOD_OUT)/final.gds
+irqmod-gds: $(IRQMOD_OUT)/final.gds irqmod-route-images
 
 $(IRQMOD_OUT)/glue/glue.tcl: $(IRQMOD_OUT)/glue/irqmod_glue.v $(IRQMOD_OUT)/synth/$(TOP).v eco/glue_netlist.py
 	$(PYTHON) eco/glue_netlist.py $< $(IRQMOD_OUT)/synth/$(TOP).v eco_irqmod $@
@@ -96,6 +96,19 @@ IRQMOD_SIGNOFF_OUT := $(BUILD)/signoff/$(IRQMOD)
 IRQMOD_XCHECK_OUT := $(IRQMOD_OUT)/xcheck
 
 .PHONY: irqmod-views-build irqmod-views-check irqmod-views irqmod-function irqmod-checks irqmod-xcheck irqmod-xcheck-netlist
+.PHONY: irqmod-route-images irqmod-images
+
+irqmod-route-images: $(IRQMOD_OUT)/final.def
+	$(IRQMOD_SUBMAKE) route-images
+
+# pictures of the ECO's layout for the run record (make irqmod-images RUN=eco-003)
+irqmod-images:
+	mkdir -p doc/images
+	for picture in routed_all routed_clock; do \
+	    test -f $(IRQMOD_OUT)/$$picture.png || { echo "missing $(IRQMOD_OUT)/$$picture.png"; exit 1; }; \
+	done
+	convert $(IRQMOD_OUT)/routed_all.png -resize 30% -colors 32 doc/images/$(RUN).png
+	convert $(IRQMOD_OUT)/routed_clock.png -resize 30% -colors 32 doc/images/clock-$(RUN).png
 irqmod-views-build: $(IRQMOD_OUT)/final.def
 	$(IRQMOD_SUBMAKE) views-build
 
