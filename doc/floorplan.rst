@@ -501,13 +501,17 @@ of the window full and the router then detours around it.
 
 Each of the three clock gates forms a cluster with its flops on the side of the window nearest to its own net
 of the tree's last inverter level. After legalization a gate is copied, as the tree's gate copies are, so that
-each copy drives twelve flops at most, and each copy joins the nearest net of that level that has fewer than
-three new loads. Every frozen cell is locked while the new cells are legalized, so only new cells move, and
+each copy drives six neighbouring flops at most and their clock pins keep the slew limit of 150 ps at tt, and
+each copy joins the nearest net of that level that has fewer than three new loads. The scan enables of the new
+flops and gates join the nearest leaf of the ``scan_en`` buffer tree, the net on the scan enable of the nearest
+frozen scan flop. Every frozen cell is locked while the new cells are legalized, so only new cells move, and
 fill is put back, under its own name, wherever no new cell took its place. The flops are scan twins
 (``sdfrtp_1``) and are stitched into the chain link between two clk_core flops of the register file nearest to
 them, in a nearest-neighbour order, so the other chains keep their order. Repair may size and buffer only the
 new cells and the nets that they drive or read, first on wires estimated from the placement and then on the
-extracted wires of the route, and only nets that changed are routed again.
+extracted wires of the route. It keeps 0.6 ns of setup slack on the new paths, since the stage's extraction
+reads a little more slack than the sign-off's, and every frozen setup path had more than that in route-010.
+Only nets that changed are routed again.
 
 While the base layers are open, 600 spare cells are placed for later metal-only changes, 1% of the placed
 cells. They stand in 75 groups on a grid of 5 columns and 15 rows over the logic area, from 120 um east of the

@@ -456,16 +456,29 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement {400 400}
 
-# Gate copies of twelve flops at most, as the tree's gate copies, each at the middle of its flops, then every gate
-# joins the nearest level net that has fewer than three new loads
-set most_flops 12
+# Gate copies of six flops at most, as the tree's gate copies, each at the middle of its flops, so that the clock
+# pins keep the sign-off's slew limit, then every gate joins the nearest level net that has fewer than three new
+# loads
+set most_flops 6
 foreach gate $new_gates {
-    set flops [lsort -integer -index 2 [lmap flop [gate_flops $gate] { list $flop {*}[center $flop] }]]
+    set flops [lsort -integer -index 1 [lmap flop [gate_flops $gate] { list $flop {*}[center $flop] }]]
     set clock [[$gate findITerm GCLK] getNet]
     set copies [expr {int(ceil([llength $flops] / double($most_flops)))}]
-    set copy_flops [expr {int(ceil([llength $flops] / double($copies)))}]
-    for {set copy 1} {$copy < $copies} {incr copy} {
-        set part [lrange $flops [expr {$copy * $copy_flops}] [expr {($copy + 1) * $copy_flops - 1}]]
+
+    # groups of neighbours: strips from west to east, each cut from south to north
+    set strips [expr {int(ceil(sqrt($copies)))}]
+    set strip_size [expr {int(ceil([llength $flops] / double($strips)))}]
+    set parts {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set members [lsort -integer -index 2 [lrange $flops [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]]
+        set pieces [expr {int(ceil([llength $members] / double($most_flops)))}]
+        set piece_size [expr {int(ceil([llength $members] / double(max($pieces, 1))))}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lappend parts [lrange $members [expr {$piece * $piece_size}] [expr {($piece + 1) * $piece_size - 1}]]
+        }
+    }
+    for {set copy 1} {$copy < [llength $parts]} {incr copy} {
+        set part [lindex $parts $copy]
         set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
         [$twin findITerm GATE] connect [[$gate findITerm GATE] getNet]
         [$twin findITerm SCE] connect [[$gate findITerm SCE] getNet]
@@ -485,6 +498,13 @@ foreach gate $new_gates {
         lappend new_cells $twin
         lappend gate_cells $twin
     }
+    set x 0
+    set y 0
+    foreach member [lindex $parts 0] {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+    }
+    $gate setLocation [expr {$x / [llength [lindex $parts 0]]}] [expr {$y / [llength [lindex $parts 0]]}]
     lappend gate_cells $gate
 }
 detailed_placement -max_displacement {400 400}
@@ -502,6 +522,44 @@ foreach gate $gate_cells {
         [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}] [$net getName] \
         [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]]
 }
+
+# Scan enables join the nearest leaf of the scan_en buffer tree, the net on the scan enable of the nearest frozen
+# scan flop, since one net carried across to the window breaks the slew limit, and scan_en is constant in both
+# modes, so repair does not see it.
+set scan_buckets {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] || [$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} continue
+    lassign [center $inst] x y
+    dict lappend scan_buckets "[expr {$x / $bucket}],[expr {$y / $bucket}]" [list $net $x $y]
+}
+set enable_nets {}
+foreach inst [concat $new_flops $gate_cells] {
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$best eq "" || $ring < 2} {incr ring} {
+        for {set column [expr {$x / $bucket - $ring}]} {$column <= $x / $bucket + $ring} {incr column} {
+            for {set row [expr {$y / $bucket - $ring}]} {$row <= $y / $bucket + $ring} {incr row} {
+                if {![dict exists $scan_buckets "$column,$row"]} continue
+                foreach entry [dict get $scan_buckets "$column,$row"] {
+                    lassign $entry net net_x net_y
+                    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+    }
+    set iterm [$inst findITerm SCE]
+    $iterm disconnect
+    $iterm connect $best
+    dict incr enable_nets [$best getName]
+}
+utl::report "eco_irqmod: [llength [concat $new_flops $gate_cells]] scan enables join [dict size $enable_nets] leaves of the scan_en tree"
 
 # the new flops go into the chain link nearest to them, between two clk_core flops of u_regs, in a
 # nearest-neighbour order, so that no other chain is reordered
@@ -583,6 +641,7 @@ utl::report "eco_irqmod: [llength $order] flops stitched between [$previous getN
 set new_pattern {u_regs.u_*moderation* eco_irqmod_*}
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
+unset_dont_touch [get_nets {VDD VSS}]
 unset_dont_touch [get_cells $new_pattern]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $new_pattern]]]
 foreach net [get_nets -of_objects [get_pins -of_objects [get_cells {u_regs.u_*moderation*}] -filter "direction == input"]] {
@@ -597,13 +656,18 @@ proc extracted {stage} {
     read_spef -corner fast $reports/$stage.spef
 }
 
+# The stage's extraction and timing read a little more slack than the sign-off's, which also derates cells by
+# 5%, so the new paths keep 0.6 ns in hand. Every frozen setup path has more than that already (route-010).
+set setup_margin 0.6
+
 proc new_logic_misses {stage} {
     set pins [get_pins -of_objects [get_cells $::new_pattern]]
     set misses 0
     foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
         set_mode $mode
         foreach check {max min} {
-            incr misses [llength [find_timing_paths -path_delay $check -scenes $scene -through $pins -slack_max 0 \
+            set limit [expr {$check eq "max" ? $::setup_margin : 0}]
+            incr misses [llength [find_timing_paths -path_delay $check -scenes $scene -through $pins -slack_max $limit \
                 -group_path_count 1000]]
         }
     }
@@ -617,7 +681,7 @@ set_mode func
 estimate_parasitics -placement
 new_logic_misses placed
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement -max_displacement {400 400}
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
@@ -629,7 +693,7 @@ if {[new_logic_misses routed]} {
     global_route -start_incremental
     set_mode func
     repair_design
-    repair_timing -setup -hold
+    repair_timing -setup -hold -setup_margin $setup_margin
     detailed_placement -max_displacement {400 400}
     global_route -end_incremental
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
@@ -666,27 +730,34 @@ foreach inst [$block getInsts] {
 }
 utl::report "eco_irqmod: cells added $added, removed $removed (fill), resized $resized, moved $moved"
 
-set moderation [get_pins -of_objects [get_cells {u_regs.u_*moderation* eco_irqmod_*}]]
+# the new logic's endpoints: the new flops and the frozen flops whose D pins it drives
+set moderation [get_pins -of_objects [get_cells {u_regs.u_*moderation*}] -filter "direction == input"]
+foreach flop [dict values $rewired] {
+    set pins [get_pins -of_objects [get_cells [string map {\\ {}} [$flop getName]]] -filter "direction == input"]
+    set moderation [concat $moderation $pins]
+}
 proc worst {check scene args} {
-    set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+        -sort_by_slack {*}$args]
     if {![llength $paths]} { return "none" }
-    return [format "%+.3f ns" [expr {[[lindex $paths 0] slack] * 1e9}]]
+    set slack [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]
+    return [format "%+.3f ns" [expr {$slack * 1e9}]]
 }
 foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
     set_mode $mode
     foreach {check kind} {max setup min hold} {
-        utl::report [format "eco_irqmod: %-10s %-5s worst slack %s, through the new logic %s" $scene $kind \
-            [worst $check $scene] [worst $check $scene -through $moderation]]
+        utl::report [format "eco_irqmod: %-10s %-5s worst slack %s, at the new logic's endpoints %s" $scene $kind \
+            [worst $check $scene] [worst $check $scene -to $moderation]]
     }
 }
 
 # the worst paths through the new logic, setup at the slow corner and hold at the fast one, in both modes
 foreach mode {func shift} {
     set_mode $mode
-    report_checks -through $moderation -path_delay max -scenes [expr {$mode eq "func" ? "slow" : "shift_slow"}] \
-        -group_path_count 5 -digits 3 > $reports/${mode}_setup.rpt
-    report_checks -through $moderation -path_delay min -scenes [expr {$mode eq "func" ? "fast" : "shift_fast"}] \
-        -group_path_count 5 -digits 3 > $reports/${mode}_hold.rpt
+    report_checks -to $moderation -path_delay max -scenes [expr {$mode eq "func" ? "slow" : "shift_slow"}] \
+        -group_path_count 5 -sort_by_slack -digits 3 > $reports/${mode}_setup.rpt
+    report_checks -to $moderation -path_delay min -scenes [expr {$mode eq "func" ? "fast" : "shift_fast"}] \
+        -group_path_count 5 -sort_by_slack -digits 3 > $reports/${mode}_hold.rpt
 }
 set_mode func
 write_db $::env(ODB_OUT)

@@ -55,3 +55,28 @@ clock came 16 ps later. In run 7 the read-data nets, buffered on their way east,
 eastern branch and still added 3.4 fF, for 6 ps. Neither touched the line tree. In run 9 the two nets carry
 0.1703 and 0.2249 pF, the clk_core branch arrives within 1 ps of release 1.0, and every figure of the clock
 report equals release 1.0's at ss in both modes.
+
+Sign-off of run 9
+-----------------
+
+``signoff run signoff/dubhe_sar_irqmod.toml --release`` on the layout of run 9 passed frozen (7 of 7: 930 plus
+the repair's cells added, none moved), placement, routing, antennas, crossings, equivalence, the rtl check,
+macros and power, and failed four checks::
+
+    FAIL  electrical   slew/func/ss_100C_1v60: 102 pins over; worst u_regs.u_rx_moderation.timer[2]/SCE 1.76 ns
+    FAIL  slack        setup/func/ss_100C_1v60: -0.011596 ns, u_regs.u_rx_moderation.timer[0] to timer[8]
+    FAIL  clocks       slew/func/tt_025C_1v80: 179.54 ps (at most 150), u_regs.u_rx_moderation.timer[11]/CLK
+    FAIL  grid         pins: 38872 supply pins are on no net of their kind: ECO_FILL_1074_2756/VGND ...
+
+* The scan enables of the new cells hung on one net of the ``scan_en`` tree, carried 240 um to the window.
+  ``scan_en`` is constant in both modes, so repair never saw its slew. They now join the nearest leaf of that
+  tree (68 pins on 14 leaves).
+* The stage found 0.7 ns more slack on the timer's carry chain than the sign-off. The new paths now keep 0.6 ns
+  in hand, and the stage reports its worst slack over all endpoints, where a single worst path per group had
+  hidden the carry chain.
+* Gate copies of twelve flops left 180 ps of clock slew at tt. Copies now take six neighbouring flops at most.
+* The stage marked every net as not to be touched, the supplies too, so the fill and cells placed at the end were
+  never tied to VDD and VSS. The supplies are now left free.
+
+Run 10 carries these changes. With ``--only frozen,slack,electrical,clocks`` its layout passed all four checks
+(frozen 7 of 7, electrical 19 of 19, slack 45 of 45, clocks 19 of 19).

@@ -3,8 +3,8 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.773 clk_mgmt 2.357}
-    tt_025C_1v80 {clk_core 1.577 clk_mgmt 1.305}
+    ss_100C_1v60 {clk_core 2.774 clk_mgmt 2.358}
+    tt_025C_1v80 {clk_core 1.578 clk_mgmt 1.305}
     ff_n40C_1v95 {clk_core 1.082 clk_mgmt 0.872}
 }
 if {![info exists sar_corner]} {
