@@ -15,7 +15,7 @@ include flow/content.mk
 -include flow/views.mk
 -include eco/irqmod.mk
 
-.PHONY: help test test-function test-flow lock bench mutants model images signoff
+.PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
 help:
 	@echo "make test      checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -51,15 +51,24 @@ test-flow: place check-floorplan equiv signoff-early
 # and the project's own checks on both layouts; each step runs even when an earlier one fails, and the
 # target fails if any did
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-signoff: gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check
+SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check
+signoff: $(SIGNOFF_STAGES)
 	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --release --record || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --release || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck xcheck-netlist || status=1; \
-	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(IRQMOD_SIGNOFF_OUT) --release --record || status=1; \
+	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(IRQMOD_SIGNOFF_OUT) --release || status=1; \
 	$(MAKE) irqmod-checks || status=1; \
+	exit $$status
+
+# The release runs compare their figures with runs/signoff.csv, which a run of its own writes after a change
+# that moves them; commit the file afterwards.
+signoff-record: $(SIGNOFF_STAGES)
+	status=0; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(TOP) --record || status=1; \
+	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(IRQMOD) --record || status=1; \
 	exit $$status
 
 # small pictures for the documents and run records, made from the flow's own pictures; RUN names the

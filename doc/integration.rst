@@ -415,6 +415,33 @@ never committed.
    * - UTOPIA pin order
      - name, edge, order and coordinates of every UTOPIA pin
 
+Release 1.1
+-----------
+
+Release 1.1 adds interrupt moderation (IRQ_MODERATION at 0x014, doc/interface.rst) as a functional ECO on the
+layout of release 1.0. The outline, the pins and the placement of every release 1.0 cell are unchanged, so the
+top level keeps its floorplan. Its views stand in ``views/1.1``, beside release 1.0's in ``views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0
+   * - Abstract LEF, UTOPIA pin order
+     - none, byte for byte
+   * - Liberty at ss, tt, ff
+     - the same 519 arcs; the largest change of a table value is 57 ps at ss (25 ps at tt, 14 ps at ff), on
+       ``reg_ack`` from ``clk_mgmt``; the area attribute grows by 9,682.5 um2 (0.22%)
+   * - Block SDC
+     - the mean clock arrival at the registers after the block's clock pins, 3 ps later at most (clk_core
+       2.774 ns, clk_mgmt 2.358 ns at ss)
+   * - Power
+     - see runs/eco-003
+
+The ECO adds 329 cells of new logic and glue, their gate copies and repair buffers, and 600 spare cells for
+later metal-only changes (doc/floorplan.rst, section ECO and spare cells). The figures above are from the views
+that ``make signoff`` rebuilt in runs/eco-003.
+
 Not checked
 -----------
 

@@ -112,7 +112,8 @@ irqmod-images:
 irqmod-views-build: $(IRQMOD_OUT)/final.def
 	$(IRQMOD_SUBMAKE) views-build
 
-irqmod-views-check: $(IRQMOD_OUT)/final.def
+# after the build, so that two nested makes never build the same view side by side under -j
+irqmod-views-check: $(IRQMOD_OUT)/final.def irqmod-views-build
 	$(IRQMOD_SUBMAKE) views-check
 
 irqmod-views: irqmod-views-build irqmod-views-check

@@ -135,3 +135,21 @@ marks a figure the stage does not produce.
      - 2,564 edges at global route, none after
      - 0
      - 59,832 cells, 49.47% of the core
+   * - `eco-001 <eco-001.rst>`_
+     - 26fdbb8
+     - ECO to GDS on route-010, sign-off without the release bars, FAIL
+     - -13.96 (func, ss, new logic)
+     - \-
+     - \-
+     - 2,268 tracks (run 2), none in run 3
+     - 0
+     - 930 cells added, none moved
+   * - `eco-002 <eco-002.rst>`_
+     - 0bb3b00
+     - ECO to GDS, sign-off of runs 9 and 10 in parts
+     - -0.012 (run 9), +0.664 (run 10, func, ss)
+     - \-
+     - \-
+     - none
+     - 0
+     - 982 cells added (run 10), none moved
