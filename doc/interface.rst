@@ -740,6 +740,10 @@ the outcome is:
      - Counting and the timer go on unchanged, and IRQ_MODERATION keeps its value. A write to it in flight at
        ``mgmt_rst_n`` takes effect once or not at all, and when it does, it acts as a write while entries are
        counted.
+   * - access to IRQ_MODERATION in the first cycle after ``rst_n`` or ``mgmt_rst_n`` rises
+     - As for every register (`Resets and the register port`_): after ``rst_n`` the access is performed once
+       STATUS.core_ready is 1, on the reset value 0, and after ``mgmt_rst_n`` as soon as the core side's
+       acknowledge has been seen low.
 
 Rings and indices
 -----------------

@@ -4,7 +4,9 @@ Views for the top level
 The top level takes ``dubhe_sar`` as a hard macro. ``make views`` builds its views from the final layout in
 the build folder (the flow's ``6_final.def``), checks them and copies the committed ones to ``views/``. Every
 step runs in a session of its own, so ``make -j3 views`` runs the three corners side by side. Netlists,
-parasitics and logs stay in ``build/dubhe_sar/views/``.
+parasitics and logs stay in ``build/dubhe_sar/views/``. The views of release 1.1 are built the same way from
+the ECO's layout by ``make irqmod-views``, which copies them to ``views/1.1/`` (doc/integration.rst, section
+Release 1.1, lists what changed).
 
 .. list-table::
    :header-rows: 1
