@@ -293,3 +293,8 @@ doc/interface.rst, section Moderation, which was fixed before the tests were wri
      - Both refer to the moderation rules.
      - an OKAY entry under C = 4 that moves the producer index without setting the bit
      - ``test=moderation``
+
+The patched bench has ten runs, the nine of release 1.0 unchanged and ``test=moderation``, which also covers
+the count holding at 255, a write to IRQ_MODERATION cut by ``mgmt_rst_n`` at 22 points of its handshake, an
+entry swept across the window of a write, and a transmit done entry with an error response. All ten pass on
+the patched RTL in runs/eco-003, in 34.0 s of simulation together.

@@ -436,7 +436,7 @@ top level keeps its floorplan. Its views stand in ``views/1.1``, beside release 
      - the mean clock arrival at the registers after the block's clock pins, 3 ps later at most (clk_core
        2.774 ns, clk_mgmt 2.358 ns at ss)
    * - Power
-     - see runs/eco-003
+     - 119.36 mW in the bench's workload, against 119.27 mW for release 1.0 in the same run (runs/eco-003)
 
 The ECO adds 329 cells of new logic and glue, their gate copies and repair buffers, and 600 spare cells for
 later metal-only changes (doc/floorplan.rst, section ECO and spare cells). The figures above are from the views

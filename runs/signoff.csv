@@ -15,3 +15,19 @@ dubhe_sar,setup_slack_ns,1.0694
 dubhe_sar,synth_cells,47065
 dubhe_sar,timed_endpoints,96541
 dubhe_sar,wire_length_um,4.65912e+06
+dubhe_sar_irqmod,bench_cell_gap_max_line_cycles,53
+dubhe_sar_irqmod,bench_state_writeback_max_core_cycles,5
+dubhe_sar_irqmod,bench_workload_cells_min_stream,199
+dubhe_sar_irqmod,cell_area_um2,890833
+dubhe_sar_irqmod,core_area_um2,7.6902e+06
+dubhe_sar_irqmod,die_area_um2,7.75034e+06
+dubhe_sar_irqmod,excepted_endpoints,6968
+dubhe_sar_irqmod,exceptions,10
+dubhe_sar_irqmod,hold_slack_ns,0.087051
+dubhe_sar_irqmod,max_delays_ns,12.5
+dubhe_sar_irqmod,period_ns,12.5
+dubhe_sar_irqmod,power_mw,119.36
+dubhe_sar_irqmod,setup_slack_ns,0.664149
+dubhe_sar_irqmod,synth_cells,47341
+dubhe_sar_irqmod,timed_endpoints,96937
+dubhe_sar_irqmod,wire_length_um,4.73373e+06
