@@ -153,3 +153,12 @@ marks a figure the stage does not produce.
      - none
      - 0
      - 982 cells added (run 10), none moved
+   * - `eco-003 <eco-003.rst>`_
+     - 0bb3b00, c60f839
+     - release 1.1 from a clean checkout, SIGNOFF PASS at the release bars for 1.0 and 1.1
+     - +0.664 (func, ss)
+     - 0.00
+     - +0.087 (shift, ff)
+     - none
+     - 0
+     - 60,814 cells (982 added), 49.60% of the core
