@@ -2,10 +2,10 @@ eco-003: release 1.1 signed off from a clean checkout
 =====================================================
 
 A clean checkout of commit 0bb3b00 with an empty build folder ran ``make signoff`` with eight threads. It built
-release 1.0's layout, whose final DEF equals the v1.0 build of route-010 byte for byte, the ECO of release 1.1
-on it, and the views of both, in 28 minutes. Its two sign-off runs stopped at once with ``SIGNOFF ERROR: CI and
-releases compare figures with the record; write it in a run of your own``, because the recipe asked for
-``--release`` and ``--record`` in one run, and the clock reports then had no parasitics to read. The
+release 1.0's layout, whose final DEF equals the build of commit 346c657 in route-010 byte for byte, the ECO of
+release 1.1 on it, and the views of both, in 28 minutes. Its two sign-off runs stopped at once with ``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of your own``, because the recipe
+asked for ``--release`` and ``--record`` in one run, and the clock reports then had no parasitics to read. The
 utilization, scan shift and four-state checks passed on both layouts in that run. Commit c60f839 split the
 recipe: ``make signoff`` runs at the release bars only, and ``make signoff-record`` writes runs/signoff.csv. In
 the same checkout, with every stage up to date, the release 1.1 configuration was recorded in a run of its own,

@@ -8,7 +8,7 @@ frozen, levels, faults, record``, and the clock report, the utilization check,
 the scan shift simulation and both four-state checks passed. Its figures are in
 runs/signoff.csv. The views that ``make views`` built equal the committed ones
 (``rebuilt``, 6 of 6), so the layout builds the same from the committed files.
-A second clean build, of the tagged commit v1.0 (346c657), ended the same way in
+A second clean build, of commit 346c657 (release 1.0), ended the same way in
 68 minutes with a byte-identical final DEF and the same figures.
 
 What changed since route-009
