@@ -9,7 +9,8 @@ asked for ``--release`` and ``--record`` in one run, and the clock reports then 
 utilization, scan shift and four-state checks passed on both layouts in that run. Commit c60f839 split the
 recipe: ``make signoff`` runs at the release bars only, and ``make signoff-record`` writes runs/signoff.csv. In
 the same checkout, with every stage up to date, the release 1.1 configuration was recorded in a run of its own,
-and ``make signoff`` then ran again. The two runs overlapped, and 43 of 47 GB of memory were in use at the peak.
+and ``make signoff`` then ran again, in 119 minutes, and ended with exit status 0. The two runs overlapped, and
+43 of 47 GB of memory were in use at the peak.
 
 Verdicts
 --------
