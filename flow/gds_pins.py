@@ -27,5 +27,9 @@ for number in metal_layers.values():
 if copied == 0:
     sys.exit(f"{source}: no pin shape in the top cell {top.name}")
 
-layout.write(target)
+# without dates, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"{target}: {copied} pin shapes of {top.name} copied to datatype 20")
