@@ -298,3 +298,98 @@ The patched bench has ten runs, the nine of release 1.0 unchanged and ``test=mod
 the count holding at 255, a write to IRQ_MODERATION cut by ``mgmt_rst_n`` at 22 points of its handshake, an
 entry swept across the window of a write, and a transmit done entry with an error response. All ten pass on
 the patched RTL in runs/eco-003, in 34.0 s of simulation together.
+
+Interrupt moderation bound and REVISION (release 1.2)
+-----------------------------------------------------
+
+Release 1.2 limits the wait under a count of 2 or more with a time of 0 to 32,640 ``clk_core`` cycles and adds
+the read-only REVISION at 0x018. The text of the change, in the Dubhe-SAR interface (sections Registers,
+Revision and Moderation) and in the Dubhe-SAR specification (section register_file), was reviewed against the
+requirements and the rest of the interface description, namely the register port and its resets, the
+interrupt, and the rings and indices. Cases were worked through in normal operation, at each reset alone and
+both together with writes in flight and a first access after them, and at the limits of the count, the timer
+and the bound. No serious fault was found. Rows N1 to N5 are the minor faults, all in the text, which was fixed
+before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run
+   * - N1
+     - minor
+     - A driver that reads 0 at REVISION cannot tell release 1.0 from 1.1, and the text dropped release 1.1's
+       advice to poll the producer index under a count alone.
+     - Revision gives the read-back of IRQ_MODERATION as the test between 1.0 and 1.1, and keeps the advice for
+       release 1.1.
+     - REVISION reads 0x0000_0102 and ignores a write; IRQ_MODERATION reads back as written
+     - ``test=moderation``
+   * - N2
+     - minor
+     - "Cycles have passed since the set cycle" allowed the set at s + 32,640 or at s + 32,641.
+     - The bit is set in cycle s + 128 x T, or s + 32,640 under the bound.
+     - one entry under C = 2, T = 0, no rise by s + 32,639 and one at s + 32,640; the count met and an entry in
+       the bound's cycle
+     - ``test=moderation``
+   * - N3
+     - minor
+     - A time limit or the bound running out between the rise of ``reg_req`` and of ``reg_ack`` of a write to
+       IRQ_MODERATION had no outcome the bench could check.
+     - Either the old value's or the new value's outcome, with no entry lost.
+     - not tested: the writes under the bound are placed away from the cycle in which a limit runs out
+     - none
+   * - N4
+     - minor
+     - The register_file paragraph left out the "field of 1 or more" conditions, so it did not say whether the
+       bound's 255 also passes the test of the time field.
+     - Both conditions are stated, and the 255 is used in the test and in the comparison.
+     - C = 0, T = 5 sets at s + 640; C = 4, T = 0 sets at s + 32,640
+     - ``test=moderation``
+   * - N5
+     - minor
+     - The specification pointed to a section of the floorplan description that did not exist.
+     - The reference names Floorplan, section Metal-only ECO of release 1.2, which now exists.
+     - no test; a cross-reference
+     - none
+
+The bench of release 1.2 keeps every run, case and check of release 1.1. Two cases of ``test=moderation``
+changed their expectation with the specification: one entry under C = 2 and T = 0 is now signalled at the bound,
+and the write of a time limit that the timer has already passed uses T = 250 after 32,000 cycles, since the
+timer no longer passes 255 x 128 under the bound. The new cases cover every item of the release: the bound to
+the cycle, C = 255 with entries across the bound, the count met and an entry in the bound's cycle, writes of T and
+C near the bound, ``rst_n`` alone while the bound runs, and REVISION reads, a write to it and a read in the first
+cycle after each reset. Each new check was seen to fail on a planted fault of the RTL. Two planted faults are
+not visible at the ports and stay uncaught: the bound applied with C = 1, where every entry sets the bit anyway,
+and units that keep their group across ``rst_n``, whose flush into IRQ_STATUS is lost while IRQ_STATUS is held
+in reset.
+
+Three mutants survived at the release bars of release 1.1, where the extra bench does not count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome in release 1.2
+   * - state_store.sv line 138, ``p0_valid_q && match[i]`` stuck at 1 in grant_entry of u_seg_state
+     - Caught. One transmit cache entry is granted once and then held, so the cache works with seven entries.
+       ``test=tx_control`` opens eight connections and posts requests for the four oldest, whose descriptor
+       reads must come less than 14 core cycles apart, as hits do (7 cycles). With the mutant planted they
+       come 22 cycles apart and the run fails.
+   * - event_counter.sv line 14, ``increment != 2'd0`` stuck at 1 in a counter's clock gate enable
+     - Not visible at the ports. The gate of counter 3 then opens in every cycle until the counter saturates,
+       and the counter loads its own value when there is no event, so the count and every port stay as they
+       are. Only the number of gated clock pulses changes. The extra bench's clock gate checker
+       (tb/clock_gate_check.sv, with ``+gate_checks``) compares each counter's pulses with its count and
+       catches it; with the mutant planted it reported 58,922 pulses for a count of 148. The survivor stays
+       listed for this reason.
+   * - dubhe_sar.sv line 350, ``core_ready`` stuck at 1 in ``rx_enable & core_ready``
+     - Equivalent. rx_enable is bit 1 of CONTROL, which the core reset clears together with core_ready. A
+       register access waits for core_ready, so CONTROL cannot be written before it rises, and core_ready stays
+       high until the next core reset. rx_enable is never high while core_ready is low, and the AND never
+       changes rx0_enable. The sign-off's mutant check proved it equivalent in a run of the 1.2 bench.

@@ -477,6 +477,11 @@ Registers
      - RW
      - 0
      - [7:0] count, [15:8] time in units of 128 ``clk_core`` cycles (1.6 us), see `Moderation`_
+   * - 0x018
+     - REVISION
+     - RO
+     - 0x0000_0102
+     - [15:8] major, [7:0] minor release number, see `Revision`_
    * - 0x020
      - TXREQ_BASE
      - RW
@@ -618,6 +623,39 @@ Registers
      - 0
      - k = 0 to 16, see `Counters`_
 
+Revision
+--------
+
+REVISION gives the release of the block, so that a host driver knows which rules of `Moderation`_ hold.
+Releases 1.0 and 1.1 have no register at 0x018 and read 0 there, as at every unmapped address. A driver that
+reads 0 writes 0x0000_0001 to IRQ_MODERATION and reads it back, which gives 1 in release 1.1 and 0 in release
+1.0, and then writes the value it means to use. A count of 1 sets the bit for every entry, as the reset value
+does, so the test changes no interrupt. In release 1.1 a host that uses a count of 2 or more with a time of 0
+also polls the producer index, because the entries after the last full group wait with no time limit. Writes
+to REVISION are ignored. A read in the first cycle after a reset is performed as for every
+register (`Resets and the register port`_) and returns the same value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Release
+     - REVISION
+     - IRQ_MODERATION
+     - Count of 2 or more with time 0
+   * - 1.0
+     - 0
+     - not present, reads 0 and ignores writes
+     - not applicable
+   * - 1.1
+     - 0
+     - present, reads back as written
+     - entries wait with no time limit
+   * - 1.2
+     - 0x0000_0102
+     - present
+     - entries wait at most 32,640 ``clk_core`` cycles
+
 Configuration
 -------------
 
@@ -678,8 +716,8 @@ edge ends is called here the entry's set cycle. With moderation the entries are 
 the bit is set in the first cycle in which one of these holds:
 
 * the count of entries since the bit was last set by moderation reaches C, when C is 1 or more;
-* 128 x T ``clk_core`` cycles have passed since the set cycle of the first of those entries, when T is 1 or
-  more;
+* it is cycle s + 128 x T, where s is the set cycle of the first of those entries, when T is 1 or more, or
+  cycle s + 32,640 (408 us after s) when T is 0 and C is 2 or more, as if T were 255;
 * both fields are 0 and at least one entry is counted, which includes an entry in its own set cycle.
 
 Every entry whose set cycle is that cycle is signalled by that set. The count then returns to 0 and the timer
@@ -705,9 +743,9 @@ runs while entries are counted whatever the value of T.
      - The bit is set 128 x T cycles after the first entry of each group, however many follow it.
    * - 2 to 255
      - 0
-     - The bit is set by every C-th entry. Entries after the last full group wait with no time limit until
-       more entries complete the count, or until a write to IRQ_MODERATION makes one of the conditions hold.
-       A host that uses this setting also polls the producer index.
+     - The bit is set by the C-th entry or 32,640 cycles after the first, whichever comes first, as with T
+       at 255. IRQ_MODERATION still reads back a time of 0. In release 1.1 the entries after the last full
+       group wait with no time limit.
    * - 2 to 255
      - 1 to 255
      - The bit is set by the C-th entry or 128 x T cycles after the first, whichever comes first.
@@ -722,20 +760,27 @@ the outcome is:
    * - Case
      - Outcome
    * - an entry in the cycle in which the time runs out
-     - The entry is counted and signalled by that set. The next entry starts a new group.
+     - The entry is counted and signalled by that set. The next entry starts a new group. This holds for
+       the 32,640-cycle bound as for a time T.
    * - count reached in the cycle in which the time runs out
-     - One set. Count and timer start again with the next entry.
+     - One set. Count and timer start again with the next entry. This holds for the bound too.
    * - write to IRQ_MODERATION while entries are counted
      - The counted entries stay counted, and the timer keeps running from the first of them. The new value
        applies from the cycle after the core performs the write. When the count already meets a new C of 1 or
        more, the timer has already reached a new T of 1 or more, or both new fields are 0, the bit is set at
-       once, before the write is acknowledged on the register port. An entry whose set cycle falls between the
-       rise of ``reg_req`` and the rise of ``reg_ack`` is judged by the old value or by the new one, and it is
-       never lost.
+       once, before the write is acknowledged on the register port. When an entry's set cycle, or the cycle
+       in which the old time or the 32,640-cycle bound runs out, falls between the rise of ``reg_req`` and the
+       rise of ``reg_ack``, the outcome is that of the old value or that of the new one, and no entry is lost.
+   * - write of T from 0 to 1 or more, or of C, while entries wait under the bound
+     - The timer keeps running from the first entry and is compared with the new limit from the cycle after
+       the write. A new T of 1 or more that the timer has already reached sets the bit at once. A new C of 0
+       or 1 with T at 0 ends the bound, and then the count decides as in the table above (C of 1 sets the bit
+       at once, and both fields 0 set it at once as well).
    * - clearing write to IRQ_STATUS in the cycle of a moderated set
      - The bit stays set, as for any event.
    * - ``rst_n`` while entries are counted
      - IRQ_MODERATION returns to 0, and the count and timer are cleared together with the rings' indices.
+       This also ends a running bound, with ``mgmt_rst_n`` high or low.
    * - ``mgmt_rst_n`` while entries are counted
      - Counting and the timer go on unchanged, and IRQ_MODERATION keeps its value. A write to it in flight at
        ``mgmt_rst_n`` takes effect once or not at all, and when it does, it acts as a write while entries are

@@ -784,12 +784,20 @@ From release 1.1 the done events pass through two ``irq_moderation`` units, u_tx
 u_rx_moderation, on their way into irq_events, and u_moderation holds IRQ_MODERATION as a gated bank of 16
 bits. Each unit keeps an 8-bit count and a 15-bit timer, both saturating, behind its own clock gate, which is
 open while the count is not 0 or an event arrives. In each cycle the unit adds the event to the count and sets
-its output when the sum is not 0 and either the count field is met, the timer has reached 128 times the time
-field with an entry already counted, or both fields are 0. The output then clears the count and the timer.
+its output when the sum is not 0 and either the count field is 1 or more and the sum has reached it, the time
+field is 1 or more and the timer has reached 128 times it with an entry already counted, or both fields are 0. The output then clears the count and the timer.
 Otherwise a first entry sets the timer to 1 and later cycles advance it, so that the timer holds the number of
 cycles since the first counted entry. With both fields 0 the output equals the event in every cycle, so
 irq_events, IRQ_STATUS and ``irq`` follow release 1.0 exactly. Release 1.1 is built as a functional ECO on the
 released layout (doc/floorplan.rst, section ECO and spare cells).
+
+In release 1.2 each unit uses a time field of 255, in the test for 1 or more as well as in the comparison, when
+the time field is 0 and the count field is 2 or more, so that no entry waits longer than 32,640 cycles. The time
+field of IRQ_MODERATION is unchanged and reads back as written. Release 1.2 also adds REVISION, a read-only
+word at 0x018 that reads 0x0000_0102. With IRQ_MODERATION at 0
+the units behave as in release 1.1, so the block matches release 1.0 cycle for cycle apart from the REVISION
+read. Release 1.2 is built as a metal-only ECO on the layout of release 1.1, with the spare cells that release 1.1
+placed (Floorplan, section Metal-only ECO of release 1.2).
 
 clock_gen
 ---------
