@@ -85,11 +85,27 @@ chain of clock buffers.
 The project's clock report on the final layout of route-010 and its extracted
 parasitics gives the latencies below, in ns from the ``clk_core`` pin (from the
 ``clk_mgmt`` pin for ``clk_mgmt`` in functional mode). Each is the mean of the
-early and late arrival at a clock pin, and the range spans one tree. Every tree
+early and late arrival at a clock pin, and the range spans one tree. The crossing
+figures are those of the pair measure below, run on that layout in runs/eco-004. Every tree
 stays within the project's limits of 3.5 ns insertion delay and 0.6 ns skew,
 and every crossing within 0.6 ns. At ss the crossings keep 0.05 ns of margin
-or less, and in shift mode the crossing from ``clk_core`` to ``clk_line`` reaches
-the limit (0.60 ns).
+or less, and in shift mode the crossing between ``clk_core`` and ``clk_line`` reaches
+the limit (0.596 ns).
+
+The crossing skew is measured over every pair of registers in which a register
+of one tree launches data into a register of the other, between ``clk_core`` and
+``clk_mem`` and between ``clk_core`` and ``clk_line``, in both directions. Each
+register input is traced back through the logic, with the mode's case analysis
+in effect, so every corner of a mode counts the same pairs: 5,247 core-mem and
+4,100 core-line pairs in func, 5,384 and 4,349 in shift. Data inputs count in
+both modes and scan inputs in shift mode only. The skew of a pair is the
+difference of the latencies at its two clock pins. Enables of ``clk_core``
+clock gates driven from ``clk_mem`` and ``clk_line`` registers (640 paths) are
+not counted as pairs: at the gate's own clock pin they show up to 0.96 ns at ss,
+at the registers behind the gates 0.59 ns at most, and the sign-off times the
+gate enables with the real latencies (3.4 ns of setup slack or more at ss, 0.85 ns
+of hold slack or more at ff at the two worst gates). Releases 1.0 and 1.1 give
+the same crossing figures in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -105,19 +121,19 @@ the limit (0.60 ns).
      - 2.91 to 3.36
      - 2.47 to 2.93
      - 2.38 to 2.52
-     - 0.59, 0.57
+     - 0.59, 0.40
    * - func, tt
      - 1.54 to 1.81
      - 1.62 to 1.89
      - 1.33 to 1.59
      - 1.31 to 1.43
-     - 0.32, 0.39
+     - 0.32, 0.29
    * - func, ff
      - 1.06 to 1.23
      - 1.11 to 1.29
      - 0.88 to 1.06
      - 0.87 to 0.96
-     - 0.22, 0.29
+     - 0.22, 0.23
    * - shift, ss
      - 2.73 to 3.20
      - 2.87 to 3.32

@@ -199,42 +199,81 @@ foreach tree {core mem line mgmt} {
     }
 }
 
-# crossings between the clk_core tree and the divided trees, from the worst setup and hold path to each end
-set crossing {}
-foreach delay {max min} {
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set target [$path_end target_clk_path]
-        if {$target eq "NULL" || $target eq ""} continue
-        set capture [get_full_name [$target pin]]
-        set launch ""
-        foreach pin [[$path_end path] pins] {
-            if {[dict exists $tree_pins [get_full_name $pin]]} {
-                set launch [get_full_name $pin]
-                break
-            }
+# crossings between the clk_core tree and the divided trees
+# Every register input is traced back through the logic, under the mode's case analysis, to the register
+# clock pins that launch into it, so every corner of a mode counts the same pairs. A scan input counts only
+# where its enable is not held at 0, which is in shift mode.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+}
+set pairs {}
+set inputs 0
+foreach pin [all_registers -data_pins] {
+    if {[sta::pin_sim_logic_value $pin] ne "X"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SCD"} {
+        set enable [get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+        if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "0"} continue
+    }
+    incr inputs
+
+    # a macro input belongs to the port clock that its checks refer to
+    set captures [dict get $clock_pins [get_full_name $cell]]
+    if {[llength $captures] > 1} {
+        set related {}
+        foreach edge [get_timing_edges -to $pin] {
+            set from [get_full_name [get_property $edge from_pin]]
+            if {$from in $captures && $from ni $related} { lappend related $from }
         }
-        if {$launch eq "" || ![dict exists $tree_pins $capture]} continue
-        set pair [lsort [list [dict get $tree_pins $launch] [dict get $tree_pins $capture]]]
-        if {"core" ni $pair || [llength [lsort -unique $pair]] == 1 || "mgmt" in $pair} continue
-        set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
-        set key [join $pair -]
-        if {![dict exists $crossing $key] || $skew > [lindex [dict get $crossing $key] 0]} {
-            dict set crossing $key [list $skew $launch $capture]
+        if {$related eq ""} { fail "no clock pin checks [get_full_name $pin]" }
+        set captures $related
+    }
+
+    set launches {}
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        set launch [get_full_name $start]
+        if {[dict exists $tree_pins $launch]} { lappend launches $launch }
+    }
+    foreach capture $captures {
+        if {![dict exists $tree_pins $capture]} continue
+        foreach launch $launches {
+            set key [lsort [list [dict get $tree_pins $capture] [dict get $tree_pins $launch]]]
+            if {"core" ni $key || "mgmt" in $key || [lindex $key 0] eq [lindex $key 1]} continue
+            dict set pairs [join $key -] [list $launch $capture] 1
         }
-        dict incr pairs $key
     }
 }
+if {$inputs == 0} { fail "no register inputs to trace" }
+
 foreach key {core-mem core-line} {
-    if {![dict exists $crossing $key]} {
-        puts "crossing $key: no path found"
+    if {![dict exists $pairs $key]} {
+        puts "crossing $key: no register pair found"
         incr misses
         continue
     }
-    lassign [dict get $crossing $key] skew launch capture
-    set verdict [expr {$skew <= $crossing_limit ? "pass" : "FAIL"}]
+    set divided [lindex [split $key -] 1]
+    set worst -1.0
+    set registers {}
+    set directions [dict create core 0 $divided 0]
+    foreach pair [dict keys [dict get $pairs $key]] {
+        lassign $pair launch capture
+        set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
+        if {$skew > $worst} {
+            set worst $skew
+            set worst_pair $pair
+        }
+        dict set registers $launch 1
+        dict set registers $capture 1
+        dict incr directions [dict get $tree_pins $launch]
+    }
+    lassign $worst_pair launch capture
+    set verdict [expr {$worst <= $crossing_limit ? "pass" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr misses }
-    puts [format "crossing %-9s %6d ends  skew %5.2f ns (limit %.1f), %s to %s  %s" $key [dict get $pairs $key] \
-        $skew $crossing_limit $launch $capture $verdict]
+    puts [format "crossing %-9s %6d pairs (%d core to %s, %d %s to core), %d registers  skew %5.2f ns (limit %.1f)  %s at %.2f to %s at %.2f  %s" \
+        $key [dict size [dict get $pairs $key]] [dict get $directions core] $divided [dict get $directions $divided] $divided \
+        [dict size $registers] $worst $crossing_limit $launch [dict get $latency $launch] $capture [dict get $latency $capture] \
+        $verdict]
 }
 
 if {$misses} { fail "$misses figures over their limits" }
