@@ -20,3 +20,6 @@ SYNTH_GLUE_RUN = gatesyn tools/synth_glue.tcl
 
 # the router's own option for repair in an ECO: few cells on each repaired path
 ECO_REPAIR_ARGS := -few_cells
+
+# the router's own option for a metal-only ECO: antennas are cured by metal bridges, with no diode added
+ECO_ROUTE_ARGS := -bridge_antennas
