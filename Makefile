@@ -14,6 +14,7 @@ include flow/content.mk
 -include scripts/xcheck.mk
 -include flow/views.mk
 -include eco/irqmod.mk
+-include eco/rev12.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
@@ -40,27 +41,38 @@ model:
 	$(MAKE) -C models
 
 # what CI runs: the function checks, then the flow through placement with its checks
-test: test-function test-flow irqmod-function
+test: test-function test-flow irqmod-function rev12-function
 
 test-function: xcheck
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early
 
-# the whole flow to GDS for release 1.0 and its ECO for release 1.1, the sign-off of both at the release bars
-# and the project's own checks on both layouts; each step runs even when an earlier one fails, and the
-# target fails if any did
+# The whole flow to GDS for release 1.0, its ECO for release 1.1 and the metal-only ECO for release 1.2, the
+# sign-off of all three at the release bars and the project's own checks on each layout. The rebuilt layouts
+# must match releases/sha256sums. Releases 1.0 and 1.1 are signed off side by side, as memory allows, then
+# release 1.2. Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check
+SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check \
+    rev12-gds rev12-views-build rev12-views-check
+SIGNOFF_JOBS ?= 6
 signoff: $(SIGNOFF_STAGES)
-	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) --release || status=1; \
+	status=0; start=$$(date +%s); \
+	$(MAKE) release-check || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release \
+	    > $(BUILD)/signoff/$(TOP).log 2>&1 & first=$$!; \
+	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(IRQMOD_SIGNOFF_OUT) --release \
+	    > $(BUILD)/signoff/$(IRQMOD).log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(IRQMOD).log; \
+	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j 8 --out $(REV12_SIGNOFF_OUT) --release || status=1; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck xcheck-netlist || status=1; \
-	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(IRQMOD_SIGNOFF_OUT) --release || status=1; \
 	$(MAKE) irqmod-checks || status=1; \
+	$(MAKE) rev12-checks || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts"; \
 	exit $$status
 
 # The release runs compare their figures with runs/signoff.csv, which a run of its own writes after a change
@@ -69,7 +81,17 @@ signoff-record: $(SIGNOFF_STAGES)
 	status=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(TOP) --record || status=1; \
 	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(IRQMOD) --record || status=1; \
+	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(REV12) --record || status=1; \
 	exit $$status
+
+# checksums of the released layouts: release-sums writes them after a release (commit the file), and
+# release-check fails on a rebuilt layout that differs
+.PHONY: release-sums release-check
+release-sums:
+	$(PYTHON) scripts/release_sums.py write releases/sha256sums $(BUILD)
+
+release-check:
+	$(PYTHON) scripts/release_sums.py check releases/sha256sums $(BUILD)
 
 # small pictures for the documents and run records, made from the flow's own pictures; RUN names the
 # record (make images RUN=route-008)

@@ -522,6 +522,93 @@ tied low by the group's ``conb_1``. A spare cell is named ``eco_spare_ROW_COLUMN
 ``get_cells eco_spare_*`` in OpenSTA, or the instances of the block whose name matches ``eco_spare_*`` in odb,
 with their master and location.
 
+
+The spare flops are ``dfrtp_1``, not scan flops, so a metal-only change that used one would leave a flop off
+the scan chains. Release 1.2 uses none, and the next change that opens the base layers places scan flops
+(``sdfrtp_1``) as spares in their place.
+
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes metal only, on the final database of release 1.1 (eco/rev12.tcl). No cell is added, removed,
+resized or moved, fill and tie cells included. The 1.2 RTL is synthesized whole with the design's settings,
+and eco/netlist_functions.py compares it with release 1.1's synthesized netlist register by register, by
+bit-parallel simulation with every register output and input port as a shared variable. 49 next-state points
+differ, all in the two moderation units, irq_events[1:0] and read_data bits 1 and 8. eco/rev12_patch.py then
+finds where the change enters release 1.1's final netlist: a net, or one or two input pins of one cell, whose
+old value ORed with the change's term gives the new function at every changed point and changes no other. It
+prefers the edit on the shortest path in logic levels, away from the old critical paths, and takes terms and
+register bits from the strongest net of the layout that already carries them. The edits are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - Edit
+     - New function
+   * - tx_done bound
+     - eco_irqmod_373/A reads ``eco_rev12_tx_0`` in place of ``eco_irqmod_net089``
+     - old OR (bounded AND count of the transmit unit not 0 AND timer[14:7] all 1)
+   * - rx_done bound
+     - eco_irqmod_439/C1 reads ``eco_rev12_rx_1`` in place of ``eco_irqmod_net089``
+     - the same for the receive unit
+   * - REVISION select
+     - eco_irqmod_265/A1 and eco_irqmod_254/A1 read ``eco_rev12_revision_2`` in place of the decode of 0x014
+     - old OR a read of 0x018
+   * - REVISION bit 8, bit 1
+     - eco_irqmod_265/A2 and eco_irqmod_254/A2 read ``eco_rev12_revision_3`` and ``eco_rev12_revision_4`` in
+       place of IRQ_MODERATION bits 8 and 1
+     - the tie cell's high output in a read of 0x018, the register bit otherwise
+
+Here bounded is the time field at 0 with the count field at 2 or more. The patch is mapped onto the spare
+functions (two-input NAND and NOR, AND-OR-invert, 2:1 mux and inverter) and placed by a greedy choice of the
+nearest free spare of a type that carries each gate, in 400 orders, keeping the one with the least wire beyond
+what each driver carries within the slew limit. A net of a spare gate longer than 300 um is driven through the
+``inv_2`` and ``inv_4`` of a group. The count enters the bound in the last gate, since it arrives late from the
+units' adders. Before any layout work the patched 1.1 netlist is simulated against the synthesized 1.2 netlist
+at all 25,831 next-state points.
+
+.. list-table:: Spare cells of release 1.2 (runs/eco-004)
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - Left
+   * - ``inv_2``
+     - 12
+     - 63
+   * - ``inv_4``
+     - 12
+     - 63
+   * - ``nand2_2``
+     - 10
+     - 65
+   * - ``nor2_2``
+     - 9
+     - 66
+   * - ``a21oi_2``
+     - 10
+     - 65
+   * - ``mux2_2``
+     - 5
+     - 70
+   * - ``dfrtp_1``
+     - 0
+     - 75
+
+The 58 cells used stand in 13 groups, rows 4 to 6 and columns 0 to 4 (eco_spare_4_0 to eco_spare_6_2), and
+the build folder's plan/count.txt lists each by name with its pins. Each group's ``conb_1`` drives
+``eco_spare_ROW_COLUMN_low``, which still ties every unused input, and, where a used spare needs a high input,
+``eco_spare_ROW_COLUMN_high`` from its HI output. REVISION's value comes from these tie nets: bit 8 is
+``eco_spare_5_1_high`` at eco_spare_5_1_6/A1 and bit 1 is ``eco_spare_5_0_high`` at eco_spare_5_0_6/A1, each the
+selected input of a mux whose select is the decode of 0x018. A later metal-only release clears a bit by moving
+that pin to the group's low net, and sets another bit with a mux of the same kind at that bit's A2 pin of the
+read glue (the ``a21o`` cells ``eco_irqmod_*`` that drive read_data[15:0]).
+
+Only the changed nets are routed again, on met1 to met4, with antennas cured by metal bridges. The sign-off's
+``[frozen]`` check holds the base layers, the clock tree and met5 with via4 to release 1.1's.
+
 Results
 -------
 
