@@ -458,6 +458,31 @@ The ECO adds 329 cells of new logic and glue, their gate copies and repair buffe
 later metal-only changes (doc/floorplan.rst, section ECO and spare cells). The figures above are from the views
 that ``make signoff`` rebuilt in runs/eco-003.
 
+Release 1.2
+-----------
+
+Release 1.2 bounds the moderation wait under a count alone and adds REVISION at 0x018 (Dubhe-SAR interface,
+sections Moderation and Revision), as a metal-only ECO on the layout of release 1.1. Every cell, fill and tie cells
+included, stands where release 1.1 put it, and met5 with via4 is unchanged. Its views stand in ``views/1.2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - Abstract LEF, UTOPIA pin order
+     - none, byte for byte
+   * - Liberty at ss, tt, ff
+     - the same 519 arcs and area; the largest change of a table value is 54 ps at ss (29 ps at tt, 15 ps at
+       ff), on ``reg_rdata[14]`` from ``clk_mgmt``
+   * - Block SDC
+     - the mean clock arrival at the registers after the block's clock pins, 3 ps later at most (clk_core
+       2.777 ns, clk_mgmt 2.359 ns at ss)
+
+The models were checked against the layout's own timing, 1,416 port slacks at each corner, within 24 ps
+(runs/eco-004). A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
+IRQ_MODERATION.
+
 Not checked
 -----------
 

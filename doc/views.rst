@@ -5,8 +5,9 @@ The top level takes ``dubhe_sar`` as a hard macro. ``make views`` builds its vie
 the build folder (the flow's ``6_final.def``), checks them and copies the committed ones to ``views/``. Every
 step runs in a session of its own, so ``make -j3 views`` runs the three corners side by side. Netlists,
 parasitics and logs stay in ``build/dubhe_sar/views/``. The views of release 1.1 are built the same way from
-the ECO's layout by ``make irqmod-views``, which copies them to ``views/1.1/`` (doc/integration.rst, section
-Release 1.1, lists what changed).
+the ECO's layout by ``make irqmod-views``, which copies them to ``views/1.1/`` (Integration notes, section
+Release 1.1, lists what changed), and those of release 1.2 by ``make rev12-views`` into ``views/1.2/``
+(Integration notes, section Release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,7 @@ rev12-route-images: $(REV12_OUT)/final.def
 rev12-images: $(REV12_OUT)/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(REV12_OUT)/final.def \
-	    IMAGE=$(REV12_OUT)/rerouted.png NET_PATTERNS="eco_rev12_* eco_spare_*" \
+	    IMAGE=$(REV12_OUT)/rerouted.png NET_PATTERNS="eco_rev12_* eco_spare_*_high" \
 	    $(OPENROAD) -no_init -no_splash -exit eco/rev12_image.tcl
 	convert $(REV12_OUT)/routed_all.png -resize 30% -colors 32 doc/images/$(RUN).png
 	convert $(REV12_OUT)/rerouted.png -resize 40% -colors 32 doc/images/rerouted-$(RUN).png

@@ -3,7 +3,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# the nets that the metal-only change routed, highlighted over the cells, framed by their extent
+# The nets that the metal-only change routed are shown alone, as the analog nets of this picture, over the
+# cells, framed by the cells that they join.
 set block [ord::get_db_block]
 set box {}
 set count 0
@@ -13,13 +14,15 @@ foreach net [$block getNets] {
         if {[string match $pattern [$net getName]]} { set matched 1 }
     }
     if {!$matched || [$net getWire] eq "NULL"} continue
-    select -type Net -name [$net getName] -highlight 0
-    set wire [[$net getWire] getBBox]
-    if {$box eq ""} {
-        set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-    } else {
-        set box [list [expr {min([lindex $box 0], [$wire xMin])}] [expr {min([lindex $box 1], [$wire yMin])}] \
-            [expr {max([lindex $box 2], [$wire xMax])}] [expr {max([lindex $box 3], [$wire yMax])}]]
+    $net setSigType ANALOG
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        if {$box eq ""} {
+            set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+            set box [list [expr {min([lindex $box 0], [$cell xMin])}] [expr {min([lindex $box 1], [$cell yMin])}] \
+                [expr {max([lindex $box 2], [$cell xMax])}] [expr {max([lindex $box 3], [$cell yMax])}]]
+        }
     }
     incr count
 }
@@ -27,7 +30,9 @@ if {!$count} {
     error "no routed net matches $::env(NET_PATTERNS)"
 }
 set dbu [$block getDbUnitsPerMicron]
-set area [lmap value $box { expr {$value / double($dbu)} }]
+set margin [expr {20 * $dbu}]
+set area [list [expr {([lindex $box 0] - $margin) / double($dbu)}] [expr {([lindex $box 1] - $margin) / double($dbu)}] \
+    [expr {([lindex $box 2] + $margin) / double($dbu)}] [expr {([lindex $box 3] + $margin) / double($dbu)}]]
 set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Instances/Physical/* Tracks/*} {
     lappend options -display_option [list $control false]
