@@ -181,3 +181,16 @@ built = "$build/dubhe_sar_rev12/views/dubhe_sar.sdc"
 [[rebuilt]]
 committed = "views/1.2/utopia_pins.csv"
 built = "$build/dubhe_sar_rev12/views/utopia_pins.csv"
+
+# faults in the logic that release 1.2 changes, planted in the patched copy that the bench reads
+[[fault]]
+patch = "eco/faults/bound_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/bound_count_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/revision_value.patch"
+fails = "bench"
