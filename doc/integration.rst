@@ -483,6 +483,12 @@ The models were checked against the layout's own timing, 1,416 port slacks at ea
 (runs/eco-004). A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
 IRQ_MODERATION.
 
+The spare flops of release 1.1 are ``dfrtp_1``, not scan flops, so a metal-only change that used one would leave
+a flop off the scan chains; release 1.2 uses none, and the scan chains and their order are those of release 1.1.
+The next change that opens the base layers places scan flops as spares. Release 1.2 is not signed off: five nets
+exceed the slew and capacitance limits at ss, and the shift-mode crossing between clk_core and clk_line reaches
+0.601 ns (runs/eco-004).
+
 Not checked
 -----------
 

@@ -50,6 +50,36 @@ group as driver. By type, 12 ``inv_2``, 12 ``inv_4``, 10 ``nand2_2``, 9 ``nor2_2
 patched 1.1 netlist agrees with the synthesized 1.2 netlist at all 25,831 next-state points over 16,384
 simulated patterns, and the sign-off's equivalence check proves the final netlist equal to it.
 
+.. list-table:: Spare cells used, as eco_spare_ROW_COLUMN_N (N is 1 for inv_2 to 6 for mux2_2)
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - Groups (ROW_COLUMN)
+   * - ``inv_2``
+     - 12
+     - 4_0 to 4_4, 5_0 to 5_4, 6_0, 6_2
+   * - ``inv_4``
+     - 12
+     - 4_0 to 4_4, 5_0 to 5_4, 6_0, 6_2
+   * - ``nand2_2``
+     - 10
+     - 4_0, 4_1, 4_2, 5_0 to 5_4, 6_0, 6_1
+   * - ``nor2_2``
+     - 9
+     - 4_0, 4_1, 4_2, 5_0 to 5_3, 6_0, 6_1
+   * - ``a21oi_2``
+     - 10
+     - 4_0, 4_1, 4_2, 5_0 to 5_4, 6_0, 6_1
+   * - ``mux2_2``
+     - 5
+     - 4_0, 5_0 to 5_3
+
+Every other spare cell is left: all of the 62 groups outside rows 4 to 6 and the cells of those rows not named
+above, 517 in all, among them the 75 ``dfrtp_1``. The tie nets ``eco_spare_4_0_high``, ``eco_spare_5_0_high`` to
+``eco_spare_5_4_high`` and ``eco_spare_6_0_high`` carry the high inputs; REVISION bit 8 is ``eco_spare_5_1_high`` and bit 1
+``eco_spare_5_0_high``.
+
 How the ECO reached this
 ------------------------
 
