@@ -164,7 +164,7 @@ marks a figure the stage does not produce.
      - 60,814 cells (982 added), 49.60% of the core
    * - `eco-004 <eco-004.rst>`_
      - 5e5742a
-     - release 1.2 as a metal-only ECO on 1.1, SIGNOFF FAIL on electrical (5 nets), crossing 0.601 ns in shift
+     - release 1.2 as a metal-only ECO on 1.1, SIGNOFF OPEN (electrical, 5 nets), crossing 0.601 ns in shift
      - +0.403 (func, ss)
      - 0.00
      - +0.087 (shift, ff)

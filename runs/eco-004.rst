@@ -135,7 +135,10 @@ The ECO stage reports timing on its own extraction at ss and ff. Each row is one
      - 15, 4
      - a timer tap detoured (2.45 ns), a frozen path slowed
 
-The last three rows were not kept. The cause that stays is the geometry of release 1.1's spares: the moderation
+The last three rows were not kept. A fourth trial rerouted, in a second pass at three times the spacing, the
+nine nets of the change that ran within 2 um of the trunk: the router then moved 918 nets, 20 clock nets among
+them, and the shift-mode crossing read 0.518 ns on the stage's extraction, against 0.510 without that pass and
+0.505 for release 1.1. The cause that stays is the geometry of release 1.1's spares: the moderation
 units sit at 800 to 1100, 1800 to 1940 um, and only groups eco_spare_5_0 and eco_spare_5_1 lie within 150 um of
 them, against some 30 register outputs and terms that the patch reads. Every arrangement tried left four or more
 of those reads on wires of 200 um or more from a weak driver.
@@ -322,6 +325,24 @@ Other checks
 
      release 1.1: dubhe_sar_irqmod/final.def DIFFERS (sha256 29025cb2...)
      release_sums: 1 of 6 layouts differ from releases/sha256sums or are missing
+
+Record run
+----------
+
+The first recording run of the configuration was killed for lack of memory 30 minutes in, while a CI trial and an
+ECO trial ran beside it. It ran again alone, in 41 minutes, with the two misses listed in ``signoff/pending``, and
+wrote the configuration's 16 figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   OPEN  electrical   15 of 19 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dubhe_sar_rev12 (not signed off): 31 passed; open: electrical; not applicable: levels, record
+
+The three faults planted in the new logic each failed the bench. The bench's ten runs took 23.1 s of simulation
+in this recording run. At the release bars (``--release``) nothing may be open, so the configuration fails
+there until the electrical item is closed.
 
 Not run
 -------

@@ -31,3 +31,19 @@ dubhe_sar_irqmod,setup_slack_ns,0.664149
 dubhe_sar_irqmod,synth_cells,47341
 dubhe_sar_irqmod,timed_endpoints,96937
 dubhe_sar_irqmod,wire_length_um,4.73373e+06
+dubhe_sar_rev12,bench_cell_gap_max_line_cycles,53
+dubhe_sar_rev12,bench_state_writeback_max_core_cycles,5
+dubhe_sar_rev12,bench_workload_cells_min_stream,125
+dubhe_sar_rev12,cell_area_um2,890833
+dubhe_sar_rev12,core_area_um2,7.6902e+06
+dubhe_sar_rev12,die_area_um2,7.75034e+06
+dubhe_sar_rev12,excepted_endpoints,6968
+dubhe_sar_rev12,exceptions,10
+dubhe_sar_rev12,hold_slack_ns,0.087051
+dubhe_sar_rev12,max_delays_ns,12.5
+dubhe_sar_rev12,period_ns,12.5
+dubhe_sar_rev12,power_mw,119.153
+dubhe_sar_rev12,setup_slack_ns,0.403137
+dubhe_sar_rev12,synth_cells,47260
+dubhe_sar_rev12,timed_endpoints,96937
+dubhe_sar_rev12,wire_length_um,4.75372e+06
