@@ -341,8 +341,10 @@ before the tests were written.
      - A time limit or the bound running out between the rise of ``reg_req`` and of ``reg_ack`` of a write to
        IRQ_MODERATION had no outcome the bench could check.
      - Either the old value's or the new value's outcome, with no entry lost.
-     - not tested: the writes under the bound are placed away from the cycle in which a limit runs out
-     - none
+     - a write in flight in the bound's cycle, C = 3 to 2 over two transmit entries and C = 0, T = 255 over
+       one receive entry, and a write of T = 2 to 4 in flight as the time runs out, on each ring. One set, in
+       the old limit's cycle or by the new value, and every entry taken
+     - ``test=moderation``
    * - N4
      - minor
      - The register_file paragraph left out the "field of 1 or more" conditions, so it did not say whether the
@@ -361,12 +363,12 @@ The bench of release 1.2 keeps every run, case and check of release 1.1. Two cas
 changed their expectation with the specification: one entry under C = 2 and T = 0 is now signalled at the bound,
 and the write of a time limit that the timer has already passed uses T = 250 after 32,000 cycles, since the
 timer no longer passes 255 x 128 under the bound. The new cases cover every item of the release: the bound to
-the cycle, C = 255 with entries across the bound, the count met and an entry in the bound's cycle, writes of T and
-C near the bound, ``rst_n`` alone while the bound runs, and REVISION reads, a write to it and a read in the first
-cycle after each reset. Each new check was seen to fail on a planted fault of the RTL. Two planted faults are
-not visible at the ports and stay uncaught: the bound applied with C = 1, where every entry sets the bit anyway,
-and units that keep their group across ``rst_n``, whose flush into IRQ_STATUS is lost while IRQ_STATUS is held
-in reset.
+the cycle, C = 255 with entries across the bound, the count met and an entry in the bound's cycle, writes of T
+and C near the bound and in flight as the bound or a time runs out, ``rst_n`` alone while the bound runs, and
+REVISION reads, a write to it and a read in the first cycle after each reset. Each new check was seen to fail on
+a planted fault of the RTL. Two planted faults are not visible at the ports and stay uncaught: the bound applied
+with C = 1, where every entry sets the bit anyway, and units that keep their group across ``rst_n``, whose flush
+into IRQ_STATUS is lost while IRQ_STATUS is held in reset.
 
 Three mutants survived at the release bars of release 1.1, where the extra bench does not count.
 

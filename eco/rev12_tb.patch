@@ -587,7 +587,7 @@
        reg_read(REG_IRQ_MODERATION, value);
        taken = (value === 32'h2);
        if (taken) begin
-@@ -2105,12 +2160,138 @@
+@@ -2105,13 +2160,197 @@
        clear_irq_status(4'h1);
      endtask
  
@@ -678,6 +678,61 @@
 +                                  sar_link::reg_ack_rise_time, first + cycles(low), first + cycles(high)));
 +    endtask
 +
++    // A write of IRQ_MODERATION whose handshake spans the cycle in which a group's limit runs out, that cycle
++    // ending at the edge expiry. Exactly one set must come: at expiry as the old value says, or as the new
++    // value says, which is at once during the write when new_rise is 0 and irq rising at new_rise otherwise.
++    static task automatic limit_meets_write(input int index, input realtime request, input realtime expiry,
++                                            input logic [15:0] value, input realtime new_rise, input string what);
++      realtime window[2];
++      realtime rise;
++      int rises;
++      bit by_old;
++      bit by_new;
++      bit pending;
++      wait_until(request - 20.0);
++      reg_write(REG_IRQ_MODERATION, {16'h0, value});
++      window[0] = sar_link::reg_request_time;
++      window[1] = sar_link::reg_ack_rise_time;
++      if (!same_time(window[0], request))
++        sar_model::fail($sformatf("%s: reg_req rose at %t, wanted at %t", what, window[0], request));
++      if (expiry - cycles(1) < window[0] || expiry > window[1])
++        sar_model::fail($sformatf("%s: the limit ran out in the cycle up to %t, outside the write from %t to %t", what,
++                                  expiry, window[0], window[1]));
++
++      // irq follows a set by one edge
++      wait_until(((expiry > window[1]) ? expiry : window[1]) + cycles(4));
++      rises = sar_link::irq_rises - irq_rises_judged;
++      rise = sar_link::irq_rise_time;
++      irq_rises_judged = sar_link::irq_rises;
++      by_old = rises == 1 && same_time(rise, expiry + cycles(1));
++      pending = new_rise > $realtime;
++      if (new_rise == 0.0)
++        by_new = rises == 1 && rise > window[0] && rise < window[1] + cycles(1);
++      else if (pending)
++        by_new = rises == 0;
++      else
++        by_new = rises == 1 && same_time(rise, new_rise);
++      if (!by_old && !by_new)
++        sar_model::fail($sformatf("%s: irq rose %0d times, the last at %t; the old limit sets it at %t, write from %t to %t",
++                                  what, rises, rise, expiry + cycles(1), window[0], window[1]));
++
++      // the model ends the group as the outcome did
++      if (by_old)
++        sar_model::irq_time_out(index);
++      sar_model::irq_moderation_write({16'h0, value});
++      if (!by_old && pending) begin
++        expect_quiet(new_rise - cycles(1) + 1.0, what);
++        expect_rise(new_rise, what);
++        sar_model::irq_time_out(index);
++      end else if (pending) begin
++        expect_quiet(new_rise + cycles(4), {what, ", after the set by the old value"});
++      end
++      if (by_old)
++        $display("moderation: %s, set in the cycle of the old limit", what);
++      else if (by_new)
++        $display("moderation: %s, set by the new value", what);
++    endtask
++
 +    // REVISION reads its value and ignores writes, and a write to it changes no other register
 +    static task automatic check_revision();
 +      logic [31:0] snapshot[40];
@@ -723,18 +778,25 @@
 +      realtime stale;
        realtime start;
 +      realtime release_time;
++      realtime request[2];
++      realtime expiry[2];
        int errors;
++      int responses;
        int window_cycles;
        int taken_count;
-@@ -2121,6 +2302,7 @@
+       int points;
+@@ -2119,8 +2358,10 @@
+       bit taken;
+       logic expected;
        string judged;
++      string limit_case;
        patterns = '{32'hFFFF_FFFF, 32'h1234_A55A, 32'hEDCB_5AA5, 32'h0000_0000};
        apply_reset();
 +      check_revision();
  
        // reset value, fields and reserved bits
        reg_expect(REG_IRQ_MODERATION, 32'h0, 32'hFFFF_FFFF);
-@@ -2155,7 +2337,7 @@
+@@ -2155,7 +2396,7 @@
        errors = sar_link::error_responses;
        post_rx_entries(1, 1);
        for (int i = 0; i < 4000 && sar_link::error_responses == errors; i++)
@@ -743,7 +805,7 @@
        wait_core(20);
        if (sar_link::error_responses != errors + 1 || sar_link::irq_rises != irq_rises_judged + 1)
          sar_model::fail("unmoderated payload write error: no error response, or irq did not rise once");
-@@ -2346,15 +2528,21 @@
+@@ -2346,15 +2587,21 @@
        clear_meets_set(1, 0);
        clear_irq_status(4'h1);
  
@@ -771,7 +833,7 @@
  
        // mgmt_rst_n leaves the count, the timer and the register alone
        set_moderation(3, 0);
-@@ -2391,7 +2579,7 @@
+@@ -2391,7 +2638,7 @@
        take_entries();
        wait_us(4.0);
        reset_pulse(7);
@@ -780,7 +842,7 @@
        reg_expect(REG_IRQ_MODERATION, 32'h0, 32'hFFFF_FFFF);
        sar_traffic::model_reset();
        moderation_setup();
-@@ -2411,7 +2599,7 @@
+@@ -2411,7 +2658,7 @@
        take_entries();
        wait_us(3.0);
        reset_pulse(7);
@@ -789,7 +851,7 @@
        reg_write(REG_IRQ_MODERATION, 32'h0000_1403);
        sar_traffic::model_reset();
        sar_model::irq_moderation_write(32'h0000_1403);
-@@ -2492,7 +2680,7 @@
+@@ -2492,7 +2739,7 @@
        errors = sar_link::error_responses;
        post_rx_entries(1, 1);
        for (int i = 0; i < 4000 && sar_link::error_responses == errors; i++)
@@ -798,7 +860,7 @@
        #1.0;
        if (sar_link::error_responses != errors + 1)
          sar_model::fail("moderated payload write error: no error response");
-@@ -2503,7 +2691,7 @@
+@@ -2503,7 +2750,7 @@
        sar_traffic::rx_flush_lanes(1);
        at = $realtime;
        for (int i = 0; i < 800 && sar_link::irq_rises == irq_rises_judged; i++)
@@ -807,7 +869,7 @@
        #1.0;
        if (sar_link::irq_rises != irq_rises_judged + 1 || sar_link::irq_rise_time - at > 8000.0)
          sar_model::fail("rx_drop while done bits count: irq did not rise within 8 us of the cell");
-@@ -2616,6 +2804,111 @@
+@@ -2616,6 +2863,189 @@
        set_moderation(0, 0);
        clear_irq_status(4'h3);
  
@@ -916,10 +978,88 @@
 +      set_moderation(0, 0);
 +      reg_write(REG_IRQ_ENABLE, 32'h1);
 +
++      // a write in flight in the cycle in which the bound runs out
++      // Transmit has two entries under a count of 3, and a count of 2 is written over its bound, so the bit is
++      // set at the bound or at once. Receive has one entry under a count of 2, and a time of 255 written over
++      // its bound sets the bit in the same cycle as the bound. The limits run out 11 or 12 edges after the
++      // first clk_core edge past reg_req, which is the cycle in which the core performs the write or the next.
++      responses = sar_link::done_responses;
++      entries[0] = txdone_cons;
++      entries[1] = rxdone_cons;
++      reg_write(REG_IRQ_ENABLE, 32'h3);
++      set_moderation(3, 0);
++      post_tx_entries(2);
++      wait_transmit_written(2, "bound in a write");
++      post_rx_entries(1, 0);
++      wait_us(6.0);
++      request[0] = aligned_request($realtime + cycles(BOUND_CYCLES + 100));
++      request[1] = request[0] + 16 * phase_repeat();
++      expiry[0] = core_edge_after(request[0]) + cycles(11);
++      expiry[1] = core_edge_after(request[1]) + cycles(12);
++      first = expiry[0] - cycles(4 + BOUND_CYCLES);
++      release_done(first, 0, "first transmit entry under a bound in a write");
++      release_done(first + cycles(60), 0, "second transmit entry under a bound in a write");
++      release_done(expiry[1] - cycles(4 + BOUND_CYCLES), 1, "receive entry under a bound in a write");
++      take_transmit(2, "bound in a write");
++      take_receive();
++      expect_quiet(request[0] - 30.0, "entries waiting for a bound in a write");
++      limit_meets_write(0, request[0], expiry[0], 16'h0002, 0.0, "transmit bound in a write of C from 3 to 2");
++      clear_irq_status(4'h1);
++      limit_meets_write(1, request[1], expiry[1], 16'hFF00, expiry[1] + cycles(1),
++                        "receive bound in a write of C 0 and T 255");
++      check_irq_status("bounds in a write");
++      clear_irq_status(4'h2);
++
++      // the next entries start new groups
++      set_moderation(2, 0);
++      post_tx_entries(1);
++      release_next(0, "transmit entry after a bound in a write", at);
++      take_transmit(1, "transmit entry after a bound in a write");
++      expect_quiet(at + cycles(12), "transmit entry after a bound in a write");
++      post_rx_entries(1, 0);
++      release_next(1, "receive entry after a bound in a write", at);
++      take_receive();
++      expect_quiet(at + cycles(12), "receive entry after a bound in a write");
++      write_ends_groups(1, 0, 2'b11, "count of 1 written over an entry after a bound in a write");
++      check_irq_status("entries after a bound in a write");
++      clear_irq_status(4'h3);
++
++      // a time limit of 2 that runs out in a write of a time of 4
++      for (int index = 0; index < 2; index++) begin
++        if (index == 0)
++          limit_case = "transmit time limit in a write of T from 2 to 4";
++        else
++          limit_case = "receive time limit in a write of T from 2 to 4";
++        set_moderation(0, 2);
++        if (index == 0)
++          post_tx_entries(1);
++        else
++          post_rx_entries(1, 0);
++        wait_done_waiting(limit_case);
++        request[index] = aligned_request($realtime + cycles(300));
++        expiry[index] = core_edge_after(request[index]) + cycles(index ? 11 : 12);
++        first = expiry[index] - cycles(4 + 256);
++        release_done(first, index, limit_case);
++        if (index == 0)
++          take_transmit(1, limit_case);
++        else
++          take_receive();
++        limit_meets_write(index, request[index], expiry[index], 16'h0400, first + cycles(5 + 512), limit_case);
++        check_irq_status(limit_case);
++        clear_irq_status(index ? 4'h2 : 4'h1);
++      end
++
++      // every entry released was found by the host
++      if (txdone_cons - entries[0] != 4 || rxdone_cons - entries[1] != 3 || sar_link::done_responses - responses != 7)
++        sar_model::fail($sformatf("limits in a write: %0d entries released, %0d transmit and %0d receive taken, expected 7, 4 and 3",
++                                  sar_link::done_responses - responses, txdone_cons - entries[0], rxdone_cons - entries[1]));
++      set_moderation(0, 0);
++      reg_write(REG_IRQ_ENABLE, 32'h1);
++
        sar_link::axi_done_credit = -1;
        host_enable = 1;
        finish_run("moderation", 300.0);
-@@ -2675,6 +2968,9 @@
+@@ -2675,6 +3105,9 @@
      endfunction
  
      static task run(input string name);
