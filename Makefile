@@ -57,7 +57,7 @@ SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqm
     rev12-gds rev12-views-build rev12-views-check
 SIGNOFF_JOBS ?= 6
 signoff: $(SIGNOFF_STAGES)
-	status=0; start=$$(date +%s); \
+	status=0; start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
 	$(MAKE) release-check || status=1; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release \
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 & first=$$!; \
