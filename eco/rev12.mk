@@ -44,21 +44,38 @@ $(REV12_OUT)/plan/plan.tcl: $(REV12_OUT)/synth/$(TOP).v $(IRQMOD_OUT)/synth/$(TO
 	mkdir -p $(dir $@)
 	$(PYTHON) eco/netlist_functions.py diff $(SLOW_CELL_LIB) $(IRQMOD_OUT)/synth/$(TOP).v $< > $(dir $@)diff.txt
 	tail -20 $(dir $@)diff.txt
-	$(PYTHON) eco/rev12_patch.py $(SLOW_CELL_LIB) $(IRQMOD_FINAL_V) $(IRQMOD_OUT)/final.def $< $(dir $@)diff.txt $(dir $@)
+	$(PYTHON) eco/rev12_patch.py $(SLOW_CELL_LIB) $(IRQMOD_FINAL_V) $(IRQMOD_OUT)/final.def $(IRQMOD_RESULTS)/6_final.spef $< $(dir $@)diff.txt $(dir $@)
 	cat $(dir $@)count.txt
 
-# the ECO stage on release 1.1's final database
+# The ECO stage on release 1.1's final database: the spares are rewired in its database, the changed nets are
+# routed in a session of their own on the patched DEF with every other net held, and their routing is copied
+# back before the layout is checked and timed.
+REV12_ECO := $(REV12_OUT)/eco
+REV12_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+REV12_ROUTE_LAYERS := met1-met4
+REV12_RELEASE := eco_spare_* 2.0
+REV12_KEEP_OUT_LAYERS := met2 met3 met4
 rev12-eco: $(REV12_OUT)/eco.odb
 $(REV12_OUT)/eco.odb: $(IRQMOD_OUT)/final.def $(REV12_OUT)/plan/plan.tcl \
-    $(call content,rev12-eco,eco/rev12.tcl flow/modes.tcl $(SDC_FILES),ECO_ROUTE_ARGS)
-	mkdir -p $(REV12_OUT)/eco
-	ODB_IN=$(IRQMOD_RESULTS)/6_final.odb ODB_OUT=$@.part PLAN_TCL=$(REV12_OUT)/plan/plan.tcl ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
-	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REV12_OUT)/eco FLOW_SDC=$(CURDIR)/constraints/func.sdc \
-	    SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(SRAM_LIB)" \
+    $(call content,rev12-eco,eco/rev12.tcl eco/rev12_route.tcl eco/def_splice.py eco/rev12_check.tcl flow/modes.tcl \
+    $(SDC_FILES),ECO_ROUTE_ARGS REV12_ROUTE_LAYERS REV12_RELEASE REV12_KEEP_OUT_LAYERS)
+	mkdir -p $(REV12_ECO)
+	ODB_IN=$(IRQMOD_RESULTS)/6_final.odb PLAN_TCL=$(REV12_OUT)/plan/plan.tcl REPORTS_DIR=$(REV12_ECO) \
+	    DEF_OUT=$(REV12_ECO)/patched.def NETS_OUT=$(REV12_ECO)/nets.txt PLACES_OUT=$(REV12_ECO)/places.txt \
+	    $(PNR_RUN) eco/rev12.tcl > $(REV12_ECO)/edit.log 2>&1 || (tail -20 $(REV12_ECO)/edit.log; exit 1)
+	LEFS="$(REV12_LEFS)" DEF_IN=$(REV12_ECO)/patched.def NETS=$(REV12_ECO)/nets.txt DEF_OUT=$(REV12_ECO)/routed.def \
+	    REPORTS_DIR=$(REV12_ECO) ROUTE_LAYERS=$(REV12_ROUTE_LAYERS) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	    RELEASE_CELLS="$(word 1,$(REV12_RELEASE))" RELEASE_MARGIN=$(word 2,$(REV12_RELEASE)) \
+	    NETS_OUT=$(REV12_ECO)/routed_nets.txt KEEP_OUT_LAYERS="$(REV12_KEEP_OUT_LAYERS)" \
+	    $(PNR_RUN) eco/rev12_route.tcl > $(REV12_ECO)/route.log 2>&1 || (tail -20 $(REV12_ECO)/route.log; exit 1)
+	$(PYTHON) eco/def_splice.py $(REV12_ECO)/patched.def $(REV12_ECO)/routed.def $(REV12_ECO)/routed_nets.txt $(REV12_ECO)/eco.def
+	LEFS="$(REV12_LEFS)" DEF_IN=$(REV12_ECO)/eco.def PLACES=$(REV12_ECO)/places.txt ODB_OUT=$@.part \
+	    PLAN_TCL=$(REV12_OUT)/plan/plan.tcl PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REV12_ECO) \
+	    FLOW_SDC=$(CURDIR)/constraints/func.sdc SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(SRAM_LIB)" \
 	    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
-	    $(PNR_RUN) eco/rev12.tcl > $(REV12_OUT)/eco/eco.log 2>&1 || (tail -20 $(REV12_OUT)/eco/eco.log; exit 1)
+	    $(PNR_RUN) eco/rev12_check.tcl > $(REV12_ECO)/eco.log 2>&1 || (tail -20 $(REV12_ECO)/eco.log; exit 1)
 	mv $@.part $@
-	grep "^eco_rev12" $(REV12_OUT)/eco/eco.log
+	grep "^eco_rev12" $(REV12_ECO)/edit.log $(REV12_ECO)/route.log $(REV12_ECO)/eco.log
 
 # finish and stream out as the frozen flow does, in a work folder of its own
 REV12_ORFS_OUT := $(REV12_OUT)/orfs

@@ -1,15 +1,6 @@
-# release 1.2 on the final database of release 1.1, in metal only
+# release 1.2 on the final database of release 1.1, in metal only: the spares' new connections
 
-foreach corner {slow fast} {
-    set libs($corner) $::env([string toupper $corner]_LIB_FILES)
-}
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
-}
 read_db $::env(ODB_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join $::env(PROJECT_DIR) flow modes.tcl]
 source $::env(PLAN_TCL)
 
 set block [ord::get_db_block]
@@ -44,8 +35,6 @@ proc release {object} {
     }
     return $object
 }
-
-global_route -start_incremental
 
 # the old logic's driver at each point of change moves to a net of its own, and the patch drives the old net
 foreach {name base_name} $rev12_base {
@@ -121,13 +110,11 @@ foreach entry $rev12_spares {
 }
 utl::report "eco_rev12: [llength $rev12_spares] spare cells rewired, [dict size $touched] nets touched"
 
-# only the touched nets are routed again
+# the touched nets lose their wires; a session of their own routes them
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 {*}$::env(ECO_ROUTE_ARGS)
 foreach object $released { $object setDoNotTouch 1 }
 
 # nothing placed may differ
@@ -148,36 +135,10 @@ if {$changed || [llength [$block getInsts]] != [dict size $start]} {
     utl::error ECO 916 "$changed cells added, moved or changed, [expr {[dict size $start] - [llength [$block getInsts]]}] removed"
 }
 
-# timing on extracted wires: the worst paths through the spares and the changed nets in both modes
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/eco.spef
-read_spef -corner slow $reports/eco.spef
-read_spef -corner fast $reports/eco.spef
-set patch_cells [get_cells [lmap entry $rev12_spares { lindex $entry 0 }]]
-set patch_pins [get_pins -of_objects $patch_cells]
-proc worst {check scene args} {
-    set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
-        -sort_by_slack {*}$args]
-    if {![llength $paths]} { return "none" }
-    set slack [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]
-    return [format "%+.3f ns" [expr {$slack * 1e9}]]
-}
-foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
-    set_mode $mode
-    foreach {check kind} {max setup min hold} {
-        utl::report [format "eco_rev12: %-10s %-5s worst slack %s, through the patch %s" $scene $kind \
-            [worst $check $scene] [worst $check $scene -through $patch_pins]]
-    }
-}
-foreach mode {func shift} {
-    set_mode $mode
-    report_checks -through $patch_pins -path_delay max -scenes [expr {$mode eq "func" ? "slow" : "shift_slow"}] \
-        -group_path_count 5 -sort_by_slack -digits 3 > $reports/${mode}_setup.rpt
-    report_checks -through $patch_pins -path_delay min -scenes [expr {$mode eq "func" ? "fast" : "shift_fast"}] \
-        -group_path_count 5 -sort_by_slack -digits 3 > $reports/${mode}_hold.rpt
-}
-set_mode func
-utl::report "eco_rev12: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
-utl::report "eco_rev12: [check_antennas] antenna misses"
-write_db $::env(ODB_OUT)
+set nets [open $::env(NETS_OUT) w]
+puts $nets [join [lsort [dict keys $touched]] "\n"]
+close $nets
+set places [open $::env(PLACES_OUT) w]
+foreach name [lsort [dict keys $start]] { puts $places "$name [join [dict get $start $name]]" }
+close $places
+write_def $::env(DEF_OUT)
