@@ -530,7 +530,7 @@ the scan chains. Release 1.2 uses none, and the next change that opens the base 
 Metal-only ECO of release 1.2
 -----------------------------
 
-Release 1.2 changes metal only, on the final database of release 1.1 (eco/rev12.tcl). No cell is added, removed,
+Release 1.2 changes metal only, on the final database of release 1.1 (eco/rev12.mk, target rev12-eco). No cell is added, removed,
 resized or moved, fill and tie cells included. The 1.2 RTL is synthesized whole with the design's settings,
 and eco/netlist_functions.py compares it with release 1.1's synthesized netlist register by register, by
 bit-parallel simulation with every register output and input port as a shared variable. 49 next-state points
@@ -561,53 +561,59 @@ register bits from the strongest net of the layout that already carries them. Th
        place of IRQ_MODERATION bits 8 and 1
      - the tie cell's high output in a read of 0x018, the register bit otherwise
 
-Here bounded is the time field at 0 with the count field at 2 or more. The patch is mapped onto the spare
-functions (two-input NAND and NOR, AND-OR-invert, 2:1 mux and inverter) and placed by a greedy choice of the
-nearest free spare of a type that carries each gate, in 400 orders, keeping the one with the least wire beyond
-what each driver carries within the slew limit. A net of a spare gate longer than 300 um is driven through the
-``inv_2`` and ``inv_4`` of a group. The count enters the bound in the last gate, since it arrives late from the
-units' adders. Before any layout work the patched 1.1 netlist is simulated against the synthesized 1.2 netlist
-at all 25,831 next-state points.
+Here bounded is the time field at 0: the bound applies with a count of 2 or more, but with a count of 0 or 1 the
+old function already sets the bit whenever the next count is not 0, so the term needs no count test. The
+patch is mapped onto the spare functions (two-input NAND and NOR, AND-OR-invert, 2:1 mux and inverter). Each
+unit's count joins the bound in the last gate, NAND(NOT old, NAND(count, partial)), since it arrives late from
+the units' adders, and the old value of the two edited pins is read once, through an inverter. The gates are
+placed by a greedy choice of the nearest free spare of a type that carries each gate, in 400 orders, then by
+six annealing searches that move gates between spares; the score weighs each net's load against 75% of its
+driver's capacitance limit at ss (frozen nets with their load in release 1.1's parasitics, new wire at 0.19 fF
+per um of span) and the length of the moderation paths. A net of a spare gate longer than 300 um is driven
+through the ``inv_2`` and ``inv_4`` of a group where a pair is free within 130 um. Before any layout work the
+patched 1.1 netlist is simulated against the synthesized 1.2 netlist at all 25,831 next-state points.
 
-.. list-table:: Spare cells of release 1.2 (runs/eco-004)
+.. list-table:: Spare cells of release 1.2 (runs/eco-005)
    :header-rows: 1
 
    * - Type
      - Used
      - Left
    * - ``inv_2``
-     - 12
-     - 63
-   * - ``inv_4``
-     - 12
-     - 63
-   * - ``nand2_2``
-     - 10
-     - 65
-   * - ``nor2_2``
      - 9
      - 66
+   * - ``inv_4``
+     - 11
+     - 64
+   * - ``nand2_2``
+     - 9
+     - 66
+   * - ``nor2_2``
+     - 6
+     - 69
    * - ``a21oi_2``
-     - 10
-     - 65
+     - 8
+     - 67
    * - ``mux2_2``
-     - 5
-     - 70
+     - 6
+     - 69
    * - ``dfrtp_1``
      - 0
      - 75
 
-The 58 cells used stand in 13 groups, rows 4 to 6 and columns 0 to 4 (eco_spare_4_0 to eco_spare_6_2), and
-the build folder's plan/count.txt lists each by name with its pins. Each group's ``conb_1`` drives
-``eco_spare_ROW_COLUMN_low``, which still ties every unused input, and, where a used spare needs a high input,
-``eco_spare_ROW_COLUMN_high`` from its HI output. REVISION's value comes from these tie nets: bit 8 is
-``eco_spare_5_1_high`` at eco_spare_5_1_6/A1 and bit 1 is ``eco_spare_5_0_high`` at eco_spare_5_0_6/A1, each the
+The 49 cells used stand in 12 groups of rows 4 to 7 (runs/eco-005 lists them by group), and the build folder's
+plan/count.txt lists each by name with its pins. Each group's ``conb_1`` drives ``eco_spare_ROW_COLUMN_low``,
+which still ties every unused input, and, where a used spare needs a high input, ``eco_spare_ROW_COLUMN_high``
+from its HI output (groups 4_1, 4_2, 5_0, 5_1 and 5_2). REVISION's value comes from these tie nets: bit 8 is
+``eco_spare_5_0_high`` at eco_spare_5_0_6/A1 and bit 1 is ``eco_spare_5_2_high`` at eco_spare_5_2_6/A1, each the
 selected input of a mux whose select is the decode of 0x018. A later metal-only release clears a bit by moving
 that pin to the group's low net, and sets another bit with a mux of the same kind at that bit's A2 pin of the
 read glue (the ``a21o`` cells ``eco_irqmod_*`` that drive read_data[15:0]).
 
-Only the changed nets are routed again, on met1 to met4, with antennas cured by metal bridges. The sign-off's
-``[frozen]`` check holds the base layers, the clock tree and met5 with via4 to release 1.1's.
+The changed nets and the nets with wire within 2 um of the spares in use are routed again, on met1 to met4 with
+antennas cured by metal bridges, in a session in which every other net is held as special wiring; blockages
+beside the clock trunks' wires on met2 to met4 keep new wires off their neighbouring tracks (eco/rev12_route.tcl).
+The sign-off's ``[frozen]`` check holds the base layers, the clock tree and met5 with via4 to release 1.1's.
 
 Results
 -------

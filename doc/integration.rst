@@ -473,21 +473,22 @@ included, stands where release 1.1 put it, and met5 with via4 is unchanged. Its 
    * - Abstract LEF, UTOPIA pin order
      - none, byte for byte
    * - Liberty at ss, tt, ff
-     - the same 519 arcs and area; the largest change of a table value is 54 ps at ss (29 ps at tt, 15 ps at
+     - the same 519 arcs and area; the largest change of a table value is 58 ps at ss (31 ps at tt, 17 ps at
        ff), on ``reg_rdata[14]`` from ``clk_mgmt``
    * - Block SDC
-     - the mean clock arrival at the registers after the block's clock pins, 3 ps later at most (clk_core
-       2.777 ns, clk_mgmt 2.359 ns at ss)
+     - the mean clock arrival at the registers after the block's clock pins, 2 ps later at most (clk_core
+       2.776 ns, clk_mgmt 2.360 ns at ss)
 
 The models were checked against the layout's own timing, 1,416 port slacks at each corner, within 24 ps
-(runs/eco-004). A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
+(runs/eco-005). A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
 IRQ_MODERATION.
 
 The spare flops of release 1.1 are ``dfrtp_1``, not scan flops, so a metal-only change that used one would leave
 a flop off the scan chains; release 1.2 uses none, and the scan chains and their order are those of release 1.1.
-The next change that opens the base layers places scan flops as spares. Release 1.2 is not signed off: five nets
-exceed the slew and capacitance limits at ss, and the shift-mode crossing between clk_core and clk_line reaches
-0.601 ns (runs/eco-004).
+The next change that opens the base layers places scan flops as spares. In release 1.2's layout (runs/eco-005)
+every slew and capacitance limit is met, and the shift-mode crossing between clk_core and clk_line at ss is
+0.5967 ns against release 1.1's 0.5959 ns on the same extraction, within the 0.6 ns limit; the sign-off's
+verdict is in runs/eco-005 and the README's release table.
 
 Not checked
 -----------
