@@ -173,7 +173,7 @@ marks a figure the stage does not produce.
      - 60,814 cells, none added or moved, 58 spares rewired
    * - `eco-005 <eco-005.rst>`_
      - 7ce9d32
-     - release 1.2 rebuilt among held wires, SIGNOFF PASS in its recording run, crossing 0.5967 ns in shift
+     - release 1.2 rebuilt among held wires, SIGNOFF PASS (recording run, and all three releases with --release from a clean checkout), crossing 0.5967 ns in shift
      - +0.173 (func, ss)
      - 0.00
      - +0.087 (shift, ff)

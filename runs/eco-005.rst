@@ -34,8 +34,8 @@ checkout for its first half. Its verdict, with the items that release 1.2's requ
 The margins that are left are thin: the worst slew at ss is 1.491 ns at eco_irqmod_250/C (limit 1.5), the worst
 load 192.1 fF on ``u_regs.access_addr[5]`` (limit 194.1), and the worst setup path at ss, +0.173 ns, runs from
 ``u_regs.access_addr[0]`` to ``u_regs.read_data[10]``, a frozen path that the REVISION decode's tap on the
-address slows (+0.403 ns in eco-004). runs/signoff.csv holds the 16 figures of this run. The release bars are
-checked by the clean-checkout ``make signoff`` below.
+address slows (+0.403 ns in eco-004). runs/signoff.csv holds the 16 figures of this run. At the release bars
+the configuration passed too, in the clean-checkout ``make signoff`` below.
 
 The netlist difference and the patch
 ------------------------------------
@@ -443,12 +443,37 @@ of the stage from the same inputs gave byte-identical DEF and GDS.
 Clean-checkout sign-off
 -----------------------
 
-``make signoff`` from a clean checkout of 300d3cb with an empty build folder (all three layouts, their views,
-the release runs of the three configurations and the project's scripts on each layout) was started after the
-recording run; this section gives its verdicts and time once it has ended. Until then the release bars
-(``--release``) of this layout are not shown by a run.
+``make signoff THREADS=8`` from a clean checkout of 300d3cb with an empty build folder, on this machine (15
+cores, 47 GB; a CI trial and ``make rev12-checks`` in the working checkout ran beside it for its first 20
+minutes), ended with exit 0 after 157 minutes:
 
+.. list-table::
+   :header-rows: 1
 
+   * - Step
+     - Minutes
+     - Result
+   * - the three layouts and their views, from committed files
+     - 31
+     - ``release_sums: all 6 layouts match releases/sha256sums``
+   * - releases 1.0 and 1.1 at the release bars, side by side at 6 jobs each
+     - 54 and 57
+     - ``SIGNOFF PASS dubhe_sar: 30 passed; not applicable: lock, frozen, levels, faults`` and
+       ``SIGNOFF PASS dubhe_sar_irqmod: 31 passed; not applicable: lock, levels, faults``
+   * - release 1.2 at the release bars, 8 jobs
+     - 47
+     - ``SIGNOFF PASS dubhe_sar_rev12: 32 passed; not applicable: lock, levels``
+   * - the project's scripts on the three layouts
+     - 22
+     - all pass: the clock report in func and shift at ss, tt and ff (18 reports), utilization and aspect
+       ratio, scan chains and shift (8 chains; 12,274 cycles for 1.0, 12,579 for 1.1 and 1.2), the four-state
+       reset check of each RTL and routed netlist
+
+The lock item is not applicable there because the specification's lock folder does not stand beside a clone
+elsewhere, as in CI; the working checkout's runs pass it (``PASS lock`` in the recording run above). The
+bench's simulated time in these runs was 28.9 s (1.0) and 35.5 s (1.1), run side by side, and 24.4 s (1.2),
+under the sign-off's 40 s. At this length a ``make signoff`` fits in a working session with some two hours
+to spare.
 
 Weaknesses
 ----------
