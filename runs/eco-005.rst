@@ -1,5 +1,5 @@
 eco-005: release 1.2 within every limit, with the changed nets routed among held wires
-=====================================================================================
+======================================================================================
 
 Release 1.2 (the moderation bound and REVISION) was built again as a metal-only ECO on release 1.1's final
 database, with the ECO stage of commit 7ce9d32 and the layout committed in 732f628, and signed off. Every cell of
