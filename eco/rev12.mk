@@ -55,10 +55,14 @@ REV12_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 REV12_ROUTE_LAYERS := met1-met4
 REV12_RELEASE := eco_spare_* 2.0
 REV12_KEEP_OUT_LAYERS := met2 met3 met4
+REV12_KEEP_OUT_TRACKS := 2
+REV12_GATE_KEEP_OUT_LAYERS := met3 met4
+REV12_GATE_KEEP_OUT_TRACKS := 2
 rev12-eco: $(REV12_OUT)/eco.odb
 $(REV12_OUT)/eco.odb: $(IRQMOD_OUT)/final.def $(REV12_OUT)/plan/plan.tcl \
     $(call content,rev12-eco,eco/rev12.tcl eco/rev12_route.tcl eco/def_splice.py eco/rev12_check.tcl flow/modes.tcl \
-    $(SDC_FILES),ECO_ROUTE_ARGS REV12_ROUTE_LAYERS REV12_RELEASE REV12_KEEP_OUT_LAYERS)
+    $(SDC_FILES),ECO_ROUTE_ARGS REV12_ROUTE_LAYERS REV12_RELEASE REV12_KEEP_OUT_LAYERS \
+    REV12_KEEP_OUT_TRACKS REV12_GATE_KEEP_OUT_LAYERS REV12_GATE_KEEP_OUT_TRACKS)
 	mkdir -p $(REV12_ECO)
 	ODB_IN=$(IRQMOD_RESULTS)/6_final.odb PLAN_TCL=$(REV12_OUT)/plan/plan.tcl REPORTS_DIR=$(REV12_ECO) \
 	    DEF_OUT=$(REV12_ECO)/patched.def NETS_OUT=$(REV12_ECO)/nets.txt PLACES_OUT=$(REV12_ECO)/places.txt \
@@ -67,6 +71,8 @@ $(REV12_OUT)/eco.odb: $(IRQMOD_OUT)/final.def $(REV12_OUT)/plan/plan.tcl \
 	    REPORTS_DIR=$(REV12_ECO) ROUTE_LAYERS=$(REV12_ROUTE_LAYERS) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	    RELEASE_CELLS="$(word 1,$(REV12_RELEASE))" RELEASE_MARGIN=$(word 2,$(REV12_RELEASE)) \
 	    NETS_OUT=$(REV12_ECO)/routed_nets.txt KEEP_OUT_LAYERS="$(REV12_KEEP_OUT_LAYERS)" \
+	    KEEP_OUT_TRACKS=$(REV12_KEEP_OUT_TRACKS) GATE_KEEP_OUT_LAYERS="$(REV12_GATE_KEEP_OUT_LAYERS)" \
+	    GATE_KEEP_OUT_TRACKS=$(REV12_GATE_KEEP_OUT_TRACKS) \
 	    $(PNR_RUN) eco/rev12_route.tcl > $(REV12_ECO)/route.log 2>&1 || (tail -20 $(REV12_ECO)/route.log; exit 1)
 	$(PYTHON) eco/def_splice.py $(REV12_ECO)/patched.def $(REV12_ECO)/routed.def $(REV12_ECO)/routed_nets.txt $(REV12_ECO)/eco.def
 	LEFS="$(REV12_LEFS)" DEF_IN=$(REV12_ECO)/eco.def PLACES=$(REV12_ECO)/places.txt ODB_OUT=$@.part \

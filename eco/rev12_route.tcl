@@ -45,6 +45,28 @@ proc beside {near bin x1 y1 x2 y2} {
     return 0
 }
 
+# The layers on which a clock net's neighbouring tracks are kept clear: a trunk, which drives buffers and
+# inverters only, on KEEP_OUT_LAYERS; a net that drives clock gates too on GATE_KEEP_OUT_LAYERS; a leaf net,
+# which reaches registers or memories, on none.
+proc clock_class {net} {
+    if {[$net getSigType] ne "CLOCK"} { return "" }
+    set class trunk
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} { return leaf }
+        if {[$master findMTerm GCLK] ne "NULL"} { set class gate }
+    }
+    return $class
+}
+proc clock_keep_out {net} {
+    switch [clock_class $net] {
+        trunk { return [list $::env(KEEP_OUT_LAYERS) $::env(KEEP_OUT_TRACKS)] }
+        gate { return [list $::env(GATE_KEEP_OUT_LAYERS) $::env(GATE_KEEP_OUT_TRACKS)] }
+    }
+    return {}
+}
+
 set shape [odb::dbShape]
 set released {}
 foreach net [$block getNets] {
@@ -81,11 +103,7 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
-    set trunk [expr {[$net getSigType] eq "CLOCK"}]
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] || [$master isBlock]} { set trunk 0 }
-    }
+    lassign [clock_keep_out $net] keep_out_layers keep_out_tracks
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
@@ -101,8 +119,8 @@ foreach net [$block getNets] {
         set layer [$shape getTechLayer]
         odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         note_metal $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        if {$trunk} {
-            lappend clock_shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$layer getName] in $keep_out_layers} {
+            lappend clock_shapes [list $layer $keep_out_tracks [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     odb::dbWire_destroy $wire
@@ -111,12 +129,15 @@ foreach net [$block getNets] {
 }
 utl::report "eco_rev12: [llength $held] nets held, [dict size $changed] to route"
 
-# New wires on the track beside a clock trunk couple into it and move the arrival of every sink below, which
-# the crossing figures cannot spare. A blockage on each side of each trunk wire on the layers of
-# KEEP_OUT_LAYERS, from the spacing rule's distance to one pitch, keeps the neighbouring track free without
-# touching the trunk itself. Where held metal lies in it, the blockage leaves that stretch out, widened by the
-# spacing, since the router would report each such crossing and spend its rounds on them. A trunk net drives
-# buffers and inverters only; leaf nets, which reach registers, clock gates and memories, are left out.
+# New wires beside a clock net couple into it and move the arrival of every sink below, which the crossing
+# figures cannot spare: one running 34 um on the second track beside a net that drives clock gates added
+# 1.4 fF to it. Blockages on each side of each wire of a trunk (on KEEP_OUT_LAYERS) and of a net that drives
+# clock gates (on GATE_KEEP_OUT_LAYERS, above the cells' pins) keep the nearest tracks free, one strip a
+# track from the spacing rule's distance to the track's far edge, without touching the clock wire itself.
+# Where held metal lies in a strip, the strip leaves that stretch out, widened by the spacing, since the
+# router would report each such crossing and spend its rounds on them; a strip of its own for each track keeps
+# held metal on a far track from opening the near one. Leaf nets, which reach registers and memories among
+# the cells' pins, are left out.
 proc keep_clear {layer x1 y1 x2 y2 vertical} {
     global held_metal bin block
     set spacing [$layer getSpacing]
@@ -160,21 +181,25 @@ proc keep_clear {layer x1 y1 x2 y2 vertical} {
 
 set keep_out 0
 foreach entry $clock_shapes {
-    lassign $entry layer x1 y1 x2 y2
-    if {[$layer getName] ni $::env(KEEP_OUT_LAYERS)} continue
+    lassign $entry layer tracks x1 y1 x2 y2
     set pitch [$layer getPitch]
     set spacing [$layer getSpacing]
-    if {[$layer getDirection] eq "VERTICAL"} {
-        if {$y2 - $y1 < 2 * $pitch} continue
-        incr keep_out [keep_clear $layer [expr {$x1 - $pitch}] $y1 [expr {$x1 - $spacing}] $y2 1]
-        incr keep_out [keep_clear $layer [expr {$x2 + $spacing}] $y1 [expr {$x2 + $pitch}] $y2 1]
-    } else {
-        if {$x2 - $x1 < 2 * $pitch} continue
-        incr keep_out [keep_clear $layer $x1 [expr {$y1 - $pitch}] $x2 [expr {$y1 - $spacing}] 0]
-        incr keep_out [keep_clear $layer $x1 [expr {$y2 + $spacing}] $x2 [expr {$y2 + $pitch}] 0]
+    # one strip a track, so that held metal on a far track leaves the near one blocked
+    for {set track 0} {$track < $tracks} {incr track} {
+        set inner [expr {$track * $pitch + $spacing}]
+        set outer [expr {($track + 1) * $pitch}]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            if {$y2 - $y1 < 2 * $pitch} break
+            incr keep_out [keep_clear $layer [expr {$x1 - $outer}] $y1 [expr {$x1 - $inner}] $y2 1]
+            incr keep_out [keep_clear $layer [expr {$x2 + $inner}] $y1 [expr {$x2 + $outer}] $y2 1]
+        } else {
+            if {$x2 - $x1 < 2 * $pitch} break
+            incr keep_out [keep_clear $layer $x1 [expr {$y1 - $outer}] $x2 [expr {$y1 - $inner}] 0]
+            incr keep_out [keep_clear $layer $x1 [expr {$y2 + $inner}] $x2 [expr {$y2 + $outer}] 0]
+        }
     }
 }
-utl::report "eco_rev12: $keep_out blockages keep the tracks beside clock trunks clear"
+utl::report "eco_rev12: $keep_out blockages keep the tracks beside clock trunks and clock-gate nets clear"
 
 set_routing_layers -signal $::env(ROUTE_LAYERS)
 global_route

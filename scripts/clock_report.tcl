@@ -270,7 +270,7 @@ foreach key {core-mem core-line} {
     lassign $worst_pair launch capture
     set verdict [expr {$worst <= $crossing_limit ? "pass" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr misses }
-    puts [format "crossing %-9s %6d pairs (%d core to %s, %d %s to core), %d registers  skew %5.2f ns (limit %.1f)  %s at %.2f to %s at %.2f  %s" \
+    puts [format "crossing %-9s %6d pairs (%d core to %s, %d %s to core), %d registers  skew %6.4f ns (limit %.1f)  %s at %.4f to %s at %.4f  %s" \
         $key [dict size [dict get $pairs $key]] [dict get $directions core] $divided [dict get $directions $divided] $divided \
         [dict size $registers] $worst $crossing_limit $launch [dict get $latency $launch] $capture [dict get $latency $capture] \
         $verdict]
