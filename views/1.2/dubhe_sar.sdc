@@ -3,9 +3,9 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.776 clk_mgmt 2.360}
-    tt_025C_1v80 {clk_core 1.579 clk_mgmt 1.306}
-    ff_n40C_1v95 {clk_core 1.082 clk_mgmt 0.873}
+    ss_100C_1v60 {clk_core 2.774 clk_mgmt 2.358}
+    tt_025C_1v80 {clk_core 1.578 clk_mgmt 1.305}
+    ff_n40C_1v95 {clk_core 1.082 clk_mgmt 0.872}
 }
 if {![info exists sar_corner]} {
     set sar_corner ss_100C_1v60
