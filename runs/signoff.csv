@@ -39,11 +39,11 @@ dubhe_sar_rev12,core_area_um2,7.6902e+06
 dubhe_sar_rev12,die_area_um2,7.75034e+06
 dubhe_sar_rev12,excepted_endpoints,6968
 dubhe_sar_rev12,exceptions,10
-dubhe_sar_rev12,hold_slack_ns,0.087051
+dubhe_sar_rev12,hold_slack_ns,0.087067
 dubhe_sar_rev12,max_delays_ns,12.5
 dubhe_sar_rev12,period_ns,12.5
-dubhe_sar_rev12,power_mw,119.155
-dubhe_sar_rev12,setup_slack_ns,0.172522
+dubhe_sar_rev12,power_mw,119.151
+dubhe_sar_rev12,setup_slack_ns,0.178836
 dubhe_sar_rev12,synth_cells,47260
 dubhe_sar_rev12,timed_endpoints,96937
-dubhe_sar_rev12,wire_length_um,4.75243e+06
+dubhe_sar_rev12,wire_length_um,4.75298e+06
