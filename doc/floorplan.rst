@@ -573,7 +573,7 @@ per um of span) and the length of the moderation paths. A net of a spare gate lo
 through the ``inv_2`` and ``inv_4`` of a group where a pair is free within 130 um. Before any layout work the
 patched 1.1 netlist is simulated against the synthesized 1.2 netlist at all 25,831 next-state points.
 
-.. list-table:: Spare cells of release 1.2 (runs/eco-005)
+.. list-table:: Spare cells of release 1.2 (runs/eco-005 and runs/eco-006, the same patch and placement)
    :header-rows: 1
 
    * - Type
@@ -611,8 +611,11 @@ that pin to the group's low net, and sets another bit with a mux of the same kin
 read glue (the ``a21o`` cells ``eco_irqmod_*`` that drive read_data[15:0]).
 
 The changed nets and the nets with wire within 2 um of the spares in use are routed again, on met1 to met4 with
-antennas cured by metal bridges, in a session in which every other net is held as special wiring; blockages
-beside the clock trunks' wires on met2 to met4 keep new wires off their neighbouring tracks (eco/rev12_route.tcl).
+antennas cured by metal bridges, in a session in which every other net is held as special wiring. Blockages
+keep the two nearest tracks on each side of the clock nets above the leaves free of new wire: beside the
+trunks' wires on met2 to met4 and beside the wires of nets that drive clock gates on met3 and met4, one strip a
+track, leaving out the stretches where held metal lies (eco/rev12_route.tcl, runs/eco-006). Leaf nets, among
+the cells' pins, take none.
 The sign-off's ``[frozen]`` check holds the base layers, the clock tree and met5 with via4 to release 1.1's.
 
 Results

@@ -473,22 +473,25 @@ included, stands where release 1.1 put it, and met5 with via4 is unchanged. Its 
    * - Abstract LEF, UTOPIA pin order
      - none, byte for byte
    * - Liberty at ss, tt, ff
-     - the same 519 arcs and area; the largest change of a table value is 58 ps at ss (31 ps at tt, 17 ps at
+     - the same 519 arcs and area; the largest change of a table value is 59 ps at ss (32 ps at tt, 17 ps at
        ff), on ``reg_rdata[14]`` from ``clk_mgmt``
    * - Block SDC
-     - the mean clock arrival at the registers after the block's clock pins, 2 ps later at most (clk_core
-       2.776 ns, clk_mgmt 2.360 ns at ss)
+     - none, byte for byte (the mean clock arrivals at the registers after the block's clock pins round to
+       release 1.1's)
 
-The models were checked against the layout's own timing, 1,416 port slacks at each corner, within 24 ps
-(runs/eco-005). A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
+The models were checked against the layout's own timing, 1,416 port slacks at each corner, within 24 ps at
+ss, 16 ps at tt and 14 ps at ff (runs/eco-006). Release 1.2's first layout (runs/eco-005, superseded) had the
+same Liberty arcs and a block SDC 2 ps later; a top level built against its views takes these instead. A host driver tells the releases apart by REVISION and, where it reads 0, by the read-back of
 IRQ_MODERATION.
 
 The spare flops of release 1.1 are ``dfrtp_1``, not scan flops, so a metal-only change that used one would leave
 a flop off the scan chains; release 1.2 uses none, and the scan chains and their order are those of release 1.1.
-The next change that opens the base layers places scan flops as spares. In release 1.2's layout (runs/eco-005)
-every slew and capacitance limit is met, and the shift-mode crossing between clk_core and clk_line at ss is
-0.5967 ns against release 1.1's 0.5959 ns on the same extraction, within the 0.6 ns limit; the sign-off's
-verdict is in runs/eco-005 and the README's release table.
+The next change that opens the base layers places scan flops as spares. In release 1.2's layout (runs/eco-006)
+every slew and capacitance limit is met, and of the crossings between clk_core and the divided clocks every
+figure at ss, tt and ff in both modes is at or below release 1.1's on the same extraction but one: the
+functional-mode crossing to clk_line at ss, 0.11 ps above (0.4028 ns against 0.4027), 0.2 ns inside the 0.6 ns
+limit. The shift-mode crossing to clk_line at ss, the one nearest the limit, is 0.5929 ns against release
+1.1's 0.5959. The sign-off's verdict is in runs/eco-006 and the README's release table.
 
 Not checked
 -----------

@@ -1,8 +1,8 @@
 eco-004: release 1.2 as a metal-only ECO on release 1.1
 =======================================================
 
-Superseded: release 1.2's layout is now that of runs/eco-005, built by a new ECO stage; this record stays as the
-run that it describes.
+Superseded: release 1.2's layout is now that of runs/eco-006 (after runs/eco-005), built by a new ECO stage; this
+record stays as the run that it describes.
 
 Release 1.2 (the moderation bound and REVISION) was built as a metal-only ECO on release 1.1's final database,
 with the ECO stage of commit 5e5742a, in one checkout with every earlier stage up to date, and signed off without the release bars

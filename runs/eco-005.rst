@@ -1,6 +1,9 @@
 eco-005: release 1.2 within every limit, with the changed nets routed among held wires
 ======================================================================================
 
+Superseded: release 1.2's layout is now that of runs/eco-006, with the same patch and placement and wider
+blockages beside the clock nets in the routing session; this record stays as the run that it describes.
+
 Release 1.2 (the moderation bound and REVISION) was built again as a metal-only ECO on release 1.1's final
 database, with the ECO stage of commit 7ce9d32 and the layout committed in 732f628, and signed off. Every cell of
 release 1.1 stands where it was, the change rewires 49 spare cells and the high outputs of five groups' tie cells, and met5 with via4 is
