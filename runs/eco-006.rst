@@ -15,8 +15,10 @@ stays listed in ``signoff/pending``.
 Verdict
 -------
 
-The recording run of the configuration at 8 jobs took 40 minutes (``make rev12-images`` and reads of its
-parasitics ran beside it). Its verdict, with the items that release 1.2's requirements name (all 32 passed):
+The recording run of the configuration at 8 jobs took 40 minutes. Beside it ran, in its first two minutes, a
+mistaken rebuild of release 1.1's flow stages up to routing in the same build folder (a make call by hand with a
+relative path, which stopped on an error; release 1.1's final DEF, the only file of that folder that this
+configuration reads, was left as it was), and later reads of the run's parasitics. Its verdict, with the items that release 1.2's requirements name (all 32 passed):
 
 .. code-block:: text
 
@@ -75,6 +77,8 @@ Each row is one run of the routing session on eco-005's patched DEF in a build f
 stage's check and the sign-off's slack check (``--only slack``) for its parasitics. The crossings were read
 from those parasitics with a copy of the clock report that writes every pair (the committed report prints the
 worst pair to four decimals since 92a88f7); the difference to release 1.1, on the same extraction, is in ps.
+The core-mem crossings stayed below release 1.1's in every run that was read. Up to the row marked in bold, a
+blockage of two or three tracks was one strip across all of them.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +109,7 @@ worst pair to four decimals since 92a88f7); the difference to release 1.1, on th
      - \-
      - \-
      - 2 slew, 1 capacitance misses in the stage
-   * - both two tracks, one strip for both
+   * - both two tracks
      - 0.59687 (+1.00)
      - 0.40276 (+0.05)
      - \-
@@ -120,7 +124,7 @@ worst pair to four decimals since 92a88f7); the difference to release 1.1, on th
      - 0.40282 (+0.11)
      - 0.29049 (-0.40)
      - +0.139
-   * - the same as this run, nets within 1.0 um (for 2.0) of the spares routed again
+   * - as this run, with the nets within 1.0 um of the spares routed again (2.0 um in this run)
      - 0.59317 (-2.70)
      - 0.40282 (+0.11)
      - 0.29072 (-0.17)
@@ -130,12 +134,12 @@ worst pair to four decimals since 92a88f7); the difference to release 1.1, on th
      - 0.40278 (+0.07)
      - 0.29088 (-0.01)
      - +0.170; 1 slew miss in the stage
-   * - nets routed again only for met1 and met2 (and met3) near the spares
+   * - as this run, with only the nets whose met1 or met2 (or met1 to met3) lies near the spares routed again
      - 0.59824 (+2.37), 0.59770 (+1.83)
      - 0.40275 (+0.04)
      - 0.29127, 0.29055
      - +0.164, +0.167
-   * - nets beside trunks (within 0.5 or 2 um, on the layer or the next) held
+   * - as this run, with the nets beside trunks (within 0.5 or 2 um, on the layer or the next) held
      - 0.59899 (+3.12), 0.59904 (+3.17)
      - 0.40271 (0)
      - 0.29179, 0.29182
@@ -153,10 +157,9 @@ worst pair to four decimals since 92a88f7); the difference to release 1.1, on th
 
 Holding the nets beside the clock nets keeps their coupling as it was, but it also keeps ``net3834``, which in
 release 1.1 runs beside ``clock_core_1_515_net`` (10.0 fF of coupling) on the same register's path and which
-the other runs move away (2.6 fF less on that net): the crossing then rises by 3 ps. Routing fewer nets again
-moved other neighbours. The chosen rule is the one that blocks the new wires' coupling on both tracks of
-every clock net above the leaves, and the figures of the other runs show no rule that holds all twelve
-crossings down.
+the other runs move away (3.0 fF less on that net in this run): the crossing then rises by 3 ps. Routing fewer
+nets again moved other neighbours. The chosen rule blocks the new wires' coupling on the two nearest tracks of
+every clock net above the leaves; none of the rules tried held all twelve crossings at or below release 1.1's.
 
 Clock report
 ------------
