@@ -50,22 +50,20 @@ test-flow: place check-floorplan equiv signoff-early
 
 # The whole flow to GDS for release 1.0, its ECO for release 1.1 and the metal-only ECO for release 1.2, the
 # sign-off of all three at the release bars and the project's own checks on each layout. The rebuilt layouts
-# must match releases/sha256sums. Releases 1.0 and 1.1 are signed off side by side, as memory allows, then
-# release 1.2. Each step runs even when an earlier one fails, and the target fails if any did.
+# must match releases/sha256sums. The three configurations are signed off one after another: side by side,
+# two layout-versus-schematic comparisons at once (12.6 GB each) ran the 47 GB machine out of memory and one
+# run ended without a verdict. Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check \
     rev12-gds rev12-views-build rev12-views-check
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 signoff: $(SIGNOFF_STAGES)
-	status=0; start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
+	status=0; start=$$(date +%s); \
 	$(MAKE) release-check || status=1; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release \
-	    > $(BUILD)/signoff/$(TOP).log 2>&1 & first=$$!; \
-	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(IRQMOD_SIGNOFF_OUT) --release \
-	    > $(BUILD)/signoff/$(IRQMOD).log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(IRQMOD).log; \
-	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j 8 --out $(REV12_SIGNOFF_OUT) --release || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release || status=1; \
+	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(IRQMOD_SIGNOFF_OUT) --release || status=1; \
+	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(REV12_SIGNOFF_OUT) --release || status=1; \
+	echo "signoff: the three configurations took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \
