@@ -50,13 +50,14 @@ test-flow: place check-floorplan equiv signoff-early
 
 # The whole flow to GDS for release 1.0, its ECO for release 1.1 and the metal-only ECO for release 1.2, the
 # sign-off of all three at the release bars and the project's own checks on each layout. The rebuilt layouts
-# must match releases/sha256sums. The three configurations are signed off one after another: side by side,
-# two layout-versus-schematic comparisons at once (12.6 GB each) ran the 47 GB machine out of memory and one
-# run ended without a verdict. Each step runs even when an earlier one fails, and the target fails if any did.
+# must match releases/sha256sums. The three configurations are signed off one after another at 4 jobs: side by
+# side at 6 jobs each, and release 1.1's alone at 6, ran the 47 GB machine out of memory and the run ended
+# without a verdict; alone at 4 jobs it passed with 23.7 GB in use at most (runs/eco-006). Each step runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check \
     rev12-gds rev12-views-build rev12-views-check
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 signoff: $(SIGNOFF_STAGES)
 	status=0; start=$$(date +%s); \
 	$(MAKE) release-check || status=1; \

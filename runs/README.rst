@@ -182,7 +182,7 @@ marks a figure the stage does not produce.
      - 60,814 cells, none added or moved, 49 spares rewired
    * - `eco-006 <eco-006.rst>`_
      - 92a88f7, f964695
-     - release 1.2 with two tracks kept clear beside the clock nets above the leaves, SIGNOFF PASS (recording run), crossing 0.5929 ns in shift, 0.11 ps above release 1.1 at 0.4028 ns in func
+     - release 1.2 with two tracks kept clear beside the clock nets above the leaves, SIGNOFF PASS (recording run, and all three releases with --release on a clean checkout's build, release 1.1 in a run of its own after an out-of-memory kill), crossing 0.5929 ns in shift, 0.11 ps above release 1.1 at 0.4028 ns in func
      - +0.179 (func, ss)
      - 0.00
      - +0.087 (shift, ff)

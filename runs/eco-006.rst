@@ -166,8 +166,10 @@ Clock report
 
 The crossings on release 1.1's layout and on this one, each on the sign-off's extraction of its own layout
 (release 1.1's from a slack run of its configuration, this one's from the recording run), in ns, with the
-worst pair of each; the committed clock report prints the same worst pairs to four decimals, and the
-clean-checkout run below gives its figures for both layouts.
+worst pair of each. The committed clock report prints the same worst pairs to four decimals; in the
+clean-checkout run below it gave, for release 1.1 and this layout at ss, 0.5930 and 0.5916 (func core-mem),
+0.4027 and 0.4028 (func core-line), 0.5490 and 0.5476 (shift core-mem) and 0.5959 and 0.5929 (shift
+core-line), and at tt and ff every figure of this layout at or below release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +223,9 @@ tracks and on the layers above and below (``eco_rev12__18_`` alone adds 0.92 fF 
 The one figure above release 1.1's, func ss core-line, comes from the clk_line side: the line trunk
 ``clock_line_2_691_net`` above ``rd_word[22]`` is 0.08 fF lighter, since ``net1896``, routed again beside a
 spare in use, now runs on met2 where it crossed the trunk on met4, and ``rd_word[22]`` is clocked 0.12 ps
-earlier. Every tree figure equals release 1.1's at two decimals (skew 0.47 ns at most, insertion 3.36 ns at
-most, at ss).
+earlier. Every tree figure equals release 1.1's at two decimals but one, in the clean-checkout run below: in shift mode
+at ss the earliest clk_mgmt sink reads 2.14 ns for 2.15 (skew 0.14 and insertion 2.29 ns as before). At ss the
+skew is 0.47 ns at most and the insertion 3.36 ns at most.
 
 Frozen check
 ------------
@@ -336,8 +339,45 @@ Against release 1.1 (eco-003) and the earlier 1.2 layouts:
 Clean-checkout sign-off
 -----------------------
 
-A ``make signoff`` from a clean checkout of 1c519bb with an empty build folder has not yet been recorded
-here.
+``make signoff THREADS=8`` from a clean checkout of 1c519bb with an empty build folder, on this machine (15
+cores, 47 GB; a CI trial ran beside it for its first 6 minutes), ended with exit 2 after 110 minutes: release
+1.1's sign-off ended without a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - the three layouts and their views, from committed files
+     - 22
+     - ``release_sums: all 6 layouts match releases/sha256sums``
+   * - releases 1.0 and 1.1 at the release bars, side by side at 6 jobs each
+     - 41 (1.0)
+     - ``SIGNOFF PASS dubhe_sar: 30 passed; not applicable: lock, frozen, levels, faults``; release 1.1's run
+       was killed about 19 minutes in, after its power item, by the kernel's out-of-memory killer (a 12.6 GB
+       python3 process), and wrote no verdict
+   * - release 1.2 at the release bars, 8 jobs
+     - 32
+     - ``SIGNOFF PASS dubhe_sar_rev12: 32 passed; not applicable: lock, levels``
+   * - the project's scripts on the three layouts
+     - 15
+     - all pass: the clock report in func and shift at ss, tt and ff (18 reports; release 1.1's with the
+       parasitics that its killed run had written and checked), utilization and aspect ratio, scan chains
+       and shift (8 chains; 12,274 cycles for 1.0, 12,579 for 1.1 and 1.2), the four-state reset check of
+       each RTL and routed netlist
+
+Release 1.1's configuration was then run alone at the release bars in the same build folder: at 6 jobs it was
+killed again, 18 minutes in, by the same killer (a 12.3 GB python3 process, with the rule checks and the
+layout-versus-schematic extraction running beside it). At 4 jobs it passed, after 56 minutes:
+``SIGNOFF PASS dubhe_sar_irqmod: 31 passed; not applicable: lock, levels, faults``, with at most 23.7 GB in use
+on the machine in samples every 20 s. All three configurations therefore pass at the release bars on layouts
+rebuilt from a clean checkout, but not within one ``make signoff`` that exits 0.
+
+``make signoff`` now runs the three configurations one after another at 4 jobs, the count at which release 1.1's
+run alone passed (commits 0164ac2 and the one that records this run); that recipe has not been run whole, and at
+56 minutes a configuration it would take about three hours and a quarter. In eco-005's clean-checkout run the
+same side-by-side runs passed, so the peak depends on which checks meet.
 
 Weaknesses
 ----------
