@@ -41,7 +41,7 @@ model:
 	$(MAKE) -C models
 
 # what CI runs: the function checks, then the flow through placement with its checks
-test: test-function test-flow irqmod-function rev12-function
+test: test-function test-flow
 
 test-function: xcheck
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

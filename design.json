@@ -25,6 +25,7 @@
     "rtl/dma_engine.sv",
     "rtl/config_register.sv",
     "rtl/event_counter.sv",
+    "rtl/irq_moderation.sv",
     "rtl/register_file.sv",
     "rtl/dubhe_sar.sv"
   ],
@@ -76,7 +77,8 @@
       "+test=reset_mgmt",
       "+test=lookup",
       "+test=tx_control",
-      "+test=rings"
+      "+test=rings",
+      "+test=moderation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -118,6 +118,8 @@ module register_file (
   localparam logic [9:0] ADDR_STATUS = 10'h002;
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h003;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_MODERATION = 10'h005;
+  localparam logic [9:0] ADDR_REVISION = 10'h006;
   localparam logic [9:0] ADDR_TXREQ_BASE = 10'h008;
   localparam logic [9:0] ADDR_TXREQ_SIZE = 10'h009;
   localparam logic [9:0] ADDR_TXREQ_PROD = 10'h00a;
@@ -180,6 +182,9 @@ module register_file (
   logic [3:0]   irq_status;
   logic [3:0]   irq_enable;
   logic [3:0]   irq_events;
+  logic [15:0]  moderation;
+  logic         tx_done_set;
+  logic         rx_done_set;
   logic [28:0]  txreq_base_value;
   logic [28:0]  txdone_base_value;
   logic [28:0]  rxfree_base_value;
@@ -373,6 +378,8 @@ module register_file (
       ADDR_STATUS[5:0]: local_data = {30'd0, cmd_busy, 1'b1};
       ADDR_IRQ_STATUS[5:0]: local_data = {28'd0, irq_status};
       ADDR_IRQ_ENABLE[5:0]: local_data = {28'd0, irq_enable};
+      ADDR_IRQ_MODERATION[5:0]: local_data = {16'd0, moderation};
+      ADDR_REVISION[5:0]: local_data = 32'h0000_0102;
       ADDR_TXREQ_BASE[5:0]: local_data = {txreq_base_value, 3'd0};
       ADDR_TXREQ_SIZE[5:0]: local_data = {28'd0, txreq_size};
       ADDR_TXREQ_PROD[5:0]: local_data = {20'd0, txreq_prod};
@@ -438,6 +445,38 @@ module register_file (
       irq <= |(irq_status & irq_enable);
     end
   end
+
+  // interrupt moderation of the done events
+  config_register #(
+    .WIDTH (16)
+  ) u_moderation (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .scan_en    (scan_en),
+    .write      (written(ADDR_IRQ_MODERATION)),
+    .wdata      (access_wdata[15:0]),
+    .value      (moderation)
+  );
+
+  irq_moderation u_tx_moderation (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .count_limit (moderation[7:0]),
+    .time_limit  (moderation[15:8]),
+    .done_event  (event_tx_done),
+    .done_set    (tx_done_set)
+  );
+
+  irq_moderation u_rx_moderation (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .count_limit (moderation[7:0]),
+    .time_limit  (moderation[15:8]),
+    .done_event  (event_rx_done),
+    .done_set    (rx_done_set)
+  );
 
   assign tx_enable = control[0];
   assign rx_enable = control[1];
@@ -729,7 +768,7 @@ module register_file (
       increment[12] <= {1'b0, count_tx_abort};
       increment[13] <= {1'b0, event_axi_error};
       increment[14] <= 2'(line_edge_next && line_rx_cut0) + 2'(line_edge_next && line_rx_cut1);
-      irq_events <= {rx_drop, event_axi_error, event_rx_done, event_tx_done};
+      irq_events <= {rx_drop, event_axi_error, rx_done_set, tx_done_set};
     end
   end
 

@@ -55,6 +55,8 @@ module axi_host_model (
   typedef struct packed {
     logic [1:0] response;
     longint ready_cycle;
+    logic [31:0] address;
+    logic done_entry;
   } response_t;
 
   typedef struct packed {
@@ -67,6 +69,30 @@ module axi_host_model (
     logic [511:0] beats;
   } read_t;
 
+
+  typedef struct packed {
+    logic awready;
+    logic wready;
+    logic bvalid;
+    logic [3:0] bid;
+    logic [1:0] bresp;
+    logic arready;
+    logic rvalid;
+    logic [3:0] rid;
+    logic [63:0] rdata;
+    logic [1:0] rresp;
+    logic rlast;
+  } drive_t;
+
+  // Outputs for the next cycle are set at the rising edge and put on the ports at the falling edge,
+  // a time step that the clock makes anyway. An offset of their own would add a step to every cycle.
+  drive_t drive;
+  drive_t driven;
+
+  assign {awready, wready, bvalid, bid, bresp, arready, rvalid, rid, rdata, rresp, rlast} = driven;
+
+  always @(negedge clk)
+    driven <= drive;
 
   // state
   longint cycle;
@@ -98,6 +124,7 @@ module axi_host_model (
     serial = 0;
     clear();
     idle_outputs();
+    driven = drive;
   end
 
   function automatic void clear();
@@ -113,6 +140,7 @@ module axi_host_model (
     for (int i = 0; i < 3; i++)
       r_beat[i] = 0;
     sar_link::axi_burst_in_progress = 0;
+    sar_link::axi_done_waiting = 0;
     prev_arvalid = 1'b0;
     prev_arready = 1'b0;
     prev_ar = '0;
@@ -125,19 +153,9 @@ module axi_host_model (
     prev_bvalid = 1'b0;
   endfunction
 
-  task automatic idle_outputs();
-    awready <= #1 1'b0;
-    wready <= #1 1'b0;
-    bvalid <= #1 1'b0;
-    bid <= #1 4'h0;
-    bresp <= #1 2'b00;
-    arready <= #1 1'b0;
-    rvalid <= #1 1'b0;
-    rid <= #1 4'h0;
-    rdata <= #1 64'h0;
-    rresp <= #1 2'b00;
-    rlast <= #1 1'b0;
-  endtask
+  function automatic void idle_outputs();
+    drive = '0;
+  endfunction
 
   function automatic bit chance(input int percent);
     if (percent >= 100)
@@ -154,6 +172,12 @@ module axi_host_model (
                      channel, address, length, size, burst));
     if ((address & 32'hFFF) + 8 * (length + 1) > 32'h1000)
       sar_model::fail($sformatf("axi %s: burst at %08h of %0d beats crosses a 4 KB boundary", channel, address, length + 1));
+  endfunction
+
+  // a write to either done ring, whose response the tests may hold
+  function automatic bit done_ring_write(input logic [31:0] address);
+    return (address >= TXDONE_BASE && address < TXDONE_BASE + 32'h1_0000) ||
+           (address >= RXDONE_BASE && address < RXDONE_BASE + 32'h1_0000);
   endfunction
 
   // complete writes whose beats have all arrived
@@ -179,6 +203,8 @@ module axi_host_model (
       end
       response.response = fault;
       response.ready_cycle = cycle + 2;
+      response.address = request.address;
+      response.done_entry = done_ring_write(request.address);
       b_queue.push_back(response);
     end
   endfunction
@@ -283,7 +309,19 @@ module axi_host_model (
 
       // write response
       if (bvalid && bready === 1'b1) begin
-        void'(b_queue.pop_front());
+        response_t given;
+        given = b_queue.pop_front();
+        if (given.done_entry) begin
+          sar_link::done_responses++;
+          sar_link::done_response_time = $realtime;
+          sar_link::done_response_address = given.address;
+          if (sar_link::axi_done_credit > 0)
+            sar_link::axi_done_credit--;
+        end
+        if (given.response[1]) begin
+          sar_link::error_responses++;
+          sar_link::error_response_time = $realtime;
+        end
       end
 
       // read data
@@ -308,15 +346,18 @@ module axi_host_model (
       prev_w = {wdata, wstrb, wlast};
 
       // outputs for the next cycle
-      arready <= #1 !sar_link::axi_read_stall && outstanding < sar_link::axi_max_outstanding && chance(sar_link::axi_ready_percent);
-      awready <= #1 !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
-      wready <= #1 !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
-      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= cycle) begin
-        bvalid <= #1 1'b1;
-        bid <= #1 4'd0;
-        bresp <= #1 b_queue[0].response;
+      drive.arready = !sar_link::axi_read_stall && outstanding < sar_link::axi_max_outstanding && chance(sar_link::axi_ready_percent);
+      drive.awready = !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
+      drive.wready = !sar_link::axi_write_stall && chance(sar_link::axi_ready_percent);
+      sar_link::axi_done_waiting = b_queue.size() > 0 && b_queue[0].ready_cycle <= cycle && b_queue[0].done_entry &&
+                                   sar_link::axi_done_credit == 0;
+      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= cycle &&
+          (sar_link::axi_done_credit != 0 || !b_queue[0].done_entry)) begin
+        drive.bvalid = 1'b1;
+        drive.bid = 4'd0;
+        drive.bresp = b_queue[0].response;
       end else begin
-        bvalid <= #1 1'b0;
+        drive.bvalid = 1'b0;
       end
       if (!(rvalid && rready !== 1'b1)) begin
         // with reorder set, beats of another id may also cut into a burst
@@ -329,15 +370,15 @@ module axi_host_model (
           end
         end
         if (r_busy && chance(100 - sar_link::axi_beat_gap_percent)) begin
-          rvalid <= #1 1'b1;
-          rid <= #1 4'(r_id);
-          rdata <= #1 (r_queue[r_id][0].response == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] :
-                                                                  64'hDEAD_BEEF_DEAD_BEEF;
-          rresp <= #1 r_queue[r_id][0].response;
-          rlast <= #1 (r_beat[r_id] == int'(r_queue[r_id][0].length));
+          drive.rvalid = 1'b1;
+          drive.rid = 4'(r_id);
+          drive.rdata = (r_queue[r_id][0].response == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] :
+                                                                    64'hDEAD_BEEF_DEAD_BEEF;
+          drive.rresp = r_queue[r_id][0].response;
+          drive.rlast = (r_beat[r_id] == int'(r_queue[r_id][0].length));
         end else begin
-          rvalid <= #1 1'b0;
-          rlast <= #1 1'b0;
+          drive.rvalid = 1'b0;
+          drive.rlast = 1'b0;
         end
       end
     end

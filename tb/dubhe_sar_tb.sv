@@ -173,6 +173,7 @@ module dubhe_sar_tb;
   );
 
   utopia_phy_model phy0 (
+    .clk_core   (clk_core),
     .utp_clk    (utp_clk),
     .port_index (1'b0),
     .rst_n      (rst_n),
@@ -188,6 +189,7 @@ module dubhe_sar_tb;
   );
 
   utopia_phy_model phy1 (
+    .clk_core   (clk_core),
     .utp_clk    (utp_clk),
     .port_index (1'b1),
     .rst_n      (rst_n),
@@ -217,7 +219,8 @@ module dubhe_sar_tb;
   always @(negedge utp_clk) begin
     tx_work0 <= sar_model::tx_mature_work(0, phy0.line_cycle, 400);
     tx_work1 <= sar_model::tx_mature_work(1, phy1.line_cycle, 400);
-    -> line_edge;
+    if (sar_link::line_waiters > 0 || !sar_link::edges_on_demand)
+      -> line_edge;
   end
 
   // reset sweep and idle port checks
@@ -375,11 +378,13 @@ module dubhe_sar_tb;
   always @(posedge clk_core) begin
     sar_link::irq_seen = irq;
     sar_link::write_beat_seen = (axi_wvalid === 1'b1 && axi_wready === 1'b1);
-    -> core_edge;
+    if (sar_link::core_waiters > 0 || !sar_link::edges_on_demand)
+      -> core_edge;
   end
 
   always @(posedge host_clk)
-    -> mgmt_edge;
+    if (sar_link::mgmt_waiters > 0 || !sar_link::edges_on_demand)
+      -> mgmt_edge;
 
   always @(posedge reg_req)
     -> reg_req_rise;
@@ -389,6 +394,23 @@ module dubhe_sar_tb;
 
   always @(posedge utp_clk)
     sar_link::utp_rises++;
+
+  // irq and register handshake edges at the time they happen
+  always @(irq) begin
+    if (irq === 1'b1) begin
+      sar_link::irq_rises++;
+      sar_link::irq_rise_time = $realtime;
+    end else if (irq === 1'b0 && sar_link::irq_rises > sar_link::irq_falls) begin
+      sar_link::irq_falls++;
+      sar_link::irq_fall_time = $realtime;
+    end
+  end
+
+  always @(posedge reg_req)
+    sar_link::reg_request_time = $realtime;
+
+  always @(posedge reg_ack)
+    sar_link::reg_ack_rise_time = $realtime;
 
   // top sequence
   initial begin

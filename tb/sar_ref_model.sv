@@ -47,6 +47,8 @@ package sar_ref_model;
   localparam logic [11:0] REG_STATUS       = 12'h008;
   localparam logic [11:0] REG_IRQ_STATUS   = 12'h00C;
   localparam logic [11:0] REG_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] REG_IRQ_MODERATION = 12'h014;
+  localparam logic [11:0] REG_REVISION     = 12'h018;
   localparam logic [11:0] REG_TXREQ_BASE   = 12'h020;
   localparam logic [11:0] REG_TXREQ_SIZE   = 12'h024;
   localparam logic [11:0] REG_TXREQ_PROD   = 12'h028;
@@ -71,6 +73,9 @@ package sar_ref_model;
   localparam logic [11:0] REG_CMD_STATUS   = 12'h090;
   localparam logic [11:0] REG_CMD_RESULT0  = 12'h094;
   localparam logic [11:0] REG_COUNTERS     = 12'h100;
+
+  // REVISION is read-only
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
 
   // commands
   localparam int CMD_LOOKUP_INSERT = 1;
@@ -300,6 +305,56 @@ package sar_ref_model;
     static logic [3:0] irq_expected;
     static logic [3:0] irq_care;
 
+    // moderation of tx_done and rx_done
+    // Entries are counted as the host finds them. While a group with a time limit is open the model
+    // can't tell when it ends, so the bit is not judged until the test reports that the limit passed.
+    // A count of 2 or more with a time of 0 is limited as if the time were 255.
+    static logic [15:0] irq_moderation;
+    static int irq_counted[2];
+
+    static function automatic int irq_time_limit(input logic [15:0] value);
+      if (value[15:8] == 0 && value[7:0] >= 2)
+        return 255;
+      return value[15:8];
+    endfunction
+
+    static function automatic void irq_moderated_set(input int index);
+      irq_expected[index] = 1'b1;
+      irq_care[index] = 1'b1;
+      irq_counted[index] = 0;
+    endfunction
+
+    static function automatic void irq_done_entry(input int index);
+      int count_limit;
+      int time_limit;
+      count_limit = irq_moderation[7:0];
+      time_limit = irq_time_limit(irq_moderation);
+      if (irq_counted[index] < 255)
+        irq_counted[index]++;
+      if (count_limit == 1 || (count_limit == 0 && time_limit == 0) ||
+          (count_limit >= 2 && irq_counted[index] >= count_limit))
+        irq_moderated_set(index);
+      else if (time_limit != 0)
+        irq_care[index] = 1'b0;
+    endfunction
+
+    static function automatic void irq_time_out(input int index);
+      if (irq_counted[index] > 0)
+        irq_moderated_set(index);
+    endfunction
+
+    // the counted entries stay counted across a write, which may end their group at once
+    static function automatic void irq_moderation_write(input logic [31:0] value);
+      irq_moderation = value[15:0];
+      for (int index = 0; index < 2; index++)
+        if (irq_counted[index] > 0) begin
+          if ((value[7:0] != 0 && irq_counted[index] >= value[7:0]) || value[15:0] == 16'h0)
+            irq_moderated_set(index);
+          else if (irq_time_limit(value[15:0]) != 0)
+            irq_care[index] = 1'b0;
+        end
+    endfunction
+
     // transmit model
 
     static tx_expect_t tx_expect[int][$];
@@ -307,7 +362,7 @@ package sar_ref_model;
     static logic [31:0] tx_header[256];
     static int tx_port[256];
     static bit tx_lenient[256];
-    static bit tx_stream[256];
+    static bit [255:0] tx_stream;
     static int tx_conn_of_header[int unsigned];
     static longint tx_cell_times[int][$];
     static longint tx_first_cell_time[256];
@@ -546,11 +601,14 @@ package sar_ref_model;
     endfunction
 
     // cells still owed by the block on a port, posted at least age line cycles ago
+    // called twice per line cycle, so words without a stream connection are skipped whole
     static function automatic bit tx_mature_work(input int port, input longint now, input longint age);
-      for (int c = 0; c < 256; c++)
-        if (tx_stream[c] && tx_port[c] == port && tx_expect[c].size() > 0 &&
-            tx_expect[c][0].post_time + age <= now)
-          return 1;
+      for (int word = 0; word < 8; word++)
+        if (tx_stream[32 * word +: 32] != 32'h0)
+          for (int c = 32 * word; c < 32 * word + 32; c++)
+            if (tx_stream[c] && tx_port[c] == port && tx_expect[c].size() > 0 &&
+                tx_expect[c][0].post_time + age <= now)
+              return 1;
       return 0;
     endfunction
 
@@ -948,6 +1006,9 @@ package sar_ref_model;
       sar_model::tx_cells_total[1] = 0;
       sar_model::irq_expected = 4'h0;
       sar_model::irq_care = 4'hF;
+      sar_model::irq_moderation = 16'h0;
+      sar_model::irq_counted[0] = 0;
+      sar_model::irq_counted[1] = 0;
       for (int c = 0; c < 256; c++) begin
         tx_jobs[c].delete();
         tx_want_request[c] = 0;
@@ -1027,6 +1088,14 @@ package sar_ref_model;
     static int utp_pulses;
     static int utp_rises;
 
+    // irq and register handshake edges, and when the last came
+    static int irq_rises;
+    static int irq_falls;
+    static realtime irq_rise_time;
+    static realtime irq_fall_time;
+    static realtime reg_request_time;
+    static realtime reg_ack_rise_time;
+
     // clock gate checks, with tb/clock_gate_check.sv bound in (+gate_checks)
     static bit gate_checks;
 
@@ -1037,6 +1106,13 @@ package sar_ref_model;
     // state cache entries (receive, transmit) loaded since rst_n, and the entries found
     static bit entry_loaded[2][64];
     static int store_entries[2];
+
+    // Waits open on core_edge, mgmt_edge and line_edge. With edges_on_demand set, an edge event fires
+    // only while a wait is open, since an event on every edge costs the simulator a pass of its own.
+    static int core_waiters;
+    static int mgmt_waiters;
+    static int line_waiters;
+    static bit edges_on_demand;
 
     // core cycles of the present rst_n pulse, once a first one has come
     static bit reset_seen;
@@ -1054,6 +1130,16 @@ package sar_ref_model;
     static int axi_reads_accepted[3];
     static longint axi_last_read_address[3];
     static bit axi_burst_in_progress;
+
+    // Responses to done entry writes that the host model may still give, -1 for no limit. A response
+    // held at the head of the queue also holds those behind it.
+    static int axi_done_credit;
+    static bit axi_done_waiting;
+    static int done_responses;
+    static realtime done_response_time;
+    static logic [31:0] done_response_address;
+    static int error_responses;
+    static realtime error_response_time;
 
     // phy settings and measurements per port
     static longint line_cycle[2];
@@ -1106,6 +1192,10 @@ package sar_ref_model;
       utp_rises = 0;
       reset_seen = 0;
       reset_cycles = 0;
+      core_waiters = 0;
+      mgmt_waiters = 0;
+      line_waiters = 0;
+      edges_on_demand = 0;
       clear_gate_counts();
       for (int i = 0; i < 3; i++) begin
         axi_read_latency[i] = 8;
@@ -1119,6 +1209,19 @@ package sar_ref_model;
       axi_reorder = 0;
       axi_write_stall = 0;
       axi_read_stall = 0;
+      axi_done_credit = -1;
+      axi_done_waiting = 0;
+      done_responses = 0;
+      done_response_time = 0;
+      done_response_address = 32'h0;
+      error_responses = 0;
+      error_response_time = 0;
+      irq_rises = 0;
+      irq_falls = 0;
+      irq_rise_time = 0;
+      irq_fall_time = 0;
+      reg_request_time = 0;
+      reg_ack_rise_time = 0;
       axi_burst_in_progress = 0;
       for (int port = 0; port < 2; port++) begin
         line_cycle[port] = 0;

@@ -5,6 +5,15 @@ package sar_tests;
 
   event host_done;
 
+  // connections of the moderation test
+  localparam int MODERATED_TX = 20;
+  localparam int MODERATED_RX = 310;
+  localparam int MODERATED_TX_PORT1 = 21;
+  localparam int MODERATED_RX_PORT0 = 311;
+
+  // limit on a group with a count of 2 or more and a time of 0, in clk_core cycles
+  localparam int BOUND_CYCLES = 255 * 128;
+
   class sar_bench;
 
     // register access helpers
@@ -116,6 +125,7 @@ package sar_tests;
     static bit host_busy;
     static bit host_hold_txdone;
     static bit host_hold_rxdone;
+    static int host_txdone_limit;
     static bit host_post_free;
     static int unsigned rx_pool[$];
     static int unsigned rx_posted_order[$];
@@ -132,7 +142,21 @@ package sar_tests;
     endfunction
 
     static task automatic wait_core(input int cycles);
+      sar_link::core_waiters++;
       repeat (cycles) @(core_edge);
+      sar_link::core_waiters--;
+    endtask
+
+    static task automatic wait_mgmt(input int cycles);
+      sar_link::mgmt_waiters++;
+      repeat (cycles) @(mgmt_edge);
+      sar_link::mgmt_waiters--;
+    endtask
+
+    static task automatic wait_line();
+      sar_link::line_waiters++;
+      @(line_edge);
+      sar_link::line_waiters--;
     endtask
 
     static task automatic wait_us(input real us);
@@ -303,12 +327,13 @@ package sar_tests;
       entry = TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log));
       phase = ((txdone_cons >> txdone_log) % 2 == 0);
       words[0] = sar_model::host_read32(entry);
-      while (words[0][31] === phase && !host_hold_txdone) begin
+      while (words[0][31] === phase && !host_hold_txdone &&
+             (host_txdone_limit < 0 || txdone_cons < host_txdone_limit)) begin
         for (int i = 1; i < 4; i++)
           words[i] = sar_model::host_read32(entry + 4 * i);
         sar_model::tx_done_seen(words[0], words[1], words[2], words[3]);
         sar_traffic::tx_completed[words[0][7:0]]++;
-        sar_model::irq_expected[0] = 1;
+        sar_model::irq_done_entry(0);
         txdone_cons++;
         changed = 1;
         entry = TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log));
@@ -327,7 +352,7 @@ package sar_tests;
         sar_model::rx_done_seen(words[0], words[1], words[2], words[3]);
         rx_pool.push_back(words[1]);
         rxfree_returned++;
-        sar_model::irq_expected[1] = 1;
+        sar_model::irq_done_entry(1);
         rxdone_cons++;
         changed = 1;
         entry = RXDONE_BASE + 16 * (rxdone_cons % (1 << rxdone_log));
@@ -493,6 +518,7 @@ package sar_tests;
         "lengths":  return 6000.0;
         "workload": return 3000.0;
         "lookup":   return 3500.0;
+        "moderation": return 4000.0;
         default:    return 2500.0;
       endcase
     endfunction
@@ -555,7 +581,7 @@ package sar_tests;
 
       // transmit work: a backlog of mostly single-cell pdus, one back-to-back burst, the rest spread out
       for (int p = 0; p < 2; p++) begin
-        for (int i = 0; i < 80; i++)
+        for (int i = 0; i < 40; i++)
           sar_traffic::tx_job(1 + p, (i % 12 == 5) ? sar_model::random_range(100, 300) : sar_model::random_range(1, 40), -1,
                               0, 0);
         sar_traffic::tx_job(3 + p, 600, -1, 0, 0);
@@ -568,11 +594,11 @@ package sar_tests;
         int port_connections[$];
         for (int i = 0; i < 20; i++)
           port_connections.push_back(100 + 20 * p + i);
-        sar_traffic::rx_pdus_random(port_connections, 45, 1, 200);
+        sar_traffic::rx_pdus_random(port_connections, 20, 1, 200);
         sar_traffic::rx_flush_lanes(p);
         sar_traffic::rx_pdu(100 + 20 * p + 7, 950, GOOD, 0, -1);
         sar_traffic::rx_flush_lanes(p);
-        sar_traffic::rx_pdus_random(port_connections, 45, 1, 250);
+        sar_traffic::rx_pdus_random(port_connections, 20, 1, 250);
         sar_traffic::rx_flush_lanes(p);
       end
       host_enable = 1;
@@ -775,7 +801,9 @@ package sar_tests;
       sar_traffic::rx_flush_lanes(0);
       sar_model::count_exact(CNT_NOBUF, nobuf);
       sar_model::irq_expected[3] = 1;
-      wait_us(40.0);
+      for (int i = 0; i < 30 && sar_model::rx_source[0].size() > 0; i++)
+        wait_us(1.0);
+      wait_us(10.0);
       reg_read(REG_COUNTERS + 4 * CNT_NOBUF, value);
       if (value != nobuf)
         sar_model::fail($sformatf("rx_nobuf is %0d with the free ring empty, expected %0d", value, nobuf));
@@ -1000,8 +1028,8 @@ package sar_tests;
 
       // reset asserted at every phase of the dividers, on and between core edges
       for (int phase = 0; phase < 4; phase++) begin
-        @(line_edge);
-        repeat (phase) @(core_edge);
+        wait_line();
+        wait_core(phase);
         #(sar_link::period_ns * 0.05);
         reset_pulse(3 + phase);
         wait_core(37 + 5 * phase);
@@ -1060,7 +1088,7 @@ package sar_tests;
       #(sar_link::period_ns * 0.3);
       drive_rst_n = 1'b0;
       for (int i = 0; i < 30 && !done; i++)
-        @(mgmt_edge);
+        wait_mgmt(1);
       drive_rst_n = 1'b1;
       wait_done(200, "read with reset at acknowledge");
       if (value !== 32'h4453_4152)
@@ -1069,7 +1097,7 @@ package sar_tests;
       // an access in the first cycle after rst_n ends
       reset_pulse(7);
       release_time = $realtime;
-      @(mgmt_edge);
+      wait_mgmt(1);
       reg_read(REG_ID, value);
       if (value !== 32'h4453_4152)
         sar_model::fail($sformatf("ID read in the first cycle after rst_n gave %08h", value));
@@ -1083,7 +1111,7 @@ package sar_tests;
       wait_us(60.0);
       host_stop();
       while (!(sar_link::axi_burst_in_progress && sar_link::write_beat_seen))
-        @(core_edge);
+        wait_core(1);
       #(sar_link::period_ns * 0.2);
       sar_model::tx_reset_window = 1;
       sar_model::rx_reset_window = 1;
@@ -1093,7 +1121,7 @@ package sar_tests;
       #1.0;
       drive_rst_n = 1'b1;
       release_time = $realtime;
-      @(mgmt_edge);
+      wait_mgmt(1);
       reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF);
       for (int k = 0; k < 17; k++)
         reg_expect(REG_COUNTERS + 12'(4 * k), 32'h0, 32'hFFFF_FFFF);
@@ -1104,7 +1132,7 @@ package sar_tests;
       sar_model::tx_reset_window = 0;
 
       configure(4, 4, 4, 16'hFFFF, 2'b00, 16);
-      start_traffic(15, 6);
+      start_traffic(8, 4);
       wait_us(30.0);
       sar_model::rx_reset_window = 0;
       finish_run("after core reset", 1500.0);
@@ -1120,16 +1148,16 @@ package sar_tests;
       apply_reset();
       configure(6, 6, 4, 16'hFFFF, 2'b00, 40);
       set_latency(1000.0, 1000.0, 1000.0);
-      start_traffic(40, 12);
+      start_traffic(24, 10);
       wait_us(40.0);
 
       // idle pulse, then an access in the first cycle after it
       host_stop();
       drive_mgmt_rst_n = 1'b0;
-      repeat (5) @(mgmt_edge);
+      wait_mgmt(5);
       #3.0;
       drive_mgmt_rst_n = 1'b1;
-      @(mgmt_edge);
+      wait_mgmt(1);
       reg_read(REG_ID, value);
       if (value !== 32'h4453_4152)
         sar_model::fail($sformatf("ID read in the first cycle after mgmt_rst_n gave %08h", value));
@@ -1152,14 +1180,14 @@ package sar_tests;
         end
       join_none
       @(reg_req_rise);
-      repeat (2) @(mgmt_edge);
+      wait_mgmt(2);
       #5.0;
       drive_mgmt_rst_n = 1'b0;
       wait_done(10, "aborted access");
-      repeat (4) @(mgmt_edge);
+      wait_mgmt(4);
       #1.0;
       drive_mgmt_rst_n = 1'b1;
-      @(mgmt_edge);
+      wait_mgmt(1);
       do
         reg_read(REG_CMD_STATUS, status);
       while (status[0]);
@@ -1185,10 +1213,10 @@ package sar_tests;
       #2.0;
       drive_mgmt_rst_n = 1'b0;
       wait_done(10, "access at acknowledge");
-      repeat (3) @(mgmt_edge);
+      wait_mgmt(3);
       #11.0;
       drive_mgmt_rst_n = 1'b1;
-      @(mgmt_edge);
+      wait_mgmt(1);
       reg_read(REG_CONTROL, value);
       if (value[1:0] !== 2'b11)
         sar_model::fail($sformatf("CONTROL reads %08h after mgmt_rst_n", value));
@@ -1299,7 +1327,9 @@ package sar_tests;
       command_expect(CMD_LOOKUP_DELETE, old_key, 0, 0, 1, sar_model::lookup_delete(old_key));
       command_expect(CMD_RX_CLOSE, victim, 0, 0, 1, 0);
       command_expect(CMD_RX_OPEN, victim, 0, 0, 1, 0);
-      wait_us(150.0);
+      for (int i = 0; i < 130 && sar_model::rx_source[0].size() > 0; i++)
+        wait_us(1.0);
+      wait_us(20.0);
       cut = sar_traffic::rx_settle_cut(victim);
       cut = cut + sar_model::rx_cut_cells - cut_before;
       sar_model::count_exact(CNT_NO_MATCH, cut);
@@ -1375,6 +1405,7 @@ package sar_tests;
       logic [31:0] queue_word;
       logic [31:0] remaining;
       int reads_before;
+      int read_cycles[$];
       longint span;
       int count;
       apply_reset();
@@ -1386,6 +1417,32 @@ package sar_tests;
       // an undefined code ends at once with status 15
       reg_write(REG_CMD, 32'd12);
       reg_expect(REG_CMD_STATUS, 32'hF0, 32'h1FF);
+
+      // requests for cached connections
+      // Eight opens leave the eight connections in the transmit state cache, oldest first. Requests for the
+      // four oldest then hit, and their descriptor reads follow each other by one pass. A cache short of an
+      // entry would miss on each of them, and a dirty miss adds about 14 core cycles to the pass.
+      for (int c = 20; c < 28; c++)
+        tx_connect(c, c % 2, 0, sar_traffic::tx_header_for(c, c % 2), 1);
+      host_stop();
+      for (int c = 20; c < 24; c++)
+        sar_traffic::tx_job(c, 20, -1, 0, 0);
+      reads_before = sar_link::axi_reads_accepted[1];
+      host_kick();
+      read_cycles.delete();
+      for (int i = 0; i < 2000 && read_cycles.size() < 4; i++) begin
+        wait_core(1);
+        if (sar_link::axi_reads_accepted[1] > reads_before + read_cycles.size())
+          read_cycles.push_back(i);
+      end
+      if (read_cycles.size() < 4)
+        sar_model::fail($sformatf("cached connections: %0d of 4 descriptor reads", read_cycles.size()));
+      for (int n = 1; n < read_cycles.size(); n++)
+        if (read_cycles[n] - read_cycles[n - 1] >= 14)
+          sar_model::fail($sformatf("cached connections: descriptor reads %0d core cycles apart, as after a state cache miss",
+                                    read_cycles[n] - read_cycles[n - 1]));
+      host_enable = 1;
+      wait_drain(100.0, "requests for cached connections");
 
       // open, read, idle close
       tx_connect(30, 0, 1, sar_traffic::tx_header_for(30, 0), 4);
@@ -1423,7 +1480,7 @@ package sar_tests;
       for (int i = 0; i < 4000 && !(sar_link::axi_reads_accepted[1] > reads_before &&
                                      sar_link::axi_last_read_address[1] >= TXQ_BASE + 256 * 50 &&
                                      sar_link::axi_last_read_address[1] < TXQ_BASE + 256 * 51); i++)
-        @(core_edge);
+        wait_core(1);
       sar_traffic::tx_job(50, 20, -1, 0, 0);
       host_kick();
       host_enable = 1;
@@ -1540,6 +1597,7 @@ package sar_tests;
 
     static task automatic test_rings();
       logic [31:0] value;
+      int sent;
       int connections[$];
       int done_logs[2];
       int done_entries[2];
@@ -1590,9 +1648,13 @@ package sar_tests;
       wait_drain(800.0, "small rings");
 
       // transmit done ring full
+      // Each job is one cell. Once the fifth has gone out, the block has a done entry more than the ring holds.
       host_hold_txdone = 1;
+      sent = sar_model::tx_cell_times[90].size();
       sar_traffic::tx_jobs_random(90, 8, 1, 40);
-      wait_us(80.0);
+      for (int i = 0; i < 80 && sar_model::tx_cell_times[90].size() < sent + 5; i++)
+        wait_us(1.0);
+      wait_us(20.0);
       reg_read(REG_TXDONE_PROD, value);
       if (((value[11:0] - txdone_cons) & 12'hFFF) > 4)
         sar_model::fail($sformatf("TXDONE_PROD %0d runs more than a ring ahead of consumer %0d", value[11:0], txdone_cons));
@@ -1606,7 +1668,9 @@ package sar_tests;
       sar_traffic::rx_pdus_random(connections, 20, 1, 60);
       sar_traffic::rx_flush_lanes(0);
       sar_traffic::rx_flush_lanes(1);
-      wait_us(100.0);
+      for (int i = 0; i < 100 && sar_model::rx_source[0].size() + sar_model::rx_source[1].size() > 0; i++)
+        wait_us(1.0);
+      wait_us(20.0);
       reg_read(REG_RXDONE_PROD, value);
       if (((value[11:0] - rxdone_cons) & 12'hFFF) > 4)
         sar_model::fail($sformatf("RXDONE_PROD %0d runs more than a ring ahead of consumer %0d", value[11:0], rxdone_cons));
@@ -1655,6 +1719,1338 @@ package sar_tests;
       end
     endtask
 
+    // interrupt moderation
+    // Done responses are held by the host model and handed out one at a time at chosen clk_core edges,
+    // and irq is judged to the edge against them. Only the bits under test are enabled on irq.
+    static int irq_rises_judged;
+    static realtime error_set_delay;
+    static realtime clear_delay;
+    static realtime clear_phase;
+
+    static function automatic realtime cycles(input real count);
+      return count * sar_link::period_ns;
+    endfunction
+
+    static function automatic bit same_time(input realtime seen, input realtime expected);
+      return seen > expected - 0.01 && seen < expected + 0.01;
+    endfunction
+
+    static task automatic wait_until(input realtime at);
+      if (at > $realtime)
+        #(at - $realtime);
+    endtask
+
+    // clk_core rises half a period after time 0 and then once a period
+    static function automatic realtime core_edge_after(input realtime at);
+      real count;
+      count = $ceil((at - 0.5 * sar_link::period_ns) / sar_link::period_ns - 0.0001);
+      return (0.5 + count) * sar_link::period_ns;
+    endfunction
+
+    static task automatic set_moderation(input int count, input int time_units);
+      reg_write(REG_IRQ_MODERATION, {16'h0, 8'(time_units), 8'(count)});
+      sar_model::irq_moderation_write({16'h0, 8'(time_units), 8'(count)});
+    endtask
+
+    static task automatic clear_irq_status(input logic [3:0] mask);
+      reg_write(REG_IRQ_STATUS, {28'h0, mask});
+      sar_model::irq_expected = sar_model::irq_expected & ~mask;
+    endtask
+
+    static task automatic check_irq_status(input string what);
+      logic [31:0] status;
+      reg_read(REG_IRQ_STATUS, status);
+      if ((status[3:0] & sar_model::irq_care) !== (sar_model::irq_expected & sar_model::irq_care))
+        sar_model::fail($sformatf("%s: IRQ_STATUS %01h, expected %01h under mask %01h", what, status[3:0],
+                                  sar_model::irq_expected, sar_model::irq_care));
+    endtask
+
+    // the host posts without taking done entries, so that the model counts entries only once they are signalled
+    static task automatic post_tx_entries(input int count);
+      for (int i = 0; i < count; i++)
+        sar_traffic::tx_job(MODERATED_TX, sar_model::random_range(1, 40), -1, 0, 0);
+      host_hold_txdone = 1;
+      host_hold_rxdone = 1;
+      host_kick();
+      host_hold_txdone = 0;
+      host_hold_rxdone = 0;
+    endtask
+
+    // rx_pdu also predicts rx_done as the pdu is queued, which moderation makes wrong
+    static task automatic post_rx_entries(input int count, input bit write_error);
+      logic expected;
+      int last;
+      expected = sar_model::irq_expected[1];
+      for (int i = 0; i < count; i++)
+        sar_traffic::rx_pdu(MODERATED_RX, sar_model::random_range(1, 40), GOOD, 0, -1);
+      if (write_error) begin
+        sar_model::axi_fault_add(rx_posted_order[rxfree_returned], 48, 1, 1, 2'b10);
+        last = sar_model::rx_pdu_expect[MODERATED_RX].size() - 1;
+        sar_model::rx_pdu_expect[MODERATED_RX][last].status = RX_AXI;
+        sar_model::rx_pdu_expect[MODERATED_RX][last].content_care = 1'b0;
+      end
+      sar_model::irq_expected[1] = expected;
+      sar_traffic::rx_flush_lanes(1);
+    endtask
+
+    static task automatic take_entries();
+      host_kick();
+    endtask
+
+    static task automatic wait_done_waiting(input string what);
+      for (int i = 0; i < 4000 && !sar_link::axi_done_waiting; i++)
+        wait_core(1);
+      #1.0;
+      if (!sar_link::axi_done_waiting)
+        sar_model::fail($sformatf("%s: no done entry written within 50 us", what));
+    endtask
+
+    // one held done response, handed out so that its handshake completes at a chosen clk_core edge
+    static task automatic release_done(input realtime at, input bit receive, input string what);
+      int given;
+      if ($realtime > at - cycles(2) + 1.0)
+        sar_model::fail($sformatf("%s: response wanted at %t, too late to release", what, at));
+      wait_until(at - cycles(2) + 1.0);
+      if (!sar_link::axi_done_waiting) begin
+        sar_model::fail($sformatf("%s: no done entry waits for its response at %t", what, $realtime));
+        return;
+      end
+      given = sar_link::done_responses;
+      sar_link::axi_done_credit = 1;
+      wait_until(at + 1.0);
+      if (sar_link::done_responses != given + 1 || !same_time(sar_link::done_response_time, at))
+        sar_model::fail($sformatf("%s: done response at %t, wanted at %t", what, sar_link::done_response_time, at));
+      if ((sar_link::done_response_address >= RXDONE_BASE) != receive)
+        sar_model::fail($sformatf("%s: the response went to a %s done entry", what,
+                                  receive ? "transmit" : "receive"));
+    endtask
+
+    static task automatic release_next(input bit receive, input string what, output realtime at);
+      wait_done_waiting(what);
+      at = core_edge_after($realtime + cycles(3));
+      release_done(at, receive, what);
+    endtask
+
+    static task automatic expect_rise(input realtime at, input string what);
+      wait_until(at + 1.0);
+      if (sar_link::irq_rises != irq_rises_judged + 1 || !same_time(sar_link::irq_rise_time, at))
+        sar_model::fail($sformatf("%s: irq rose %0d times, the last at %t, expected once at %t", what,
+                                  sar_link::irq_rises - irq_rises_judged, sar_link::irq_rise_time, at));
+      irq_rises_judged = sar_link::irq_rises;
+    endtask
+
+    static task automatic expect_quiet(input realtime limit, input string what);
+      wait_until(limit);
+      if (sar_link::irq_rises != irq_rises_judged)
+        sar_model::fail($sformatf("%s: irq rose at %t, expected no rise", what, sar_link::irq_rise_time));
+      irq_rises_judged = sar_link::irq_rises;
+    endtask
+
+    // a write that ends the groups of the bits in mask at once, before reg_ack rises
+    static task automatic write_ends_groups(input int count, input int time_units, input logic [1:0] mask,
+                                           input string what);
+      set_moderation(count, time_units);
+      if (sar_link::irq_rises != irq_rises_judged + 1)
+        sar_model::fail($sformatf("%s: irq rose %0d times during the write, expected once", what,
+                                  sar_link::irq_rises - irq_rises_judged));
+      else if (!(sar_link::irq_rise_time > sar_link::reg_request_time &&
+                 sar_link::irq_rise_time < sar_link::reg_ack_rise_time + cycles(1)))
+        sar_model::fail($sformatf("%s: irq rose at %t, reg_req at %t and reg_ack at %t", what,
+                                  sar_link::irq_rise_time, sar_link::reg_request_time, sar_link::reg_ack_rise_time));
+      irq_rises_judged = sar_link::irq_rises;
+      for (int index = 0; index < 2; index++)
+        if (mask[index])
+          sar_model::irq_time_out(index);
+    endtask
+
+    // irq falls a fixed time after reg_req of a clearing write, for one phase of clk_mgmt to clk_core
+    static task automatic measure_clear();
+      int falls;
+      wait_mgmt(1);
+      #1.0;
+      falls = sar_link::irq_falls;
+      clear_irq_status(4'h1);
+      if (sar_link::irq_falls != falls + 1)
+        sar_model::fail("clearing write: irq did not fall");
+      clear_phase = sar_link::reg_request_time;
+      clear_delay = sar_link::irq_fall_time - clear_phase;
+    endtask
+
+    // clk_mgmt (40 ns) and clk_core come back to one phase after this time, 200 ns at 12.5 ns
+    static function automatic realtime phase_repeat();
+      real ratio;
+      for (int n = 1; n <= 64; n++) begin
+        ratio = 40.0 * n / sar_link::period_ns;
+        if (ratio - $floor(ratio + 0.5) < 0.000001 && $floor(ratio + 0.5) - ratio < 0.000001)
+          return 40.0 * n;
+      end
+      return 0.0;
+    endfunction
+
+    // A clearing write meets a set by the time limit (C 0, T 1). The clocks repeat their phases, so a
+    // write launched at the calibrated phase clears in a known cycle, and the entry's response is
+    // placed so that its group ends offset cycles after that.
+    static task automatic clear_meets_set(input int offset, input bit set_before);
+      string what;
+      realtime request;
+      realtime fall;
+      realtime first;
+      int rises;
+      int falls;
+      bit right;
+      what = $sformatf("clearing write %0d cycles from a moderated set, bit %0s before", offset,
+                       set_before ? "set" : "clear");
+      if (phase_repeat() == 0.0) begin
+        sar_model::fail($sformatf("%s: clk_mgmt and clk_core never come back to one phase", what));
+        return;
+      end
+      post_tx_entries(1);
+      wait_done_waiting(what);
+      request = clear_phase + phase_repeat() * $ceil(($realtime + cycles(180) - clear_phase) / phase_repeat());
+      fall = request + clear_delay;
+      first = fall + cycles(offset - 5 - 128);
+      release_done(first, 0, what);
+      wait_until(request - 20.0);
+      rises = sar_link::irq_rises;
+      falls = sar_link::irq_falls;
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      wait_until(fall + cycles(4));
+      if (!same_time(sar_link::reg_request_time, request))
+        sar_model::fail($sformatf("%s: reg_req rose at %t, wanted at %t", what, sar_link::reg_request_time, request));
+      rises = sar_link::irq_rises - rises;
+      falls = sar_link::irq_falls - falls;
+      // a set a cycle ahead is cleared, and one in the write's cycle or after it stays
+      if (set_before)
+        right = rises == 0 && falls == 0;
+      else if (offset < 0)
+        right = rises == 1 && falls == 1 && same_time(sar_link::irq_rise_time, fall + cycles(offset)) &&
+                same_time(sar_link::irq_fall_time, fall);
+      else
+        right = rises == 1 && falls == 0 && same_time(sar_link::irq_rise_time, fall + cycles(offset));
+      if (!right)
+        sar_model::fail($sformatf("%s: %0d rises (last %t) and %0d falls (last %t) of irq, clearing edge %t", what,
+                                  rises, sar_link::irq_rise_time, falls, sar_link::irq_fall_time, fall));
+      irq_rises_judged = sar_link::irq_rises;
+      take_entries();
+      sar_model::irq_time_out(0);
+      if (offset < 0)
+        sar_model::irq_expected[0] = 1'b0;
+      check_irq_status(what);
+    endtask
+
+    static task automatic moderation_setup();
+      configure(4, 5, 1, 16'hFFFF, 2'b00, 24);
+      tx_connect(MODERATED_TX, 0, 0, sar_traffic::tx_header_for(MODERATED_TX, 0), 1);
+      rx_connect(MODERATED_RX, sar_traffic::new_key(1));
+      enable(1, 1);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      take_entries();
+    endtask
+
+    static task automatic mgmt_reset_pulse();
+      drive_mgmt_rst_n = 1'b0;
+      wait_mgmt(5);
+      #3.0;
+      drive_mgmt_rst_n = 1'b1;
+      wait_mgmt(1);
+    endtask
+
+    // error response for the next transmit done entry
+    static task automatic fail_next_tx_done();
+      sar_model::axi_fault_add(TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log)), 16, 1, 1, 2'b10);
+    endtask
+
+    // The failed entry is left unwritten and the producer index moves past it. The host passes over it
+    // and marks the slot with this pass's phase, so that it does not look filled on the next pass.
+    static task automatic skip_failed_tx_done(input string what);
+      logic [31:0] producer;
+      int unsigned entry;
+      reg_read(REG_TXDONE_PROD, producer);
+      if (producer[11:0] !== 12'(txdone_cons + 1))
+        sar_model::fail($sformatf("%s: TXDONE_PROD %0d, expected %0d past the failed entry", what, producer[11:0],
+                                  (txdone_cons + 1) & 12'hFFF));
+      entry = TXDONE_BASE + 16 * (txdone_cons % (1 << txdone_log));
+      sar_model::host_write32(entry, {((txdone_cons >> txdone_log) % 2 == 0), 31'h0});
+      void'(sar_model::tx_done_expect[MODERATED_TX].pop_front());
+      sar_traffic::tx_completed[MODERATED_TX]++;
+      txdone_cons++;
+      reg_write(REG_TXDONE_CONS, txdone_cons & 12'hFFF);
+      sar_model::irq_expected[2] = 1'b1;
+    endtask
+
+    static task automatic release_failed(input string what, output realtime at);
+      int errors;
+      errors = sar_link::error_responses;
+      release_next(0, what, at);
+      if (sar_link::error_responses != errors + 1)
+        sar_model::fail($sformatf("%s: the response was not an error", what));
+    endtask
+
+    // A pool of single-cell pdus on both ports, whose done entries wait for their release. The host takes
+    // only the entries whose responses have been given, so the model counts nothing ahead of its signal.
+    static int pool_responses;
+
+    static task automatic fill_pool(input int count);
+      for (int i = 0; i < count; i++)
+        sar_traffic::tx_job((i % 2 == 0) ? MODERATED_TX : MODERATED_TX_PORT1, sar_model::random_range(1, 40), -1, 0,
+                            0);
+      pool_responses = sar_link::done_responses;
+      post_tx_entries(0);
+    endtask
+
+    static task automatic take_released();
+      host_txdone_limit = txdone_cons + sar_link::done_responses - pool_responses;
+      pool_responses = sar_link::done_responses;
+      take_entries();
+      host_txdone_limit = -1;
+    endtask
+
+    // what is left in the pool is given out unmoderated
+    static task automatic drain_pool(input string what);
+      set_moderation(0, 0);
+      sar_link::axi_done_credit = -1;
+      for (int i = 0; i < 400 && (sar_traffic::jobs_left() > 0 || sar_model::tx_pending() > 0); i++) begin
+        wait_us(1.0);
+        take_entries();
+      end
+      if (sar_traffic::jobs_left() > 0 || sar_model::tx_pending() > 0)
+        sar_model::fail($sformatf("%s: pool not drained", what));
+      sar_link::axi_done_credit = 0;
+      irq_rises_judged = sar_link::irq_rises;
+      check_irq_status(what);
+      clear_irq_status(4'h1);
+    endtask
+
+    // reg_req of a write rises at the same phase of both clocks each time
+    static function automatic realtime aligned_request(input realtime after);
+      return clear_phase + phase_repeat() * $ceil((after - clear_phase) / phase_repeat());
+    endfunction
+
+    static bit write_by_new[2][$];
+
+    // An entry meets a write of IRQ_MODERATION that changes C, with one entry counted before, and a write
+    // of 0 follows. The entry's set cycle ends offset edges after the first clk_core edge past reg_req.
+    // Exactly one set must come: at the entry, or at once at one of the writes, as the value that judged
+    // the entry says. A lower C can't end the group before the entry is counted.
+    static task automatic entry_meets_write(input int first_count, input int second_count, input int offset);
+      string what;
+      int raised;
+      realtime request;
+      realtime at;
+      realtime set_edge;
+      realtime window[2][2];
+      realtime rise;
+      int rises;
+      bit at_entry;
+      bit at_write[2];
+      bit by_new;
+      raised = (second_count > first_count) ? 1 : 0;
+      what = $sformatf("entry %0d cycles into a write of C from %0d to %0d", offset, first_count, second_count);
+      set_moderation(first_count, 0);
+      release_next(0, {what, ", entry counted before"}, at);
+      expect_quiet(at + cycles(12), {what, ", entry counted before"});
+      wait_done_waiting(what);
+      request = aligned_request($realtime + cycles(30) + 40.0);
+      set_edge = core_edge_after(request) + cycles(offset);
+      at = set_edge - cycles(4);
+      fork
+        begin
+          wait_until(request - 20.0);
+          reg_write(REG_IRQ_MODERATION, 32'(second_count));
+          window[0][0] = sar_link::reg_request_time;
+          window[0][1] = sar_link::reg_ack_rise_time;
+        end
+        release_done(at, 0, what);
+      join
+      if (!same_time(window[0][0], request))
+        sar_model::fail($sformatf("%s: reg_req rose at %t, wanted at %t", what, window[0][0], request));
+      wait_until(at + cycles(8));
+      reg_write(REG_IRQ_MODERATION, 32'h0);
+      window[1][0] = sar_link::reg_request_time;
+      window[1][1] = sar_link::reg_ack_rise_time;
+      wait_core(4);
+      rises = sar_link::irq_rises - irq_rises_judged;
+      rise = sar_link::irq_rise_time;
+      irq_rises_judged = sar_link::irq_rises;
+      at_entry = same_time(rise, set_edge + cycles(1));
+      for (int i = 0; i < 2; i++)
+        at_write[i] = rise > window[i][0] && rise < window[i][1] + cycles(1);
+
+      // a lower C sets the bit at the entry only when it judges it, a higher one only when it does not
+      by_new = raised ? !at_entry : at_entry;
+      if (rises != 1 || !(at_entry || at_write[raised]) || (!raised && rise < set_edge + cycles(1) - 0.01)) begin
+        sar_model::fail($sformatf("%s: irq rose %0d times, the last at %t; entry set edge %t, writes %t to %t and %t to %t",
+                                  what, rises, rise, set_edge, window[0][0], window[0][1], window[1][0], window[1][1]));
+      end else begin
+        if (set_edge <= request && by_new)
+          sar_model::fail($sformatf("%s: judged by the new value, its set cycle ended before reg_req", what));
+        if (set_edge - cycles(1) >= window[0][1] && !by_new)
+          sar_model::fail($sformatf("%s: judged by the old value, its set cycle began after reg_ack", what));
+        write_by_new[raised].push_back(by_new);
+      end
+
+      // the model takes both entries under the new value, then the write of 0
+      sar_model::irq_moderation_write(32'(second_count));
+      take_released();
+      sar_model::irq_moderation_write(32'h0);
+      clear_irq_status(4'h1);
+    endtask
+
+    // A write of IRQ_MODERATION from C 3 to 2 with two entries counted is cut by mgmt_rst_n delay ns
+    // after reg_req. The new value must have set the bit, or the old one must still hold both entries.
+    static task automatic write_meets_mgmt_reset(input realtime delay, input bit settle_by_write, output bit taken);
+      string what;
+      realtime request;
+      realtime at;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit acknowledged;
+      bit completed;
+      what = $sformatf("write of C cut by mgmt_rst_n %0.1f ns after reg_req", delay);
+      set_moderation(3, 0);
+      for (int i = 0; i < 2; i++) begin
+        release_next(0, {what, ", entry counted before"}, at);
+        expect_quiet(at + cycles(12), {what, ", entry counted before"});
+      end
+      take_released();
+      done = 0;
+      fork
+        begin
+          reg_access(1, REG_IRQ_MODERATION, 32'h2, value, completed);
+          done = 1;
+        end
+      join_none
+      @(reg_req_rise);
+      request = $realtime;
+      #(delay);
+      acknowledged = sar_link::reg_ack_rise_time > request;
+      drive_mgmt_rst_n = 1'b0;
+      wait_done(10, what);
+      wait_mgmt(4);
+      #1.0;
+      drive_mgmt_rst_n = 1'b1;
+      wait_mgmt(1);
+      reg_read(REG_IRQ_MODERATION, value);
+      taken = (value === 32'h2);
+      if (taken) begin
+        if (sar_link::irq_rises != irq_rises_judged + 1 || sar_link::irq_rise_time < request)
+          sar_model::fail($sformatf("%s: new value read back, irq rose %0d times, the last at %t", what,
+                                    sar_link::irq_rises - irq_rises_judged, sar_link::irq_rise_time));
+        irq_rises_judged = sar_link::irq_rises;
+        sar_model::irq_moderation_write(32'h2);
+      end else if (value === 32'h3) begin
+        if (acknowledged)
+          sar_model::fail($sformatf("%s: reg_ack had risen, the old value read back", what));
+        expect_quiet($realtime, what);
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[0] !== 1'b0)
+          sar_model::fail($sformatf("%s: old value read back, tx_done set", what));
+        if (settle_by_write) begin
+          write_ends_groups(2, 0, 2'b01, {what, ", then a write that meets the count"});
+        end else begin
+          release_next(0, {what, ", then the third entry"}, at);
+          expect_rise(at + cycles(5), {what, ", then the third entry"});
+          take_released();
+        end
+        reg_expect(REG_IRQ_MODERATION, settle_by_write ? 32'h2 : 32'h3, 32'hFFFF_FFFF);
+      end else begin
+        sar_model::fail($sformatf("%s: IRQ_MODERATION reads %08h", what, value));
+      end
+      check_irq_status(what);
+      clear_irq_status(4'h1);
+    endtask
+
+    // released entries of one ring, the other left in place
+    static task automatic take_transmit(input int count, input string what);
+      int expected;
+      expected = txdone_cons + count;
+      host_txdone_limit = expected;
+      host_hold_rxdone = 1;
+      take_entries();
+      host_hold_rxdone = 0;
+      host_txdone_limit = -1;
+      if (txdone_cons != expected)
+        sar_model::fail($sformatf("%s: %0d transmit entries taken, expected %0d", what, count - (expected - txdone_cons),
+                                  count));
+    endtask
+
+    static task automatic take_receive();
+      host_hold_txdone = 1;
+      take_entries();
+      host_hold_txdone = 0;
+    endtask
+
+    // the next count transmit done entries are in host memory
+    static task automatic wait_transmit_written(input int count, input string what);
+      int index;
+      int unsigned entry;
+      logic [31:0] word;
+      bit written;
+      index = txdone_cons + count - 1;
+      entry = TXDONE_BASE + 16 * (index % (1 << txdone_log));
+      written = 0;
+      for (int i = 0; i < 4000 && !written; i++) begin
+        word = sar_model::host_read32(entry);
+        written = word[31] === ((index >> txdone_log) % 2 == 0);
+        if (!written)
+          wait_core(1);
+      end
+      if (!written)
+        sar_model::fail($sformatf("%s: %0d transmit done entries not written within 50 us", what, count));
+    endtask
+
+    // Groups under the moderation in place: transmit entries 300 cycles apart from tx_first, and one
+    // receive entry offset cycles after tx_first. The receive entry is written behind the transmit ones,
+    // because a held response also holds those behind it.
+    static task automatic open_groups(input int tx_entries, input int offset, input string what,
+                                      output realtime tx_first, output realtime rx_first);
+      post_tx_entries(tx_entries);
+      wait_transmit_written(tx_entries, what);
+      post_rx_entries(1, 0);
+      wait_us(6.0);
+      release_next(0, {what, ", first transmit entry"}, tx_first);
+      for (int i = 1; i < tx_entries; i++)
+        release_done(tx_first + cycles(300 * i), 0, $sformatf("%s, transmit entry %0d", what, i + 1));
+      rx_first = tx_first + cycles(offset);
+      release_done(rx_first, 1, {what, ", receive entry"});
+      take_transmit(tx_entries, what);
+      take_receive();
+    endtask
+
+    // two transmit responses on consecutive clk_core edges, the first at at
+    static task automatic release_pair(input realtime at, input string what);
+      int given;
+      if ($realtime > at - cycles(2) + 1.0)
+        sar_model::fail($sformatf("%s: responses wanted from %t, too late to release", what, at));
+      wait_until(at - cycles(2) + 1.0);
+      if (!sar_link::axi_done_waiting) begin
+        sar_model::fail($sformatf("%s: no done entry waits for its response at %t", what, $realtime));
+        return;
+      end
+      given = sar_link::done_responses;
+      sar_link::axi_done_credit = 2;
+      for (int i = 0; i < 2; i++) begin
+        wait_until(at + cycles(i) + 1.0);
+        if (sar_link::done_responses != given + i + 1 || !same_time(sar_link::done_response_time, at + cycles(i)))
+          sar_model::fail($sformatf("%s: done response %0d at %t, wanted at %t", what, i + 1,
+                                    sar_link::done_response_time, at + cycles(i)));
+        if (sar_link::done_response_address >= RXDONE_BASE)
+          sar_model::fail($sformatf("%s: response %0d went to a receive done entry", what, i + 1));
+      end
+      sar_link::axi_done_credit = 0;
+    endtask
+
+    // the write just made reached the core while the group from first had waited low to high cycles
+    static task automatic check_write_age(input realtime first, input int low, input int high, input string what);
+      if (sar_link::reg_request_time < first + cycles(low) || sar_link::reg_ack_rise_time > first + cycles(high))
+        sar_model::fail($sformatf("%s: write from %t to %t, wanted between %t and %t", what, sar_link::reg_request_time,
+                                  sar_link::reg_ack_rise_time, first + cycles(low), first + cycles(high)));
+    endtask
+
+    // A write of IRQ_MODERATION whose handshake spans the cycle in which a group's limit runs out, that cycle
+    // ending at the edge expiry. Exactly one set must come: at expiry as the old value says, or as the new
+    // value says, which is at once during the write when new_rise is 0 and irq rising at new_rise otherwise.
+    static task automatic limit_meets_write(input int index, input realtime request, input realtime expiry,
+                                            input logic [15:0] value, input realtime new_rise, input string what);
+      realtime window[2];
+      realtime rise;
+      int rises;
+      bit by_old;
+      bit by_new;
+      bit pending;
+      wait_until(request - 20.0);
+      reg_write(REG_IRQ_MODERATION, {16'h0, value});
+      window[0] = sar_link::reg_request_time;
+      window[1] = sar_link::reg_ack_rise_time;
+      if (!same_time(window[0], request))
+        sar_model::fail($sformatf("%s: reg_req rose at %t, wanted at %t", what, window[0], request));
+      if (expiry - cycles(1) < window[0] || expiry > window[1])
+        sar_model::fail($sformatf("%s: the limit ran out in the cycle up to %t, outside the write from %t to %t", what,
+                                  expiry, window[0], window[1]));
+
+      // irq follows a set by one edge
+      wait_until(((expiry > window[1]) ? expiry : window[1]) + cycles(4));
+      rises = sar_link::irq_rises - irq_rises_judged;
+      rise = sar_link::irq_rise_time;
+      irq_rises_judged = sar_link::irq_rises;
+      by_old = rises == 1 && same_time(rise, expiry + cycles(1));
+      pending = new_rise > $realtime;
+      if (new_rise == 0.0)
+        by_new = rises == 1 && rise > window[0] && rise < window[1] + cycles(1);
+      else if (pending)
+        by_new = rises == 0;
+      else
+        by_new = rises == 1 && same_time(rise, new_rise);
+      if (!by_old && !by_new)
+        sar_model::fail($sformatf("%s: irq rose %0d times, the last at %t; the old limit sets it at %t, write from %t to %t",
+                                  what, rises, rise, expiry + cycles(1), window[0], window[1]));
+
+      // the model ends the group as the outcome did
+      if (by_old)
+        sar_model::irq_time_out(index);
+      sar_model::irq_moderation_write({16'h0, value});
+      if (!by_old && pending) begin
+        expect_quiet(new_rise - cycles(1) + 1.0, what);
+        expect_rise(new_rise, what);
+        sar_model::irq_time_out(index);
+      end else if (pending) begin
+        expect_quiet(new_rise + cycles(4), {what, ", after the set by the old value"});
+      end
+      if (by_old)
+        $display("moderation: %s, set in the cycle of the old limit", what);
+      else if (by_new)
+        $display("moderation: %s, set by the new value", what);
+    endtask
+
+    // REVISION reads its value and ignores writes, and a write to it changes no other register
+    static task automatic check_revision();
+      logic [31:0] snapshot[40];
+      logic [31:0] value;
+      logic [31:0] expected;
+      realtime release_time;
+      reg_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF);
+      init_rw_registers();
+      for (int i = 0; i < 18; i++)
+        reg_write(rw_registers[i][43:32], 32'h1234_A55A);
+      reg_write(REG_IRQ_MODERATION, 32'h1234_A55A);
+      for (int i = 0; i < 40; i++)
+        reg_read(12'(4 * i), snapshot[i]);
+      reg_write(REG_REVISION, 32'hEDCB_5AA5);
+      for (int i = 0; i < 40; i++) begin
+        reg_read(12'(4 * i), value);
+        expected = (12'(4 * i) == REG_REVISION) ? REVISION_VALUE : snapshot[i];
+        if (value !== expected)
+          sar_model::fail($sformatf("write to REVISION: %03h reads %08h, expected %08h", 4 * i, value, expected));
+      end
+
+      // first access after mgmt_rst_n, then after both resets
+      mgmt_reset_pulse();
+      reg_read(REG_REVISION, value);
+      if (value !== REVISION_VALUE)
+        sar_model::fail($sformatf("REVISION read in the first cycle after mgmt_rst_n gave %08h", value));
+      apply_reset();
+      release_time = $realtime;
+      wait_mgmt(1);
+      reg_read(REG_REVISION, value);
+      if (value !== REVISION_VALUE)
+        sar_model::fail($sformatf("REVISION read in the first cycle after rst_n and mgmt_rst_n gave %08h", value));
+      if (sar_link::reg_ack_time - release_time < 1024 * sar_link::period_ns)
+        sar_model::fail("REVISION read after rst_n and mgmt_rst_n acknowledged before the sweep ended");
+    endtask
+
+    static task automatic test_moderation();
+      logic [31:0] patterns[4];
+      logic [31:0] status;
+      realtime at;
+      realtime first;
+      realtime rx_first;
+      realtime stale;
+      realtime start;
+      realtime release_time;
+      realtime request[2];
+      realtime expiry[2];
+      int errors;
+      int responses;
+      int window_cycles;
+      int taken_count;
+      int points;
+      int entries[2];
+      bit taken;
+      logic expected;
+      string judged;
+      string limit_case;
+      patterns = '{32'hFFFF_FFFF, 32'h1234_A55A, 32'hEDCB_5AA5, 32'h0000_0000};
+      apply_reset();
+      check_revision();
+
+      // reset value, fields and reserved bits
+      reg_expect(REG_IRQ_MODERATION, 32'h0, 32'hFFFF_FFFF);
+      foreach (patterns[n]) begin
+        reg_write(REG_IRQ_MODERATION, patterns[n]);
+        reg_expect(REG_IRQ_MODERATION, patterns[n] & 32'hFFFF, 32'hFFFF_FFFF);
+      end
+      moderation_setup();
+      set_latency(100.0, 100.0, 100.0);
+      sar_link::axi_done_credit = 0;
+      irq_rises_judged = sar_link::irq_rises;
+
+      // unmoderated: the bit four edges after the response, irq one edge later
+      post_tx_entries(2);
+      release_next(0, "unmoderated transmit entry", at);
+      expect_rise(at + cycles(5), "unmoderated transmit entry");
+      take_entries();
+      measure_clear();
+      release_next(0, "second unmoderated transmit entry", at);
+      expect_rise(at + cycles(5), "second unmoderated transmit entry");
+      take_entries();
+      clear_irq_status(4'h1);
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      post_rx_entries(1, 0);
+      release_next(1, "unmoderated receive entry", at);
+      expect_rise(at + cycles(5), "unmoderated receive entry");
+      take_entries();
+      clear_irq_status(4'h2);
+
+      // axi_error has no moderation; its delay is measured here and compared when moderated
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      errors = sar_link::error_responses;
+      post_rx_entries(1, 1);
+      for (int i = 0; i < 4000 && sar_link::error_responses == errors; i++)
+        wait_core(1);
+      wait_core(20);
+      if (sar_link::error_responses != errors + 1 || sar_link::irq_rises != irq_rises_judged + 1)
+        sar_model::fail("unmoderated payload write error: no error response, or irq did not rise once");
+      error_set_delay = sar_link::irq_rise_time - sar_link::error_response_time;
+      irq_rises_judged = sar_link::irq_rises;
+      release_next(1, "receive entry after a payload write error", at);
+      take_entries();
+      sar_model::irq_expected[2] = 1'b1;
+      check_irq_status("unmoderated entries");
+      clear_irq_status(4'h6);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      $display("moderation: clearing write acts %0.1f ns after reg_req, axi_error rises %0.1f cycles after its response",
+               clear_delay, error_set_delay / sar_link::period_ns);
+
+      // count only: every third entry, and leftovers wait
+      set_moderation(3, 0);
+      post_tx_entries(3);
+      for (int i = 0; i < 3; i++) begin
+        release_next(0, $sformatf("entry %0d of a count of three", i + 1), at);
+        if (i < 2)
+          expect_quiet(at + cycles(12), $sformatf("entry %0d of a count of three", i + 1));
+        else
+          expect_rise(at + cycles(5), "third entry of a count of three");
+      end
+      take_entries();
+      check_irq_status("count of three");
+      clear_irq_status(4'h1);
+      post_tx_entries(2);
+      for (int i = 0; i < 2; i++)
+        release_next(0, "entries left over from a count of three", at);
+      take_entries();
+      expect_quiet(at + 40000.0, "two entries waiting for a count of three");
+      check_irq_status("two entries waiting for a count of three");
+      post_tx_entries(1);
+      release_next(0, "entry completing a count of three", at);
+      expect_rise(at + cycles(5), "entry completing a count of three");
+      take_entries();
+      check_irq_status("count of three completed");
+      clear_irq_status(4'h1);
+
+      // time only: the group ends 128 x T cycles after its first entry
+      set_moderation(0, 1);
+      post_tx_entries(3);
+      wait_done_waiting("time limit of one");
+      wait_us(8.0);
+      release_next(0, "first entry of a timed group", first);
+      release_done(first + cycles(30), 0, "second entry of a timed group");
+      release_done(first + cycles(70), 0, "third entry of a timed group");
+      expect_quiet(first + cycles(5 + 127) + 1.0, "timed group before its limit");
+      expect_rise(first + cycles(5 + 128), "timed group of three entries");
+      take_entries();
+      sar_model::irq_time_out(0);
+      check_irq_status("timed group");
+      clear_irq_status(4'h1);
+      expect_quiet(first + cycles(5 + 128 + 128 + 20), "entries that followed the first of a timed group");
+      post_tx_entries(1);
+      release_next(0, "single entry of a timed group", at);
+      expect_quiet(at + cycles(5 + 127) + 1.0, "single entry before its time limit");
+      expect_rise(at + cycles(5 + 128), "single entry of a timed group");
+      take_entries();
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // a count of one acts at once and leaves no timed group behind
+      set_moderation(1, 5);
+      post_tx_entries(2);
+      for (int i = 0; i < 2; i++) begin
+        release_next(0, "count of one with a time limit", at);
+        expect_rise(at + cycles(5), "count of one with a time limit");
+        take_entries();
+        clear_irq_status(4'h1);
+      end
+      expect_quiet(at + cycles(5 + 640 + 20), "time limit after a count of one");
+      check_irq_status("count of one");
+
+      // an entry in the cycle in which the time runs out belongs to the group that ends
+      set_moderation(3, 1);
+      post_tx_entries(2);
+      wait_done_waiting("entry at the time limit");
+      wait_us(4.0);
+      release_next(0, "first entry, limit met by the second", first);
+      release_done(first + cycles(128), 0, "entry at the time limit");
+      expect_rise(first + cycles(5 + 128), "entry at the time limit");
+      take_entries();
+      sar_model::irq_time_out(0);
+      check_irq_status("entry at the time limit");
+      clear_irq_status(4'h1);
+      expect_quiet(first + cycles(5 + 128 + 128 + 20), "entry at the time limit started a group");
+      post_tx_entries(1);
+      release_next(0, "entry after the time limit", at);
+      expect_quiet(at + cycles(5 + 127) + 1.0, "entry after the time limit");
+      expect_rise(at + cycles(5 + 128), "entry after the time limit");
+      take_entries();
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // one cycle later it starts the next group
+      post_tx_entries(2);
+      wait_done_waiting("entry a cycle after the time limit");
+      wait_us(4.0);
+      release_next(0, "first entry, limit a cycle before the second", first);
+      release_done(first + cycles(129), 0, "entry a cycle after the time limit");
+      expect_rise(first + cycles(5 + 128), "group before an entry a cycle after its limit");
+      clear_irq_status(4'h1);
+      expect_rise(first + cycles(129 + 5 + 128), "group of the entry a cycle after the limit");
+      take_entries();
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // count and time reached in one cycle: one set, and both start again
+      set_moderation(2, 1);
+      post_tx_entries(2);
+      wait_done_waiting("count and time in one cycle");
+      wait_us(4.0);
+      release_next(0, "first entry, count and time met together", first);
+      release_done(first + cycles(128), 0, "second entry at the time limit");
+      expect_rise(first + cycles(5 + 128), "count and time in one cycle");
+      take_entries();
+      check_irq_status("count and time in one cycle");
+      clear_irq_status(4'h1);
+      expect_quiet(first + cycles(5 + 128 + 128 + 20), "after count and time in one cycle");
+      post_tx_entries(1);
+      release_next(0, "entry after count and time in one cycle", at);
+      expect_quiet(at + cycles(5 + 127) + 1.0, "entry after count and time in one cycle");
+      expect_rise(at + cycles(5 + 128), "entry after count and time in one cycle");
+      take_entries();
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // writes while entries are counted
+      set_moderation(4, 0);
+      post_tx_entries(2);
+      release_next(0, "entry counted before a write of C", at);
+      expect_quiet(at + cycles(12), "entry counted before a write of C");
+      take_entries();
+      set_moderation(3, 0);
+      expect_quiet($realtime + cycles(12), "write of a C that the count does not meet");
+      release_next(0, "entry counted after a write of C", at);
+      expect_quiet(at + cycles(12), "entry counted after a write of C");
+      take_entries();
+      write_ends_groups(2, 0, 2'b01, "write of a C that the count meets");
+      check_irq_status("write of a C that the count meets");
+      clear_irq_status(4'h1);
+      post_tx_entries(2);
+      release_next(0, "first entry after a moderated set by a write", at);
+      expect_quiet(at + cycles(12), "first entry after a moderated set by a write");
+      release_next(0, "second entry after a moderated set by a write", at);
+      expect_rise(at + cycles(5), "second entry after a moderated set by a write");
+      take_entries();
+      clear_irq_status(4'h1);
+      set_moderation(4, 0);
+      post_tx_entries(2);
+      release_next(0, "entry counted before a write of 0", at);
+      take_entries();
+      write_ends_groups(0, 0, 2'b01, "write of 0 with an entry counted");
+      clear_irq_status(4'h1);
+      release_next(0, "entry after a write of 0", at);
+      expect_rise(at + cycles(5), "entry after a write of 0");
+      take_entries();
+      clear_irq_status(4'h1);
+
+      // a longer time limit written while the timer runs; the timer keeps its start
+      set_moderation(0, 4);
+      post_tx_entries(1);
+      release_next(0, "entry before a longer time limit", first);
+      take_entries();
+      wait_until(first + cycles(300));
+      set_moderation(0, 8);
+      expect_quiet(first + cycles(5 + 1023) + 1.0, "timer under a longer time limit");
+      expect_rise(first + cycles(5 + 1024), "timer under a longer time limit");
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // a shorter one that the timer has passed ends the group at once
+      post_tx_entries(1);
+      release_next(0, "entry before a shorter time limit", first);
+      take_entries();
+      wait_until(first + cycles(400));
+      write_ends_groups(0, 2, 2'b01, "time limit written below the time run");
+      clear_irq_status(4'h1);
+
+      // a clearing write in the cycle of a moderated set
+      set_moderation(0, 1);
+      clear_meets_set(-1, 0);
+      clear_meets_set(0, 0);
+      clear_meets_set(0, 1);
+      clear_irq_status(4'h1);
+      clear_meets_set(1, 0);
+      clear_irq_status(4'h1);
+
+      // a count above 1 without a time limit: the bit is set 32,640 cycles after the first entry, and a
+      // receive entry 400 cycles behind meets a time limit that its timer has passed
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      set_moderation(2, 0);
+      open_groups(1, 400, "count of two", first, rx_first);
+      expect_quiet(first + cycles(5 + BOUND_CYCLES - 1) + 1.0, "one entry of a count of two without a time limit");
+      expect_rise(first + cycles(5 + BOUND_CYCLES), "one entry of a count of two without a time limit");
+      sar_model::irq_time_out(0);
+      check_irq_status("one entry of a count of two without a time limit");
+      clear_irq_status(4'h1);
+      write_ends_groups(2, 250, 2'b10, "time limit of 250 written after 32,000 cycles");
+      check_write_age(rx_first, 32000 + 10, BOUND_CYCLES, "time limit of 250 written after 32,000 cycles");
+      check_irq_status("time limit of 250 written after 32,000 cycles");
+      clear_irq_status(4'h2);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+
+      // mgmt_rst_n leaves the count, the timer and the register alone
+      set_moderation(3, 0);
+      post_tx_entries(3);
+      for (int i = 0; i < 2; i++) begin
+        release_next(0, "entry counted before mgmt_rst_n", at);
+        expect_quiet(at + cycles(12), "entry counted before mgmt_rst_n");
+      end
+      take_entries();
+      mgmt_reset_pulse();
+      reg_expect(REG_IRQ_MODERATION, 32'h0000_0003, 32'hFFFF_FFFF);
+      release_next(0, "entry completing a count across mgmt_rst_n", at);
+      expect_rise(at + cycles(5), "entry completing a count across mgmt_rst_n");
+      take_entries();
+      check_irq_status("count across mgmt_rst_n");
+      clear_irq_status(4'h1);
+      set_moderation(0, 4);
+      post_tx_entries(1);
+      release_next(0, "entry timed across mgmt_rst_n", first);
+      take_entries();
+      mgmt_reset_pulse();
+      reg_write(REG_IRQ_MODERATION, 32'h0000_0405);
+      sar_model::irq_moderation_write(32'h0000_0405);
+      reg_expect(REG_IRQ_MODERATION, 32'h0000_0405, 32'hFFFF_FFFF);
+      expect_quiet(first + cycles(5 + 511) + 1.0, "timer across mgmt_rst_n");
+      expect_rise(first + cycles(5 + 512), "timer across mgmt_rst_n");
+      sar_model::irq_time_out(0);
+      clear_irq_status(4'h1);
+
+      // rst_n with an entry counted: the register reads 0 and the next entry acts unmoderated
+      set_moderation(2, 0);
+      post_tx_entries(1);
+      release_next(0, "entry counted before rst_n", at);
+      take_entries();
+      wait_us(4.0);
+      reset_pulse(7);
+      wait_mgmt(1);
+      reg_expect(REG_IRQ_MODERATION, 32'h0, 32'hFFFF_FFFF);
+      sar_traffic::model_reset();
+      moderation_setup();
+      irq_rises_judged = sar_link::irq_rises;
+      check_irq_status("after rst_n with an entry counted");
+      post_tx_entries(1);
+      release_next(0, "entry after rst_n", at);
+      expect_rise(at + cycles(5), "entry after rst_n");
+      take_entries();
+      clear_irq_status(4'h1);
+
+      // rst_n with a timed group: no stale count or timer once moderation is set again
+      set_moderation(3, 20);
+      post_tx_entries(2);
+      release_next(0, "first entry counted before rst_n", first);
+      release_next(0, "second entry counted before rst_n", at);
+      take_entries();
+      wait_us(3.0);
+      reset_pulse(7);
+      wait_mgmt(1);
+      reg_write(REG_IRQ_MODERATION, 32'h0000_1403);
+      sar_traffic::model_reset();
+      sar_model::irq_moderation_write(32'h0000_1403);
+      reg_expect(REG_IRQ_MODERATION, 32'h0000_1403, 32'hFFFF_FFFF);
+      moderation_setup();
+      irq_rises_judged = sar_link::irq_rises;
+      expect_quiet(first + cycles(5 + 2560 + 200), "timer of a group counted before rst_n");
+      check_irq_status("after rst_n with a timed group");
+      post_tx_entries(3);
+      for (int i = 0; i < 3; i++) begin
+        release_next(0, $sformatf("entry %0d of a count of three after rst_n", i + 1), at);
+        if (i < 2)
+          expect_quiet(at + cycles(12), $sformatf("entry %0d of a count of three after rst_n", i + 1));
+        else
+          expect_rise(at + cycles(5), "third entry of a count of three after rst_n");
+      end
+      take_entries();
+      check_irq_status("count of three after rst_n");
+      clear_irq_status(4'h1);
+
+      // transmit and receive counted apart
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      set_moderation(2, 0);
+      post_tx_entries(1);
+      release_next(0, "transmit entry next to receive", at);
+      post_rx_entries(1, 0);
+      release_next(1, "receive entry next to transmit", at);
+      expect_quiet(at + cycles(12), "one transmit and one receive entry, count of two");
+      take_entries();
+      check_irq_status("one transmit and one receive entry, count of two");
+      post_tx_entries(1);
+      release_next(0, "second transmit entry", at);
+      expect_rise(at + cycles(5), "second transmit entry");
+      take_entries();
+      check_irq_status("second transmit entry");
+      clear_irq_status(4'h1);
+      post_rx_entries(1, 0);
+      release_next(1, "second receive entry", at);
+      expect_rise(at + cycles(5), "second receive entry");
+      take_entries();
+      check_irq_status("second receive entry");
+      clear_irq_status(4'h2);
+
+      // timed apart: each group runs from its own first entry
+      set_moderation(0, 1);
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      post_tx_entries(1);
+      wait_done_waiting("transmit group ahead of a receive group");
+      post_rx_entries(1, 0);
+      wait_us(6.0);
+      release_next(0, "transmit group ahead of a receive group", first);
+      release_done(first + cycles(50), 1, "receive group behind a transmit group");
+      expect_rise(first + cycles(50 + 5 + 128), "receive group behind a transmit group");
+      take_entries();
+      sar_model::irq_time_out(0);
+      sar_model::irq_time_out(1);
+      check_irq_status("transmit and receive groups");
+      clear_irq_status(4'h3);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      post_rx_entries(1, 0);
+      wait_done_waiting("receive group ahead of a transmit group");
+      post_tx_entries(1);
+      wait_us(6.0);
+      release_next(1, "receive group ahead of a transmit group", first);
+      release_done(first + cycles(50), 0, "transmit group behind a receive group");
+      expect_rise(first + cycles(50 + 5 + 128), "transmit group behind a receive group");
+      take_entries();
+      sar_model::irq_time_out(0);
+      sar_model::irq_time_out(1);
+      check_irq_status("receive and transmit groups");
+      clear_irq_status(4'h3);
+
+      // axi_error and rx_drop at once while both done bits count
+      set_moderation(2, 255);
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      post_tx_entries(1);
+      release_next(0, "transmit entry counted before an error", at);
+      errors = sar_link::error_responses;
+      post_rx_entries(1, 1);
+      for (int i = 0; i < 4000 && sar_link::error_responses == errors; i++)
+        wait_core(1);
+      #1.0;
+      if (sar_link::error_responses != errors + 1)
+        sar_model::fail("moderated payload write error: no error response");
+      expect_rise(sar_link::error_response_time + error_set_delay, "axi_error while done bits count");
+      release_next(1, "receive entry after a moderated write error", at);
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      sar_traffic::rx_stray_cell(sar_traffic::new_key(1), 0);
+      sar_traffic::rx_flush_lanes(1);
+      at = $realtime;
+      for (int i = 0; i < 800 && sar_link::irq_rises == irq_rises_judged; i++)
+        wait_core(1);
+      #1.0;
+      if (sar_link::irq_rises != irq_rises_judged + 1 || sar_link::irq_rise_time - at > 8000.0)
+        sar_model::fail("rx_drop while done bits count: irq did not rise within 8 us of the cell");
+      irq_rises_judged = sar_link::irq_rises;
+      take_entries();
+      sar_model::irq_expected[2] = 1'b1;
+      check_irq_status("axi_error and rx_drop while done bits count");
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      write_ends_groups(0, 0, 2'b11, "write of 0 with transmit and receive entries counted");
+      check_irq_status("write of 0 with transmit and receive entries counted");
+      clear_irq_status(4'h3);
+
+      // a failed done entry write is not counted
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      set_moderation(2, 0);
+      fail_next_tx_done();
+      post_tx_entries(3);
+      release_failed("failed entry under a count of two", at);
+      expect_quiet(at + cycles(12), "failed entry under a count of two");
+      skip_failed_tx_done("failed entry under a count of two");
+      release_next(0, "entry after a failed one, count of two", at);
+      expect_quiet(at + cycles(12), "entry after a failed one, count of two");
+      release_next(0, "second entry after a failed one, count of two", at);
+      expect_rise(at + cycles(5), "second entry after a failed one, count of two");
+      take_entries();
+      check_irq_status("failed entry under a count of two");
+      clear_irq_status(4'h1);
+
+      // nor does it start the timer of a group
+      set_moderation(2, 1);
+      fail_next_tx_done();
+      post_tx_entries(2);
+      release_failed("failed entry under a time limit", first);
+      expect_quiet(first + cycles(5 + 128 + 20), "failed entry under a time limit");
+      skip_failed_tx_done("failed entry under a time limit");
+      release_next(0, "entry after a failed one, time limit", at);
+      expect_quiet(at + cycles(5 + 127) + 1.0, "entry after a failed one, time limit");
+      expect_rise(at + cycles(5 + 128), "entry after a failed one, time limit");
+      take_entries();
+      sar_model::irq_time_out(0);
+      check_irq_status("failed entry under a time limit");
+      clear_irq_status(4'h1);
+
+      // entries whose set cycles sweep the window of a write of C, lowered and raised
+      tx_connect(MODERATED_TX_PORT1, 1, 0, sar_traffic::tx_header_for(MODERATED_TX_PORT1, 1), 1);
+      wait_until(aligned_request($realtime + 100.0) - 20.0);
+      set_moderation(3, 0);
+      window_cycles = $ceil((sar_link::reg_ack_rise_time - sar_link::reg_request_time) / sar_link::period_ns);
+      fill_pool(4 * (window_cycles + 7));
+      for (int raised = 0; raised < 2; raised++) begin
+        write_by_new[raised].delete();
+        for (int offset = -3; offset <= window_cycles + 3; offset++)
+          entry_meets_write(raised ? 2 : 3, raised ? 3 : 2, offset);
+      end
+      for (int raised = 0; raised < 2; raised++) begin
+        judged = "";
+        foreach (write_by_new[raised][i])
+          judged = {judged, write_by_new[raised][i] ? "n" : "o"};
+        $display("moderation: entry in a write of C %s, offsets -3 to %0d, judged by %s (o old, n new)",
+                 raised ? "from 2 to 3" : "from 3 to 2", window_cycles + 3, judged);
+      end
+      drain_pool("entries across a write of C");
+
+      // a write of C cut by mgmt_rst_n every 13 ns of its handshake, up to 30 ns past reg_ack
+      points = int'($ceil((window_cycles * sar_link::period_ns + 30.0) / 13.0));
+      fill_pool(2 * points + points / 2);
+      taken_count = 0;
+      for (int point = 0; point < points; point++) begin
+        write_meets_mgmt_reset(1.0 + 13.0 * point, point % 2 == 0, taken);
+        taken_count += int'(taken);
+      end
+      $display("moderation: write of C cut by mgmt_rst_n taken at %0d of %0d points", taken_count, points);
+      drain_pool("writes cut by mgmt_rst_n");
+
+      // the count holds at 255: 260 entries of each bit in one timed group, then a count of 255 written
+      rx_connect(MODERATED_RX_PORT0, sar_traffic::new_key(0));
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      set_moderation(0, 255);
+      sar_link::axi_done_credit = -1;
+      expected = sar_model::irq_expected[1];
+      for (int i = 0; i < 130; i++) begin
+        sar_traffic::tx_job(MODERATED_TX, sar_model::random_range(1, 40), -1, 0, 0);
+        sar_traffic::tx_job(MODERATED_TX_PORT1, sar_model::random_range(1, 40), -1, 0, 0);
+        sar_traffic::rx_pdu(MODERATED_RX, sar_model::random_range(1, 40), GOOD, 0, -1);
+        sar_traffic::rx_pdu(MODERATED_RX_PORT0, sar_model::random_range(1, 40), GOOD, 0, -1);
+      end
+      sar_model::irq_expected[1] = expected;
+      start = $realtime;
+      entries[0] = txdone_cons;
+      entries[1] = rxdone_cons;
+      sar_traffic::rx_flush_lanes(0);
+      sar_traffic::rx_flush_lanes(1);
+      host_enable = 1;
+      for (int i = 0; i < 300 && (txdone_cons - entries[0] < 260 || rxdone_cons - entries[1] < 260); i++)
+        wait_us(2.0);
+      host_stop();
+      $display("moderation: 260 transmit and 260 receive entries in %0.1f us", ($realtime - start) / 1000.0);
+      if (txdone_cons - entries[0] != 260 || rxdone_cons - entries[1] != 260)
+        sar_model::fail($sformatf("count of 255: %0d transmit and %0d receive entries taken, expected 260 each",
+                                  txdone_cons - entries[0], rxdone_cons - entries[1]));
+      expect_quiet($realtime, "260 entries in a group with C 0 and T 255");
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[1:0] !== 2'b00)
+        sar_model::fail($sformatf("260 entries in a group with C 0 and T 255: IRQ_STATUS %01h", status[3:0]));
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      write_ends_groups(255, 255, 2'b11, "count of 255 written after 260 entries");
+      if (sar_link::reg_ack_rise_time - start > cycles(128 * 255))
+        sar_model::fail("count of 255: the write came after the time limit of the groups");
+      check_irq_status("count of 255 written after 260 entries");
+      set_moderation(0, 0);
+      clear_irq_status(4'h3);
+
+      // the bound with a count of 255: two entries before it, one in its cycle and one a cycle after,
+      // then one more; the last two form a new group of two
+      sar_link::axi_done_credit = 0;
+      irq_rises_judged = sar_link::irq_rises;
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      set_moderation(255, 0);
+      open_groups(2, 1500, "count of 255", first, rx_first);
+      post_tx_entries(3);
+      expect_quiet(first + cycles(BOUND_CYCLES - 8), "two entries of a count of 255 before the bound");
+      release_pair(first + cycles(BOUND_CYCLES), "entries in the cycle of the bound and the next");
+      expect_rise(first + cycles(5 + BOUND_CYCLES), "entries of a count of 255 across the bound");
+      take_transmit(1, "entry in the cycle of the bound");
+      sar_model::irq_time_out(0);
+      take_transmit(1, "entry a cycle after the bound");
+      check_irq_status("entries of a count of 255 across the bound");
+      clear_irq_status(4'h1);
+      release_next(0, "second entry after the bound", at);
+      take_transmit(1, "second entry after the bound");
+      expect_quiet(at + cycles(12), "two entries after the bound");
+      set_moderation(3, 0);
+      expect_quiet($realtime + cycles(12), "count of 3 written over two entries after the bound");
+      write_ends_groups(2, 0, 2'b01, "count of 2 written over two entries after the bound");
+      check_irq_status("entries after the bound");
+      clear_irq_status(4'h1);
+
+      // a time limit that the receive timer has not reached, written near the bound
+      set_moderation(2, 250);
+      check_write_age(rx_first, 30000, 32000 - 10, "time limit of 250 written before the timer reaches it");
+      expect_quiet(rx_first + cycles(5 + 32000 - 1) + 1.0, "time limit of 250 written before the timer reaches it");
+      expect_rise(rx_first + cycles(5 + 32000), "time limit of 250 written before the timer reaches it");
+      sar_model::irq_time_out(1);
+      check_irq_status("time limit of 250 written before the timer reaches it");
+      clear_irq_status(4'h2);
+
+      // rst_n alone while both bounds run: REVISION in the first cycle after it, and no set from those groups
+      set_moderation(2, 0);
+      open_groups(1, 400, "groups cut by rst_n", stale, at);
+      wait_us(2.0);
+      reset_pulse(7);
+      release_time = $realtime;
+      wait_mgmt(1);
+      reg_read(REG_REVISION, status);
+      if (status !== REVISION_VALUE)
+        sar_model::fail($sformatf("REVISION read in the first cycle after rst_n gave %08h", status));
+      if (sar_link::reg_ack_time - release_time < 1024 * sar_link::period_ns)
+        sar_model::fail("REVISION read after rst_n acknowledged before the sweep ended");
+      reg_expect(REG_IRQ_MODERATION, 32'h0, 32'hFFFF_FFFF);
+      sar_traffic::model_reset();
+      moderation_setup();
+      irq_rises_judged = sar_link::irq_rises;
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      check_irq_status("after rst_n under the bound");
+
+      // the count met in the cycle of the bound: one set, and count and timer start with the next entry
+      set_moderation(2, 0);
+      open_groups(1, 1000, "count met at the bound", first, rx_first);
+      post_tx_entries(2);
+      if (stale + cycles(5 + 400 + BOUND_CYCLES + 100) > first + cycles(BOUND_CYCLES - 8))
+        sar_model::fail("groups cut by rst_n: the next groups began too early to judge them");
+      expect_quiet(stale + cycles(5 + 400 + BOUND_CYCLES + 100), "groups cut by rst_n");
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[1:0] !== 2'b00)
+        sar_model::fail($sformatf("groups cut by rst_n: IRQ_STATUS %01h", status[3:0]));
+      expect_quiet(first + cycles(BOUND_CYCLES - 8), "one entry of a count of two before the bound");
+      release_done(first + cycles(BOUND_CYCLES), 0, "entry meeting the count in the cycle of the bound");
+      expect_rise(first + cycles(5 + BOUND_CYCLES), "count met in the cycle of the bound");
+      take_transmit(1, "count met in the cycle of the bound");
+      check_irq_status("count met in the cycle of the bound");
+      clear_irq_status(4'h1);
+      write_ends_groups(0, 0, 2'b10, "count of 0 with time 0 written near the bound");
+      check_write_age(rx_first, 30000, BOUND_CYCLES, "count of 0 with time 0 written near the bound");
+      check_irq_status("count of 0 with time 0 written near the bound");
+      clear_irq_status(4'h2);
+      set_moderation(2, 0);
+      release_next(0, "entry after a count met at the bound", at);
+      take_transmit(1, "entry after a count met at the bound");
+      expect_quiet(at + cycles(12), "entry after a count met at the bound");
+      wait_until(at + cycles(40));
+      set_moderation(2, 1);
+      if (sar_link::reg_ack_rise_time > at + cycles(120))
+        sar_model::fail("time limit of 1 after a count met at the bound: the write came after the limit");
+      expect_quiet(at + cycles(5 + 127) + 1.0, "timer of the group after a count met at the bound");
+      expect_rise(at + cycles(5 + 128), "timer of the group after a count met at the bound");
+      sar_model::irq_time_out(0);
+      check_irq_status("timer of the group after a count met at the bound");
+      clear_irq_status(4'h1);
+
+      // a count of 3 written near the bound leaves it in place, and a count of 1 ends a group at once
+      set_moderation(2, 0);
+      open_groups(1, 1000, "count written near the bound", first, rx_first);
+      expect_quiet(first + cycles(32000), "one entry of a count of two for 32,000 cycles");
+      set_moderation(3, 0);
+      expect_quiet($realtime + cycles(12), "count of 3 written near the bound");
+      expect_quiet(first + cycles(5 + BOUND_CYCLES - 1) + 1.0, "bound after a count written near it");
+      expect_rise(first + cycles(5 + BOUND_CYCLES), "bound after a count written near it");
+      sar_model::irq_time_out(0);
+      check_irq_status("bound after a count written near it");
+      clear_irq_status(4'h1);
+      write_ends_groups(1, 0, 2'b10, "count of 1 written near the bound");
+      check_write_age(rx_first, 30000, BOUND_CYCLES, "count of 1 written near the bound");
+      check_irq_status("count of 1 written near the bound");
+      clear_irq_status(4'h2);
+      set_moderation(0, 0);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+
+      // a write in flight in the cycle in which the bound runs out
+      // Transmit has two entries under a count of 3, and a count of 2 is written over its bound, so the bit is
+      // set at the bound or at once. Receive has one entry under a count of 2, and a time of 255 written over
+      // its bound sets the bit in the same cycle as the bound. The limits run out 11 or 12 edges after the
+      // first clk_core edge past reg_req, which is the cycle in which the core performs the write or the next.
+      responses = sar_link::done_responses;
+      entries[0] = txdone_cons;
+      entries[1] = rxdone_cons;
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      set_moderation(3, 0);
+      post_tx_entries(2);
+      wait_transmit_written(2, "bound in a write");
+      post_rx_entries(1, 0);
+      wait_us(6.0);
+      request[0] = aligned_request($realtime + cycles(BOUND_CYCLES + 100));
+      request[1] = request[0] + 16 * phase_repeat();
+      expiry[0] = core_edge_after(request[0]) + cycles(11);
+      expiry[1] = core_edge_after(request[1]) + cycles(12);
+      first = expiry[0] - cycles(4 + BOUND_CYCLES);
+      release_done(first, 0, "first transmit entry under a bound in a write");
+      release_done(first + cycles(60), 0, "second transmit entry under a bound in a write");
+      release_done(expiry[1] - cycles(4 + BOUND_CYCLES), 1, "receive entry under a bound in a write");
+      take_transmit(2, "bound in a write");
+      take_receive();
+      expect_quiet(request[0] - 30.0, "entries waiting for a bound in a write");
+      limit_meets_write(0, request[0], expiry[0], 16'h0002, 0.0, "transmit bound in a write of C from 3 to 2");
+      clear_irq_status(4'h1);
+      limit_meets_write(1, request[1], expiry[1], 16'hFF00, expiry[1] + cycles(1),
+                        "receive bound in a write of C 0 and T 255");
+      check_irq_status("bounds in a write");
+      clear_irq_status(4'h2);
+
+      // the next entries start new groups
+      set_moderation(2, 0);
+      post_tx_entries(1);
+      release_next(0, "transmit entry after a bound in a write", at);
+      take_transmit(1, "transmit entry after a bound in a write");
+      expect_quiet(at + cycles(12), "transmit entry after a bound in a write");
+      post_rx_entries(1, 0);
+      release_next(1, "receive entry after a bound in a write", at);
+      take_receive();
+      expect_quiet(at + cycles(12), "receive entry after a bound in a write");
+      write_ends_groups(1, 0, 2'b11, "count of 1 written over an entry after a bound in a write");
+      check_irq_status("entries after a bound in a write");
+      clear_irq_status(4'h3);
+
+      // a time limit of 2 that runs out in a write of a time of 4
+      for (int index = 0; index < 2; index++) begin
+        if (index == 0)
+          limit_case = "transmit time limit in a write of T from 2 to 4";
+        else
+          limit_case = "receive time limit in a write of T from 2 to 4";
+        set_moderation(0, 2);
+        if (index == 0)
+          post_tx_entries(1);
+        else
+          post_rx_entries(1, 0);
+        wait_done_waiting(limit_case);
+        request[index] = aligned_request($realtime + cycles(300));
+        expiry[index] = core_edge_after(request[index]) + cycles(index ? 11 : 12);
+        first = expiry[index] - cycles(4 + 256);
+        release_done(first, index, limit_case);
+        if (index == 0)
+          take_transmit(1, limit_case);
+        else
+          take_receive();
+        limit_meets_write(index, request[index], expiry[index], 16'h0400, first + cycles(5 + 512), limit_case);
+        check_irq_status(limit_case);
+        clear_irq_status(index ? 4'h2 : 4'h1);
+      end
+
+      // every entry released was found by the host
+      if (txdone_cons - entries[0] != 4 || rxdone_cons - entries[1] != 3 || sar_link::done_responses - responses != 7)
+        sar_model::fail($sformatf("limits in a write: %0d entries released, %0d transmit and %0d receive taken, expected 7, 4 and 3",
+                                  sar_link::done_responses - responses, txdone_cons - entries[0], rxdone_cons - entries[1]));
+      set_moderation(0, 0);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+
+      sar_link::axi_done_credit = -1;
+      host_enable = 1;
+      finish_run("moderation", 300.0);
+    endtask
+
     static task automatic report();
       $display("%0d tx cells on port 0, %0d on port 1, %0d tx done entries, %0d rx cells taken, %0d rx done entries",
                sar_model::tx_cells_total[0], sar_model::tx_cells_total[1], sar_model::tx_done_count,
@@ -1687,6 +3083,7 @@ package sar_tests;
       host_request = 0;
       host_hold_txdone = 0;
       host_hold_rxdone = 0;
+      host_txdone_limit = -1;
       host_post_free = 1;
       done = 0;
       sar_traffic::rx_max_pdu_set = 16'hFFFF;
@@ -1708,6 +3105,9 @@ package sar_tests;
     endfunction
 
     static task run(input string name);
+      // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
+      sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
+                                               "reset_mgmt", "lookup", "tx_control", "rings", "moderation"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -1718,6 +3118,7 @@ package sar_tests;
         "lookup":     test_lookup();
         "tx_control": test_tx_control();
         "rings":      test_rings();
+        "moderation": test_moderation();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module utopia_phy_model (
+  input  logic       clk_core,
   input  logic       utp_clk,
   input  logic       port_index,
   input  logic       rst_n,
@@ -40,6 +41,18 @@ module utopia_phy_model (
   bit rx_ready_throughout;
   bit tx_ready_throughout;
 
+  typedef struct packed {
+    logic [7:0] rx_data;
+    logic rx_soc;
+    logic rx_clav;
+    logic tx_clav;
+  } drive_t;
+
+  drive_t drive;
+  drive_t driven;
+
+  assign {rx_data, rx_soc, rx_clav, tx_clav} = driven;
+
   initial begin
     line_cycle = 0;
     rx_enable_seen = 1'b0;
@@ -54,10 +67,11 @@ module utopia_phy_model (
     tx_clav_phase = 0;
     rx_ready_throughout = 0;
     tx_ready_throughout = 0;
-    rx_data = 8'h00;
-    rx_soc = 1'b0;
-    rx_clav = 1'b0;
-    tx_clav = 1'b1;
+    drive.rx_data = 8'h00;
+    drive.rx_soc = 1'b0;
+    drive.rx_clav = 1'b0;
+    drive.tx_clav = 1'b1;
+    driven = drive;
     foreach (tx_bytes[i])
       tx_bytes[i] = 8'h00;
   end
@@ -74,8 +88,8 @@ module utopia_phy_model (
         rx_index = 0;
       end
       if (rx_active) begin
-        rx_data <= #1 sar_model::cell_byte(rx_cell, rx_index);
-        rx_soc <= #1 (rx_index == 0);
+        drive.rx_data = sar_model::cell_byte(rx_cell, rx_index);
+        drive.rx_soc = (rx_index == 0);
         if (rx_index == 0) begin
           if (sar_link::measure[port]) begin
             if (sar_link::rx_last_start[port] >= 0 && rx_ready_throughout && line_cycle - sar_link::rx_last_start[port] > sar_link::rx_gap_max[port])
@@ -91,14 +105,14 @@ module utopia_phy_model (
           sar_link::rx_cells_taken[port]++;
         end
       end else begin
-        rx_data <= #1 8'(sar_model::random32());
-        rx_soc <= #1 1'b0;
+        drive.rx_data = 8'(sar_model::random32());
+        drive.rx_soc = 1'b0;
       end
     end else begin
-      rx_data <= #1 8'(sar_model::random32());
-      rx_soc <= #1 1'b0;
+      drive.rx_data = 8'(sar_model::random32());
+      drive.rx_soc = 1'b0;
     end
-    rx_clav <= #1 rx_active || (sar_model::rx_source[port].size() > 0);
+    drive.rx_clav = rx_active || (sar_model::rx_source[port].size() > 0);
     if (!(rx_active || (sar_model::rx_source[port].size() > 0)))
       rx_ready_throughout = 0;
     rx_enable_seen = (rx_enb_n === 1'b0);
@@ -162,10 +176,10 @@ module utopia_phy_model (
       tx_clav_phase++;
       if (tx_clav_phase >= sar_link::tx_clav_pattern[port]) begin
         tx_clav_phase = 0;
-        tx_clav <= #1 !tx_clav;
+        drive.tx_clav = !drive.tx_clav;
       end
     end else begin
-      tx_clav <= #1 1'b1;
+      drive.tx_clav = 1'b1;
     end
   endtask
 
@@ -184,7 +198,11 @@ module utopia_phy_model (
   end
 
   // Both directions run on the falling edge of utp_clk, where the block's outputs are stable. That edge is
-  // also a clk_core edge, so the model's outputs change 1 ns after it.
+  // also a rising clk_core edge, and the model's outputs change at the falling clk_core edge after it, half
+  // a core cycle later and a core cycle and a half ahead of the next utp_clk rise.
+  always @(negedge clk_core)
+    driven <= drive;
+
   always @(negedge utp_clk) begin
     line_cycle++;
     sar_link::line_cycle[port_index] = line_cycle;
