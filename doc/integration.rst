@@ -240,12 +240,15 @@ port, so that transactions abandoned by the block get no response after the
 release.
 
 ``rst_n`` alone loses every cell in the ports, the receive buffer and the
-transmit FIFOs, and abandons the AXI transactions in flight. ``reg_ack`` does not
-rise until the block is ready again, and a register request pending at the
-assertion is served then, on the reset values. ``mgmt_rst_n`` alone lowers
-``reg_ack`` and returns the ``clk_mgmt`` side to idle. Registers, tables and
-traffic are untouched. A write in flight at ``mgmt_rst_n`` takes effect once or
-not at all, so the host must read the register back.
+transmit FIFOs, and abandons the AXI transactions in flight. From the fourth
+``clk_mgmt`` edge after the assertion, ``reg_ack`` does not rise until the block
+is ready again. An access that the core finished just before the assertion may
+be acknowledged at the first three edges and is then not repeated. A register
+request still pending is served once the block is ready, on the reset values.
+``mgmt_rst_n`` alone lowers ``reg_ack`` and returns the ``clk_mgmt`` side to
+idle. Registers, tables and traffic are untouched. A write in flight at
+``mgmt_rst_n`` takes effect once or not at all, so the host must read the
+register back.
 
 The dividers have no asynchronous reset. They stop low at the third ``clk_core``
 edge after ``rst_n`` falls, and at power-up they are unknown until then.

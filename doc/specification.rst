@@ -765,9 +765,10 @@ The ``clk_mgmt`` side holds the request in hold_we, hold_addr and hold_wdata one
 rises, so the core never samples them changing. The core copies them into access_we, access_addr and
 access_wdata, and returns read_data, which the ``clk_mgmt`` side loads into ``reg_rdata``. Control crosses
 through u_req_sync and u_ack_sync. u_ack_sync resets to 1, so after ``mgmt_rst_n`` a stale acknowledge is
-waited out. A further synchronizer on ``clk_mgmt``, u_core_alive_sync, is cleared at once by ``rst_n``, so an
-acknowledge still on its way from an access that ended just before ``rst_n`` never reaches ``reg_ack`` during
-the reset.
+waited out. A further synchronizer on ``clk_mgmt``, u_core_alive_sync, takes ``rst_n`` as data and is reset by
+``mgmt_rst_n``. The state of the port, ``req_level``, ``reg_ack`` and the ``reg_rdata`` load therefore see the
+core reset at the same ``clk_mgmt`` edge, and an access is either acknowledged once or left pending for the
+core to perform after ``core_ready``.
 
 Ring BASE and SIZE writes are ignored while the matching enable is set, and CMD_ARG writes while a command
 waits to be taken. An unknown command code returns status 15 at once. A CMD write while busy sets overrun, and
@@ -1164,7 +1165,7 @@ them, and every crossing between them is a single-cycle path of 12.5 ns. Functio
 The enables of the UTOPIA units (CONTROL and core_ready) load at any core edge and are taken as quasi-static.
 
 The only asynchronous crossing is the register port to ``clk_mgmt``, through ``sync_2ff`` in each direction
-with address and data held stable by the handshake.
+with address and data held stable by the handshake, and through u_core_alive_sync for ``rst_n``.
 
 A crossing register pair sees the skew between ``clk_core`` and the divided clock at its two ends, within
 0.6 ns. A core-to-memory path then has 12.5 - 0.6 - 0.75 = 11.15 ns for logic and wire at ss, and at ff the
@@ -1285,6 +1286,11 @@ When ``rst_n`` falls, every control register of the three synchronous domains is
 ``clk_core`` edge after that the dividers stop low, so ``clk_mem``, ``clk_line`` and ``utp_clk`` stay low while
 ``rst_n`` is low. Cells in the ports, the receive buffer and the transmit FIFOs are lost, and AXI transactions
 in flight are abandoned together with the host bridge's port, which ``rst_n`` also resets.
+
+The register port sees ``rst_n`` through a two-flop synchronizer on ``clk_mgmt``. An access that the core
+finished before ``rst_n`` fell can still be acknowledged at the first two ``clk_mgmt`` edges after the fall, or
+at the third when the synchronizer's first stage resolves late. Such an access counts as acknowledged and is
+not repeated. From then until ``core_ready``, ``reg_ack`` does not rise.
 
 When ``rst_n`` rises, ``rst_core_n`` releases two ``clk_core`` edges later. The dividers restart on the third
 edge, which is the first edge of both divided clocks, and ``rst_mem_n`` and ``rst_line_n`` release at the second

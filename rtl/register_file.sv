@@ -223,15 +223,15 @@ module register_file (
     .q     (ack_sync)
   );
 
-  // rst_n clears this at once, so an acknowledge still on its way from a core access
-  // finished just before the reset never reaches reg_ack during the reset
+  // rst_n is taken here as data rather than as a clear, so that port_step, req_level, reg_ack
+  // and the reg_rdata gate all see the core reset at the same clk_mgmt edge
   sync_2ff #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_core_alive_sync (
     .clk   (clk_mgmt),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (rst_mgmt_n),
+    .d     (rst_n),
     .q     (core_alive)
   );
 

@@ -95,9 +95,25 @@ reason = "in shift mode the resets bypass their synchronizers and come straight 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "mgmt_rst_n"]
+from = ["rst_n"]
+to = ["u_clocks.u_core_reset_sync.*", "u_clocks.u_mem_reset_sync.*", "u_clocks.u_line_reset_sync.*",
+      "u_clocks.u_divider_sync.stage1_q"]
 modes = ["func"]
-reason = "asserted at any time and released through a synchronizer in each clock domain"
+reason = "asserted at any time and released through a synchronizer for clk_core, clk_mem and clk_line, and taken by the dividers through a plain synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_clocks.u_mgmt_reset_sync.*"]
+modes = ["func"]
+reason = "asserted at any time and released through a synchronizer for clk_mgmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_core_alive_sync.stage1_q"]
+modes = ["func"]
+reason = "the register port takes the core reset as data, so that every clk_mgmt flip-flop sees its assertion at the same edge"
 
 [[crossing]]
 scheme = "synchroniser"
