@@ -13,8 +13,6 @@ include flow/content.mk
 -include scripts/scan_sim.mk
 -include scripts/xcheck.mk
 -include flow/views.mk
--include eco/irqmod.mk
--include eco/rev12.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
@@ -48,40 +46,29 @@ test-function: xcheck
 
 test-flow: place check-floorplan equiv signoff-early
 
-# The whole flow to GDS for release 1.0, its ECO for release 1.1 and the metal-only ECO for release 1.2, the
-# sign-off of all three at the release bars and the project's own checks on each layout. The rebuilt layouts
-# must match releases/sha256sums. The three configurations are signed off one after another at 4 jobs: side by
-# side at 6 jobs each, and release 1.1's alone at 6, ran the 47 GB machine out of memory and the run ended
-# without a verdict; alone at 4 jobs it passed with 23.7 GB in use at most (runs/eco-006). Each step runs even
-# when an earlier one fails, and the target fails if any did.
+# The whole flow to GDS, the views and their checks, the layout against releases/sha256sums, the sign-off at
+# the release bars in both modes at every corner, then the project's own checks on the layout. Each step runs
+# even when an earlier one fails, and the target fails if any did. Four jobs keep the sign-off within the
+# machine's memory (runs/eco-006).
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SIGNOFF_STAGES := gds views-build views-check irqmod-gds irqmod-views-build irqmod-views-check \
-    rev12-gds rev12-views-build rev12-views-check
+SIGNOFF_STAGES := gds views-build views-check
 SIGNOFF_JOBS ?= 4
 signoff: $(SIGNOFF_STAGES)
 	status=0; start=$$(date +%s); \
 	$(MAKE) release-check || status=1; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release || status=1; \
-	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(IRQMOD_SIGNOFF_OUT) --release || status=1; \
-	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(REV12_SIGNOFF_OUT) --release || status=1; \
-	echo "signoff: the three configurations took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "signoff: the sign-off took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) -k clock-report SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck xcheck-netlist || status=1; \
-	$(MAKE) irqmod-checks || status=1; \
-	$(MAKE) rev12-checks || status=1; \
-	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts"; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layout"; \
 	exit $$status
 
-# The release runs compare their figures with runs/signoff.csv, which a run of its own writes after a change
+# The release run compares its figures with runs/signoff.csv, which a run of its own writes after a change
 # that moves them; commit the file afterwards.
 signoff-record: $(SIGNOFF_STAGES)
-	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(TOP) --record || status=1; \
-	signoff run $(IRQMOD_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(IRQMOD) --record || status=1; \
-	signoff run $(REV12_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/record-$(REV12) --record || status=1; \
-	exit $$status
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record-$(TOP) --record
 
 # checksums of the released layouts: release-sums writes them after a release (commit the file), and
 # release-check fails on a rebuilt layout that differs

@@ -37,8 +37,8 @@ proc setting {key} {
     if {![dict exists $::settings $key]} { return "" }
     return [dict get $::settings $key]
 }
-result settings/utilization [expr {[setting CORE_UTILIZATION] eq "45"}] "CORE_UTILIZATION = [setting CORE_UTILIZATION]"
-result settings/aspect_ratio [expr {[setting CORE_ASPECT_RATIO] eq "3.5"}] "CORE_ASPECT_RATIO = [setting CORE_ASPECT_RATIO]"
+result settings/die_area [expr {[setting DIE_AREA] eq "0 0 1490.94 5198.29"}] "DIE_AREA = [setting DIE_AREA]"
+result settings/core_area [expr {[setting CORE_AREA] eq "4 4 1486.94 5194.29"}] "CORE_AREA = [setting CORE_AREA]"
 set layers_file [open flow/route_layers.tcl]
 set layers_text [read $layers_file]
 close $layers_file

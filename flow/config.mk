@@ -20,9 +20,10 @@ export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIE
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 3.5
-export CORE_MARGIN = 4
+# The outline stays where 45% of release 1.0's synthesized cells and macros put it at 3.5:1, so that the
+# top keeps its place and pins for the block; the logic added since fills it to 45.1 to 45.5%.
+export DIE_AREA = 0 0 1490.94 5198.29
+export CORE_AREA = 4 4 1486.94 5194.29
 export MACRO_PLACE_HALO = 10 5
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -8,7 +8,7 @@ import hashlib
 import os
 import sys
 
-RELEASES = {'1.0': 'dubhe_sar', '1.1': 'dubhe_sar_irqmod', '1.2': 'dubhe_sar_rev12'}
+RELEASES = {'1.3': 'dubhe_sar'}
 KINDS = ('final.def', 'final.gds')
 
 
