@@ -379,7 +379,7 @@ module register_file (
       ADDR_IRQ_STATUS[5:0]: local_data = {28'd0, irq_status};
       ADDR_IRQ_ENABLE[5:0]: local_data = {28'd0, irq_enable};
       ADDR_IRQ_MODERATION[5:0]: local_data = {16'd0, moderation};
-      ADDR_REVISION[5:0]: local_data = 32'h0000_0102;
+      ADDR_REVISION[5:0]: local_data = 32'h0000_0103;
       ADDR_TXREQ_BASE[5:0]: local_data = {txreq_base_value, 3'd0};
       ADDR_TXREQ_SIZE[5:0]: local_data = {28'd0, txreq_size};
       ADDR_TXREQ_PROD[5:0]: local_data = {20'd0, txreq_prod};

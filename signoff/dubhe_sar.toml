@@ -172,3 +172,16 @@ built = "$build/dubhe_sar/views/dubhe_sar.sdc"
 [[rebuilt]]
 committed = "views/utopia_pins.csv"
 built = "$build/dubhe_sar/views/utopia_pins.csv"
+
+# faults planted in the moderation bound and REVISION, which the bench must catch
+[[fault]]
+patch = "signoff/faults/bound_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/bound_count_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/revision_value.patch"
+fails = "bench"

@@ -229,7 +229,7 @@ module dubhe_sar_tb;
   bit seen_reset;
   logic reg_ack_before;
   bit in_window;
-  bit in_window_before;
+  int window_edges;
 
   always @(posedge clk_core) begin
     if (rst_n !== 1'b1) begin
@@ -260,16 +260,17 @@ module dubhe_sar_tb;
       sar_link::clear_gate_counts();
   end
 
-  // a rise counts only when the window was open at the edge before as well, since reg_ack may have
-  // risen just before rst_n fell
+  // rst_n reaches the clk_mgmt side through a synchronizer, so an access that the core finished just
+  // before rst_n fell may still be acknowledged at the first three clk_mgmt edges of the window; a rise
+  // is seen one edge after it happens
   always @(posedge clk_mgmt) begin
     in_window = seen_reset && (rst_n !== 1'b1 || sweep_cycles <= 1024);
-    if (mgmt_rst_n === 1'b1 && in_window && in_window_before && reg_ack === 1'b1 && reg_ack_before !== 1'b1)
+    window_edges = in_window ? window_edges + 1 : 0;
+    if (mgmt_rst_n === 1'b1 && window_edges > 4 && reg_ack === 1'b1 && reg_ack_before !== 1'b1)
       sar_model::fail("reg_ack rose during reset or table sweep");
     if (seen_reset && mgmt_rst_n === 1'b1 && reg_ack === 1'bx)
       sar_model::fail("reg_ack unknown");
     reg_ack_before <= reg_ack;
-    in_window_before = in_window;
   end
 
   // forwarded clock phases never shorter than one core cycle
@@ -432,7 +433,7 @@ module dubhe_sar_tb;
     seen_reset = 0;
     reg_ack_before = 1'b0;
     in_window = 0;
-    in_window_before = 0;
+    window_edges = 0;
     utp_rise_time = -1.0;
     utp_fall_time = -1.0;
     tx_work0 = 1'b0;

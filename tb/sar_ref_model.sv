@@ -75,7 +75,7 @@ package sar_ref_model;
   localparam logic [11:0] REG_COUNTERS     = 12'h100;
 
   // REVISION is read-only
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
   // commands
   localparam int CMD_LOOKUP_INSERT = 1;
