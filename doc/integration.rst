@@ -384,10 +384,10 @@ The block cannot check these at its ports.
        simulation (Dubhe-SAR specification, section Host read latency).
    * - Write responses must return within about 1 us for full receive rate with
        single-cell PDUs.
-     - The last done entry of a PDU waits for every earlier write response, and a
-       PDU ends every 1.33 us. Slower responses lose no data, but the receive
-       buffer fills and ``rx_enb_n`` is held high (Dubhe-SAR interface, section
-       Integration requirements).
+     - The last done entry of a PDU waits for every earlier payload write
+       response, and a PDU ends every 1.33 us. Slower responses lose no data,
+       but the receive buffer fills and ``rx_enb_n`` is held high (Dubhe-SAR
+       interface, section Integration requirements).
    * - The two beats of a descriptor must come from one snapshot of host memory.
      - The phase bit is in the second beat. A bridge that reads each 64-byte line
        as one snapshot meets this.

@@ -206,7 +206,10 @@ Receive
 
 The block asserts ``utpN_rx_enb_n`` (drives it low) for a cell only when all of these hold: ``rx_clav`` was
 sampled high, CONTROL.rx_enable is 1, the block is ready (STATUS.core_ready), and a slot of the receive buffer
-is reserved for the port. It then keeps ``rx_enb_n`` low until the cell is complete. The framer drives
+is reserved for the port. It then keeps ``rx_enb_n`` low until the cell is complete, except when a start of
+cell comes on the 52nd or 53rd enable of the cell in progress and no further cell starts at the edge that ends
+that 53rd enable (``rx_clav`` low there, for example). ``rx_enb_n`` then goes high for one or two cycles after
+the new cell's first or second byte, and the framer holds its place. The framer drives
 ``rx_data`` and ``rx_soc`` in the cycle that follows each cycle with ``rx_enb_n`` low, and the block samples them
 at the end of that cycle. The first byte carries ``rx_soc`` = 1. When ``rx_clav`` is still high at the end of a
 cell and another slot is free, ``rx_enb_n`` stays low and the next cell follows without a gap, so a port can
@@ -251,7 +254,7 @@ Reset
 -----
 
 ``utp_clk`` stops low at the third ``clk_core`` edge after ``rst_n`` falls and stays low while ``rst_n`` is low.
-No phase of it is cut short, and a high phase lasts at least 12.5 ns. All UTOPIA outputs are held at their idle
+A high phase can be cut to 12.5 ns, never shorter. All UTOPIA outputs are held at their idle
 values (both ``enb_n`` high, ``tx_soc`` 0, ``tx_data`` 0). ``utp_clk`` rises again at the third ``clk_core``
 edge after ``rst_n`` rises, and the outputs stay idle until STATUS.core_ready is 1, about 12.9 us after
 ``rst_n`` rises. A cell that was in transfer when ``rst_n`` fell is lost on both sides.
@@ -287,8 +290,9 @@ protection, QoS, region or user signals, and the host bridge supplies fixed valu
    * - outstanding reads
      - up to 16 payload, 8 descriptor and 8 ring bursts
    * - outstanding writes
-     - up to 8 bursts awaiting their response. Address and data of one burst overlap, and the next burst is
-       issued after the last data beat of the one before.
+     - up to 8 bursts awaiting their response. Address and data of one burst overlap. The next burst's address
+       is presented after the last data beat of the one before has been presented, and the slave may accept it
+       before that beat.
 
 Transfers
 ---------
@@ -336,9 +340,9 @@ Integration requirements
 The host bridge must meet two requirements that the block cannot check at its ports.
 
 * Write responses must return within about 1 us for full receive rate with single-cell PDUs. The last done
-  entry of a PDU waits for the responses of every earlier write, and with single-cell PDUs on both ports a PDU
-  ends every 1.33 us. Slower responses do not lose data, but the receive buffer then fills and ``rx_enb_n`` is
-  held high.
+  entry of a PDU waits for the responses of every earlier payload write, and with single-cell PDUs on both
+  ports a PDU ends every 1.33 us. Slower responses do not lose data, but the receive buffer then fills and
+  ``rx_enb_n`` is held high.
 * The two beats of each descriptor must be read from one snapshot of host memory, because the phase bit is in
   the second beat and the address and length are in the first. A bridge that reads each 64-byte line as one
   snapshot meets this, since a descriptor never crosses a 64-byte line.
@@ -366,11 +370,14 @@ IRQ_STATUS.axi_error. A move split at a 4 KB boundary is two bursts and counts a
    * - request or free ring read
      - The entries are treated as not present, later bursts of the ring already in flight are dropped, and the
        consumer index does not move. The ring is held until the next write to its producer index, which may
-       write the same value. While the free ring is held, a cell that needs a buffer finds none (see
+       write the same value. A read that the block issues by the second ``clk_core`` edge after the edge that
+       takes the failing burst's last beat is dropped too, and a write to the producer index that the block
+       performs by the first of those edges does not release the ring. The host therefore writes the index
+       after it has seen axi_error. While the free ring is held, a cell that needs a buffer finds none (see
        `No free buffer`_).
    * - receive payload write
      - The last done entry of the PDU has status bit19 (axi error). The block waits for the responses of every
-       write it has issued before it issues a last entry, so an error is never missed.
+       payload write it has issued before it issues a last entry, so an error is never missed.
    * - done entry write
      - Counted. The producer index still moves past the entry, whose contents in memory are then unknown, and
        the done bit of IRQ_STATUS is not set for it.
@@ -696,7 +703,9 @@ A bit of IRQ_STATUS is set by its event:
    * - rx_done
      - the write of a receive done entry has completed without error (subject to `Moderation`_)
    * - axi_error
-     - an AXI error response arrived
+     - an AXI error response arrived. The bit is set at the third ``clk_core`` edge after the edge that takes
+       the last beat of a read burst with an error, and at the fourth after the edge that takes an error write
+       response. When a read and a write error would set it at the same edge, it is set again at the next.
    * - rx_drop
      - one of rx_no_match, rx_nobuf, rx_oam or rx_cells_dropped_short moved
 
@@ -1038,14 +1047,15 @@ Reassembly
 ----------
 
 A connection's PDU starts with the first user data cell after RX_OPEN or after the previous PDU ended. The cell
-with PTI bit 0 = 1 ends it. The block takes a buffer from the free ring when a cell needs one, which is the
-first cell of a PDU and the first cell after a buffer has filled. Cell n of a buffer, counted from 0, is
-written at buffer address + 48 * n.
+with PTI bit 0 = 1 ends it. Reassembly holds one entry of the read-ahead queue ready as its next buffer, and
+RXFREE_CONS counts that entry (after one single-cell PDU with four entries posted, RXFREE_CONS is 2). A cell
+takes it when it needs a buffer, which is the first cell of a PDU and the first cell after a buffer has filled.
+Cell n of a buffer, counted from 0, is written at buffer address + 48 * n.
 
 A buffer is reported with a done entry when its PDU ends (last = 1), or with last = 0 when it is full and the
 PDU's next cell needs a new buffer. A full buffer is therefore held until the PDU's next cell arrives. A buffer
-that fills with the PDU's last cell gets a single entry with last = 1, and a close or the end of an oversize PDU
-always finds a buffer to report.
+that fills with the PDU's last cell gets a single entry with last = 1. The end of an oversize PDU always finds
+a buffer to report, and so does a close, unless the PDU is being discarded for lack of a buffer.
 
 At the end cell the block checks the PDU of N cells with trailer length L:
 
@@ -1100,12 +1110,13 @@ No free buffer
 When a cell needs a buffer, the block uses one that it has already read from the free ring, or reads the next
 entry when RXFREE_PROD differs from RXFREE_CONS. A read in flight only delays the cell. The block finds no
 buffer when it holds no entry, has no read in flight and will issue none. That is the case when the ring is
-empty (the indices are equal), while the ring is held after a read error, while rx_enable is 0 and before
-STATUS.core_ready. The cell and the rest of its PDU are then discarded, and each discarded cell is counted in
-rx_nobuf. A full buffer of the PDU that the block still holds is first reported with last = 0. The discarded
-cells get no done entry, and the next PDU of the connection starts normally. Buffers of that PDU that were
-already reported (last = 0) are not followed by a last entry, so the host finds such a chain by the trailer
-length of the next last entry of the connection. Later cells of other connections and commands go on.
+empty (the indices are equal and the entry held ready has been taken), while the ring is held after a read error,
+while rx_enable is 0 and before STATUS.core_ready. The cell and the rest of its PDU are then discarded, and each
+discarded cell is counted in rx_nobuf. A full buffer of the PDU that the block still holds is first reported with
+last = 0. The discarded cells get no done entry, and the next PDU of the connection starts normally. Buffers of
+that PDU that were already reported (last = 0) are not followed by a last entry, so the host finds such a chain
+by the trailer length of the next last entry of the connection. Later cells of other connections and commands go
+on.
 
 Receive done entry
 ------------------
@@ -1219,17 +1230,18 @@ at 0, so the tables can be set up before traffic starts.
      - TX_CLOSE
      - arg0 [7:0] transmit connection
      - 
-     - 0 ok (close started), 5 not open
+     - 0 ok (close started, or already closing, which changes nothing), 5 not open
    * - 9
      - TX_READ
      - arg0 [7:0] transmit connection
      - result0 [0] open, [1] closing, [2] active. result1 [3:0] read index, [4] expected phase. result2
-       remaining bytes of the PDU in progress.
+       remaining bytes of the PDU in progress, 0 when no PDU is in progress, except after a PDU cut short,
+       when it is free.
      - 0
 
 Argument bits not listed are ignored, and so is bit 9 of the TX_OPEN port field. A peak interval of 0 acts as an
-interval of 1. Codes 0 and 10 to 15 end at once with status 15 and do not set busy. They reach no unit, so they
-also end at once while a unit holds a command back, and arguments written after them are stored. The state bits of
+interval of 1. Codes 0 and 10 to 15 end at once with status 15, do not set busy, and leave CMD_RESULT0 to
+CMD_RESULT2 unchanged. While busy is 1 they are ignored and set overrun, like every CMD write. The state bits of
 RX_READ are those of the receive state entry, laid out in doc/specification.rst with the reassembly unit. A
 connection is active (TX_READ) while it has a PDU in progress, is scheduled, or has a descriptor read outstanding.
 
@@ -1255,7 +1267,9 @@ requests for a connection that it has just opened.
        order. A cell that left the buffer before the command is handled with the old table and state, and every
        later cell with the new ones.
    * - RX_CLOSE and a PDU in progress
-     - The PDU's current buffer is reported with last = 1 and status bit20, after the payload of all cells
+     - The PDU's current buffer is reported with last = 1 and status bit20, also when the PDU was already
+       found oversize, which then gets no bit18 and no count in rx_oversize. A PDU being discarded for lack of a
+       buffer has no current buffer and gets no entry. The entry follows the payload of all cells
        handled before the close. Later cells of the connection count in rx_no_match.
    * - RX_OPEN
      - The connection starts with no PDU in progress and no buffer.

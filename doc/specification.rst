@@ -374,11 +374,11 @@ Reassembly takes cells and receive commands from the lookup in order. For a cell
 the state store for the connection's entry, reads the payload from the receive buffer, folds the 48 bytes into
 the CRC residue, and has the DMA engine write them at buffer address + 48 x offset. It takes a new buffer from
 the free ring when a PDU starts or the buffer has filled. It reports a buffer with a done entry when its PDU
-ends, or when it is full and the PDU's next cell needs a new one, so a close or an oversize end always finds a
-buffer to report. At the end cell it checks the CRC residue against 0xC704DD7B, the trailer length against
-the cell count, and the oversize limit of ceil((RX_MAX_PDU + 8) / 48) cells, and sets the status of the last
-entry. A PDU that meets an empty free ring, or goes past the oversize limit, is marked discarding, and its
-remaining cells are released unread.
+ends, or when it is full and the PDU's next cell needs a new one, so an oversize end always finds a buffer to
+report, and so does a close unless the PDU is being discarded for lack of a buffer. At the end cell it checks the
+CRC residue against 0xC704DD7B, the trailer length against the cell count, and the oversize limit of
+ceil((RX_MAX_PDU + 8) / 48) cells, and sets the status of the last entry. A PDU that meets an empty free ring, or
+goes past the oversize limit, is marked discarding, and its remaining cells are released unread.
 
 The receive state entry holds the open flag, the CRC residue, the host buffer address (64-byte aligned), the
 offset in cells within the buffer, the PDU length so far in bytes, and the discard and error flags. A PDU of
@@ -434,10 +434,10 @@ ports.
 
 Reassembly keeps one free-ring entry in hand as a spare. A cell that needs a buffer waits only while the ring is
 neither delivering an entry nor reporting empty. A buffer that fills with a cell that is not the last is
-reported with last = 0 when the next cell of its PDU arrives, and not at once, so a close or an oversize end
-cell always finds a current buffer to report with last = 1. When a cell needs a buffer, the ring is empty and a
-full buffer is held, that buffer is reported full (last = 0), and the rest of the PDU is discarded and counted
-in rx_nobuf. Status bit 21 is never written.
+reported with last = 0 when the next cell of its PDU arrives, and not at once, so an oversize end cell always
+finds a current buffer to report with last = 1, and so does a close unless the PDU is being discarded for lack of
+a buffer. When a cell needs a buffer, the ring is empty and a full buffer is held, that buffer is reported full
+(last = 0), and the rest of the PDU is discarded and counted in rx_nobuf. Status bit 21 is never written.
 
 Each cell goes to the DMA engine as one 6-beat write request (``rxw_beats`` = 6) and each done entry as a 2-beat
 request. The DMA engine splits a move at a 4 KB boundary. rx_cells_port0 and rx_cells_port1 count a cell when it
@@ -739,9 +739,9 @@ pulses only on OKAY. A failed ring read leaves its entries unread and holds the 
 the ring is empty, while the ring is held after a read error, while rx_enable is 0, and before ``core_ready``.
 
 Every burst with an error beat counts once in axi_errors, for every read ID, and so does every failed write
-burst. Each half of a 4 KB split counts on its own. A last receive done entry (word 0 bit 12) waits until
-every earlier write has its response. It then gets status bit 19 if the connection's error flag is set, and
-the flag is cleared. Done entries wait while their side is disabled, while receive payload writes still go out.
+burst. Each half of a 4 KB split counts on its own. A last receive done entry (word 0 bit 12) waits until every
+earlier payload write has its response. It then gets status bit 19 if the connection's error flag is set, and the
+flag is cleared. Done entries wait while their side is disabled, while receive payload writes still go out.
 
 register_file
 -------------
@@ -1183,10 +1183,10 @@ Divider reset
 -------------
 
 The dividers have no asynchronous reset. They are reset synchronously from a two-flop synchronizer of ``rst_n``
-on ``clk_core``, so they stop low at a ``clk_core`` edge and never cut a phase short. Every phase of
-``clk_mem`` stays one core cycle long, which keeps the macro's minimum pulse width of 0.98 ns, and a high phase
-of ``clk_line`` and ``utp_clk`` is never shorter than 12.5 ns. An asynchronous reset could cut such a phase to
-about 0.3 ns. A four-state simulation resolves the dividers at the third core edge after ``rst_n`` falls.
+on ``clk_core``, so they stop low at a ``clk_core`` edge. Every phase of ``clk_mem`` stays one core cycle long,
+which keeps the macro's minimum pulse width of 0.98 ns, and a high phase of ``clk_line`` and ``utp_clk`` can be
+cut to 12.5 ns, never shorter. An asynchronous reset could cut such a phase to about 0.3 ns. A four-state
+simulation resolves the dividers at the third core edge after ``rst_n`` falls.
 
 Insertion delay of clk_mem
 --------------------------
