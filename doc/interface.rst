@@ -673,9 +673,8 @@ Request entries already read and commands are still served. Cells already in the
 reads already issued complete, and transmit done entries wait until tx_enable is 1 again.
 
 With rx_enable at 0 the ports take no new cell, while the cells in the receive buffer are still processed and
-their payload written. Receive done entries wait until rx_enable is 1 again, and so does the receive path
-behind the first of them. The free ring is not read, so a cell that needs a buffer after the entries already
-read have been used is discarded as in `No free buffer`_. Commands run with either enable at 0.
+their payload and done entries written. The free ring is not read, so a cell that needs a buffer after the
+entries already read have been used is discarded as in `No free buffer`_. Commands run with either enable at 0.
 
 The NNI bits may change at any time. A cell is looked up with the bit in place when it leaves the receive
 buffer.
@@ -1275,6 +1274,10 @@ requests for a connection that it has just opened.
      - Segmentation takes a command between cell passes, and not while a cell waits behind a done entry
        that finds the ring full. The command can therefore stay busy until the host has read entries and
        written TXDONE_CONS.
+   * - lookup or receive command and a full receive done ring
+     - The command waits behind the cells and done entries ahead of it in the receive path, and a done entry
+       that finds the ring full waits for room. The command can therefore stay busy until the host has read
+       entries and written RXDONE_CONS, with rx_enable at 0 as well.
    * - TX_READ, RX_READ and traffic
      - The command passes the state pipeline between two requests and returns the state after one cell and
        before the next. The order of the read and the cells around it is free.

@@ -443,7 +443,10 @@ Each cell goes to the DMA engine as one 6-beat write request (``rxw_beats`` = 6)
 request. The DMA engine splits a move at a 4 KB boundary. rx_cells_port0 and rx_cells_port1 count a cell when it
 leaves the receive buffer, rx_oam counts every cell with PTI[2] = 1 whether or not its key is in the table, and
 rx_pdus counts end cells without a CRC or length error. rx_pdus cannot see an AXI error that the DMA engine adds
-to the entry later. Cells already in the receive buffer are still processed after rx_enable is cleared.
+to the entry later. Cells already in the receive buffer are still processed after rx_enable is cleared, and
+their done entries written. A command waits in the same place as a cell, until the writes of the item before it
+have been handed to the DMA engine, so a done entry that finds the receive done ring full also holds the
+receive and lookup commands behind it.
 Configuration registers are gated.
 
 state_store
@@ -741,7 +744,8 @@ the ring is empty, while the ring is held after a read error, while rx_enable is
 Every burst with an error beat counts once in axi_errors, for every read ID, and so does every failed write
 burst. Each half of a 4 KB split counts on its own. A last receive done entry (word 0 bit 12) waits until
 every earlier write has its response. It then gets status bit 19 if the connection's error flag is set, and
-the flag is cleared. Done entries wait while their side is disabled, while receive payload writes still go out.
+the flag is cleared. Transmit done entries wait while tx_enable is 0. Receive payload and done entries are
+written whatever rx_enable is.
 
 register_file
 -------------

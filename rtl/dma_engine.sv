@@ -679,7 +679,7 @@ module dma_engine (
           rx_step <= RX_SPACE;
         end
         RX_SPACE: begin
-          if (rxdone_ring_ready && rx_enable) begin
+          if (rxdone_ring_ready) begin
             rx_step <= RX_READY;
           end
         end
@@ -734,7 +734,7 @@ module dma_engine (
   end
 
   // write issue: round robin between the two sides, one transaction at a time
-  assign rx_offer = (rx_step == RX_READY) && (rx_enable || !rx_is_entry);
+  assign rx_offer = rx_step == RX_READY;
   assign tx_offer = (tx_step == TX_READY) && tx_enable;
   assign pick_rx = (issue_step == ISSUE_IDLE) && rx_offer && (issue_turn_rx || !tx_offer);
   assign pick_tx = (issue_step == ISSUE_IDLE) && tx_offer && !pick_rx;
