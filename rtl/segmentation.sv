@@ -750,11 +750,14 @@ module segmentation #(
       JOB_FIRST: begin
         if (!st.open || st.closing) begin
           next_st.active = 1'b0;
+          // a pdu already ended by an abort is dropped without a second abort cell
           if (st.pdu_valid) begin
             record_push = 1'b1;
             push_record.last = 1'b1;
-            push_record.closed = 1'b1;
+            push_record.closed = !st.discarding;
+            push_discard = st.discarding;
             next_st.pdu_valid = 1'b0;
+            next_st.discarding = 1'b0;
           end else begin
             do_release = 1'b1;
           end
