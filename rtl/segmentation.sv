@@ -680,6 +680,7 @@ module segmentation #(
               next_st.interval = job_arg2;
               next_st.residue = 32'hFFFF_FFFF;
               next_st.phase = 1'b1;
+              do_free_slot = hit && !hit_busy;
             end
           end
           CMD_TX_CLOSE: begin
@@ -690,6 +691,7 @@ module segmentation #(
               next_st.pending = 1'b0;
               do_unwant = 1'b1;
               close_clear = !st.active && !hit_busy && !records_pending;
+              do_free_slot = close_clear && hit;
             end
           end
           CMD_TX_READ: begin
@@ -773,6 +775,7 @@ module segmentation #(
             do_enq = 1'b1;
           end else begin
             next_st.active = 1'b0;
+            do_free_slot = hit;
           end
         end else if (!st.pdu_valid && hit_count == 3'd0) begin
           next_st.active = 1'b0;
@@ -785,6 +788,8 @@ module segmentation #(
             end else begin
               do_want = 1'b1;
             end
+          end else begin
+            do_free_slot = hit && !hit_busy;
           end
         end else begin
           next_st.discarding = 1'b0;
@@ -834,6 +839,11 @@ module segmentation #(
             end else if (st.pending) begin
               do_want = 1'b1;
             end
+          end
+
+          // an idle connection gives its slot back, so that the next read starts from its own state
+          if (!do_enq && !do_fetch) begin
+            do_free_slot = hit && !hit_busy;
           end
         end
       end
