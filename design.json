@@ -78,7 +78,8 @@
       "+test=lookup",
       "+test=tx_control",
       "+test=rings",
-      "+test=moderation"
+      "+test=moderation",
+      "+test=tx_share"
     ],
     "timescale": "1ns/1ps"
   },

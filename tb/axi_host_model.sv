@@ -202,7 +202,7 @@ module axi_host_model (
         sar_model::axi_error_beats += request.length + 1;
       end
       response.response = fault;
-      response.ready_cycle = cycle + 2;
+      response.ready_cycle = cycle + sar_link::axi_write_latency;
       response.address = request.address;
       response.done_entry = done_ring_write(request.address);
       b_queue.push_back(response);
@@ -326,6 +326,8 @@ module axi_host_model (
 
       // read data
       if (rvalid && rready === 1'b1) begin
+        if (rresp[1] && r_beat[r_id] == 0)
+          sar_link::read_error_time = $realtime;
         r_beat[r_id]++;
         if (rlast) begin
           void'(r_queue[r_id].pop_front());

@@ -371,6 +371,10 @@ package sar_ref_model;
     static int tx_done_count;
     static bit tx_reset_window;
 
+    // abort cells and first words of done entries, per connection
+    static int tx_abort_cells[256];
+    static logic [31:0] tx_done_words[int][$];
+
     // lookup table: two hashed ways of 512 sets and a 4-entry stash
     static bit lookup_way_valid[2][512];
     static logic [28:0] lookup_way_key[2][512];
@@ -459,6 +463,8 @@ package sar_ref_model;
         tx_lenient[c] = 0;
         tx_stream[c] = 0;
         tx_first_cell_time[c] = -1;
+        tx_abort_cells[c] = 0;
+        tx_done_words[c].delete();
       end
       tx_conn_of_header.delete();
     endfunction
@@ -540,6 +546,8 @@ package sar_ref_model;
       if (tx_first_cell_time[connection] < 0)
         tx_first_cell_time[connection] = line_cycle;
       tx_cell_times[connection].push_back(line_cycle);
+      if (cell_data[393] && cell_byte(cell_data, 47) == 8'h00 && cell_byte(cell_data, 48) == 8'h00)
+        tx_abort_cells[connection]++;
       if (tx_expect[connection].size() == 0) begin
         if (!tx_reset_window)
           fail($sformatf("tx connection %0d: unexpected cell %0h", connection, cell_data));
@@ -576,6 +584,7 @@ package sar_ref_model;
       tx_done_t expected;
       connection = word0[7:0];
       tx_done_count++;
+      tx_done_words[connection].push_back(word0);
       if (tx_done_expect[connection].size() == 0) begin
         if (!tx_reset_window)
           fail($sformatf("tx done: unexpected entry for connection %0d (%08h %08h %08h %08h)", connection,
@@ -1121,6 +1130,7 @@ package sar_ref_model;
     // host model settings and statistics
     static int axi_read_latency[3];
     static int axi_read_jitter;
+    static int axi_write_latency;
     static int axi_max_outstanding;
     static int axi_ready_percent;
     static int axi_beat_gap_percent;
@@ -1140,6 +1150,7 @@ package sar_ref_model;
     static logic [31:0] done_response_address;
     static int error_responses;
     static realtime error_response_time;
+    static realtime read_error_time;
 
     // phy settings and measurements per port
     static longint line_cycle[2];
@@ -1203,6 +1214,7 @@ package sar_ref_model;
         axi_last_read_address[i] = -1;
       end
       axi_read_jitter = 0;
+      axi_write_latency = 2;
       axi_max_outstanding = 16;
       axi_ready_percent = 100;
       axi_beat_gap_percent = 0;
@@ -1216,6 +1228,7 @@ package sar_ref_model;
       done_response_address = 32'h0;
       error_responses = 0;
       error_response_time = 0;
+      read_error_time = 0;
       irq_rises = 0;
       irq_falls = 0;
       irq_rise_time = 0;

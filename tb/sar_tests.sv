@@ -519,6 +519,7 @@ package sar_tests;
         "workload": return 3000.0;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
+        "tx_share": return 1500.0;
         default:    return 2500.0;
       endcase
     endfunction
@@ -3051,6 +3052,103 @@ package sar_tests;
       finish_run("moderation", 300.0);
     endtask
 
+    // end a case with traffic still in flight: the model forgets it, and cells cut by rst_n are not judged
+    static task automatic cut_traffic();
+      host_stop();
+      sar_model::tx_reset_window = 1;
+      sar_model::rx_reset_window = 1;
+      apply_reset();
+      wait_us(2.0);
+      sar_model::tx_reset_window = 0;
+      sar_model::rx_reset_window = 0;
+    endtask
+
+    // transmit service shared by more connections than prefetch slots
+    // Four slow connections with queued descriptors take every slot first. A connection of priority 0
+    // that comes after them is still eligible at once: its request, descriptor and payload reads take
+    // 12 us at 4 us of latency, so 10 cell times bound its first cell.
+    static task automatic share_priority();
+      longint doorbell;
+      longint waited;
+      apply_reset();
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(4000.0, 4000.0, 4000.0);
+      for (int c = 10; c < 14; c++) begin
+        tx_connect(c, 0, 3, sar_traffic::tx_header_for(c, 0), 511);
+        for (int i = 0; i < 4; i++)
+          sar_traffic::tx_job(c, 952, -1, 0, 0);
+      end
+      enable(1, 0);
+      host_enable = 1;
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
+                                  sar_model::tx_cell_times[12].size() * sar_model::tx_cell_times[13].size() == 0; i++)
+        wait_us(0.5);
+      for (int c = 10; c < 14; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us", c));
+
+      tx_connect(20, 1, 0, sar_traffic::tx_header_for(20, 1), 1);
+      tx_doorbell_line[20] = -1;
+      sar_traffic::tx_job(20, 40, -1, 0, 0);
+      while (tx_doorbell_line[20] < 0)
+        wait_us(0.5);
+      doorbell = tx_doorbell_line[20];
+      while (sar_model::tx_first_cell_time[20] < 0 && line_now() - doorbell < 60 * 53)
+        wait_us(0.5);
+      if (sar_model::tx_first_cell_time[20] < 0) begin
+        waited = line_now() - doorbell;
+        sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent no cell in %0d line cycles after its request, behind four slow connections on port 0",
+                                  waited));
+      end else begin
+        waited = sar_model::tx_first_cell_time[20] - doorbell;
+        $display("priority 0 behind four slow connections: first cell %0d line cycles after the request", waited);
+        if (waited > 10 * 53)
+          sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent its first cell %0d line cycles after its request, behind four slow connections on port 0",
+                                    waited));
+      end
+      for (int i = 0; i < 40 && sar_model::tx_done_expect[20].size() > 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_expect[20].size() != 0 || sar_model::tx_done_expect[20].size() != 0)
+        sar_model::fail("tx_share: connection 20's pdu was not sent and completed");
+      cut_traffic();
+    endtask
+
+    // both ports at full rate
+    // The first four requests are all for port 0 and the host keeps every queue supplied. After a
+    // warm-up, each port must send a cell every cell time, one cell short at most over the window.
+    static task automatic share_ports();
+      int window;
+      int start_count[2];
+      int sent[2];
+      window = 40;
+      configure(6, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(4000.0, 4000.0, 4000.0);
+      for (int c = 40; c < 48; c++) begin
+        tx_connect(c, (c >= 44), 0, sar_traffic::tx_header_for(c, c >= 44), 1);
+        sar_traffic::tx_jobs_random(c, 20, 1, 40);
+      end
+      enable(1, 0);
+      host_enable = 1;
+      for (int i = 0; i < 200 && sar_model::tx_cells_total[0] + sar_model::tx_cells_total[1] == 0; i++)
+        wait_us(0.5);
+      wait_us(20 * 2.65);
+      start_count = sar_model::tx_cells_total;
+      wait_us(window * 2.65);
+      for (int p = 0; p < 2; p++)
+        sent[p] = sar_model::tx_cells_total[p] - start_count[p];
+      $display("ports over %0d cell times: %0d cells on port 0, %0d on port 1", window, sent[0], sent[1]);
+      for (int p = 0; p < 2; p++)
+        if (sent[p] < window - 1)
+          sar_model::fail($sformatf("tx_share: port %0d sent %0d cells in %0d cell times (port %0d sent %0d), expected full rate on both",
+                                    p, sent[p], window, 1 - p, sent[1 - p]));
+      finish_run("tx_share ports", 600.0);
+    endtask
+
+    static task automatic test_tx_share();
+      share_priority();
+      share_ports();
+    endtask
+
     static task automatic report();
       $display("%0d tx cells on port 0, %0d on port 1, %0d tx done entries, %0d rx cells taken, %0d rx done entries",
                sar_model::tx_cells_total[0], sar_model::tx_cells_total[1], sar_model::tx_done_count,
@@ -3107,7 +3205,8 @@ package sar_tests;
     static task run(input string name);
       // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
-                                               "reset_mgmt", "lookup", "tx_control", "rings", "moderation"};
+                                               "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
+                                               "tx_share"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3119,6 +3218,7 @@ package sar_tests;
         "tx_control": test_tx_control();
         "rings":      test_rings();
         "moderation": test_moderation();
+        "tx_share":   test_tx_share();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
