@@ -79,7 +79,8 @@
       "+test=tx_control",
       "+test=rings",
       "+test=moderation",
-      "+test=tx_share"
+      "+test=tx_share",
+      "+test=commands"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3149,6 +3149,125 @@ package sar_tests;
       share_ports();
     endtask
 
+    // TX_CLOSE swept across a payload read error
+    // Cell 0 of a 10-cell PDU fails its read, with a short PDU queued behind it. The CMD write of the
+    // close starts from 60 core cycles before the error response to 90 after it, in steps of 10, one
+    // connection per point. Descriptor 0 must get exactly one done entry, of status 1, and one abort cell.
+    // Descriptor 1 is sent whole (status 0), cut (status 2, with its own abort cell) or not started (no
+    // entry), depending on where the close lands.
+    static task automatic test_close_abort();
+      int connection;
+      int offset;
+      int latency;
+      int reads;
+      int unsigned address;
+      logic [31:0] status;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      realtime accepted;
+      realtime close_time;
+      int entries[2];
+      int first_status[2];
+      int aborts;
+      int seen;
+      string outcome;
+      string verdict;
+      int misses;
+      string missed;
+      apply_reset();
+      configure(4, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(1500.0, 1500.0, 1500.0);
+      misses = 0;
+      missed = "";
+      latency = sar_link::axi_read_latency[0];
+      enable(1, 0);
+      host_enable = 1;
+      for (int point = 0; point < 16; point++) begin
+        offset = -60 + 10 * point;
+        connection = 100 + point;
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        sar_model::tx_lenient[connection] = 1;
+        reg_write(REG_CMD_ARG0, connection);
+        arg_shadow[0] = connection;
+        arg_known[0] = 1;
+
+        // the host stays off until the close is written, so that no access of its own delays the write
+        host_stop();
+        address = sar_traffic::tx_next_address;
+        sar_traffic::tx_job(connection, 472, 0, 0, 0);
+        sar_traffic::tx_job(connection, 20, -1, 0, 0);
+        sar_model::count_exact(CNT_TX_ABORTS, 1);
+        reads = sar_link::axi_reads_accepted[0];
+        host_kick();
+        for (int i = 0; i < 4000 && !(sar_link::axi_reads_accepted[0] > reads && sar_link::axi_last_read_address[0] == address); i++) begin
+          reads = sar_link::axi_reads_accepted[0];
+          wait_core(1);
+        end
+        accepted = $realtime;
+        wait_core(latency + offset);
+        reg_write(REG_CMD, CMD_TX_CLOSE);
+        close_time = sar_link::reg_request_time;
+        host_enable = 1;
+        reg_read(REG_CMD_STATUS, status);
+        for (int i = 0; i < 200 && status[0]; i++)
+          reg_read(REG_CMD_STATUS, status);
+        if (status[8:0] !== 9'h000)
+          sar_model::fail($sformatf("close_abort: TX_CLOSE of connection %0d gave CMD_STATUS %03h", connection, status[8:0]));
+        flags = 32'h3;
+        for (int i = 0; i < 50 && flags[1:0] != 2'b00; i++) begin
+          tx_read(connection, flags, queue_word, remaining);
+          if (flags[1:0] != 2'b00)
+            wait_us(2.0);
+        end
+        if (flags[1:0] != 2'b00)
+          sar_model::fail($sformatf("close_abort: close of connection %0d never completed: flags %08h", connection, flags));
+        wait_us(10.0);
+
+        // done entries per descriptor, and abort cells
+        entries = '{0, 0};
+        first_status = '{-1, -1};
+        outcome = "";
+        foreach (sar_model::tx_done_words[connection][i]) begin
+          seen = sar_model::tx_done_words[connection][i][11:8];
+          outcome = {outcome, $sformatf(" %0d:%0d", seen, sar_model::tx_done_words[connection][i][15:12])};
+          if (seen < 2) begin
+            entries[seen]++;
+            if (first_status[seen] < 0)
+              first_status[seen] = sar_model::tx_done_words[connection][i][15:12];
+          end
+        end
+        aborts = sar_model::tx_abort_cells[connection];
+        verdict = "";
+        if (sar_link::read_error_time < accepted)
+          verdict = ", no error response";
+        if (entries[0] != 1 || first_status[0] != 1)
+          verdict = {verdict, $sformatf(", descriptor 0 has %0d done entries", entries[0])};
+        if (entries[1] > 1 || (entries[1] == 1 && first_status[1] == 1))
+          verdict = {verdict, $sformatf(", descriptor 1 has %0d done entries", entries[1])};
+        if (aborts != 1 + int'(entries[1] == 1 && first_status[1] == 2))
+          verdict = {verdict, $sformatf(", %0d abort cells", aborts)};
+        $display("close %0d cycles from the error response (reg_req at %0.1f), connection %0d: done entries (index:status)%s, %0d abort cells%s",
+                 offset, (close_time - sar_link::read_error_time) / sar_link::period_ns, connection, outcome, aborts,
+                 (verdict == "") ? "" : {"; wrong:", verdict.substr(1, verdict.len() - 1)});
+        if (verdict != "") begin
+          misses++;
+          missed = {missed, $sformatf(" %0d", offset)};
+        end
+        sar_model::tx_expect[connection].delete();
+        sar_model::tx_done_expect[connection].delete();
+      end
+      if (misses > 0)
+        sar_model::fail($sformatf("close_abort: %0d of 16 closes ended descriptor 0 wrongly, at%s cycles from the error response; expected one done entry of status 1 and one abort cell",
+                                  misses, missed));
+      finish_run("close_abort", 200.0);
+    endtask
+
+    // commands that meet traffic
+    static task automatic test_commands();
+      test_close_abort();
+    endtask
+
     static task automatic report();
       $display("%0d tx cells on port 0, %0d on port 1, %0d tx done entries, %0d rx cells taken, %0d rx done entries",
                sar_model::tx_cells_total[0], sar_model::tx_cells_total[1], sar_model::tx_done_count,
@@ -3206,7 +3325,7 @@ package sar_tests;
       // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
                                                "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
-                                               "tx_share"};
+                                               "tx_share", "commands", "close_abort"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3219,6 +3338,8 @@ package sar_tests;
         "rings":      test_rings();
         "moderation": test_moderation();
         "tx_share":   test_tx_share();
+        "commands":   test_commands();
+        "close_abort": test_close_abort();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
