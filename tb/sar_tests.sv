@@ -3263,8 +3263,99 @@ package sar_tests;
       finish_run("close_abort", 200.0);
     endtask
 
+    // jobs, cells and done entries still to come for a connection
+    static function automatic int tx_owed(input int connection);
+      return sar_traffic::tx_jobs[connection].size() + sar_model::tx_expect[connection].size() +
+             sar_model::tx_done_expect[connection].size();
+    endfunction
+
+    // close and reopen of a connection that went idle after n descriptors (n = 5 to 11)
+    // TX_OPEN restarts the queue at index 0 with phase 1, so the first descriptor read after the reopen
+    // is at descriptor 0 and the three new PDUs are sent.
+    static task automatic test_reopen();
+      int connection;
+      int reads;
+      int unsigned queue;
+      longint first_read;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      int sent;
+      int misses;
+      string missed;
+      apply_reset();
+      configure(4, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(1000.0, 1000.0, 1000.0);
+      enable(1, 0);
+      host_enable = 1;
+      misses = 0;
+      missed = "";
+      for (int n = 5; n <= 11; n++) begin
+        connection = 126 + n;
+        queue = TXQ_BASE + 256 * connection;
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        sar_traffic::tx_jobs_random(connection, n, 1, 100);
+        for (int i = 0; i < 100 && tx_owed(connection) > 0; i++)
+          wait_us(1.0);
+        flags = 32'h4;
+        for (int i = 0; i < 20 && flags[2]; i++) begin
+          wait_us(2.0);
+          tx_read(connection, flags, queue_word, remaining);
+        end
+        if (tx_owed(connection) > 0 || flags[2:0] != 3'b001)
+          sar_model::fail($sformatf("reopen: connection %0d did not send its %0d pdus and go idle: flags %08h", connection, n, flags));
+
+        // idle close, queue cleared, reopen
+        command_expect(CMD_TX_CLOSE, connection, 0, 0, 1, 0);
+        tx_read(connection, flags, queue_word, remaining);
+        if (flags[1:0] != 2'b00)
+          sar_model::fail($sformatf("reopen: idle close of connection %0d left flags %08h", connection, flags));
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        tx_read(connection, flags, queue_word, remaining);
+        if (queue_word[4:0] !== 5'h10)
+          sar_model::fail($sformatf("reopen: TX_READ after the reopen of connection %0d gives read index %0d phase %0d",
+                                    connection, queue_word[3:0], queue_word[4]));
+
+        // three pdus and one request; the first descriptor read names the index
+        host_stop();
+        sar_traffic::tx_jobs_random(connection, 3, 1, 100);
+        reads = sar_link::axi_reads_accepted[1];
+        host_kick();
+        host_enable = 1;
+        first_read = -1;
+        for (int i = 0; i < 2000 && first_read < 0; i++) begin
+          wait_core(1);
+          if (sar_link::axi_reads_accepted[1] > reads) begin
+            reads = sar_link::axi_reads_accepted[1];
+            if (sar_link::axi_last_read_address[1] >= queue && sar_link::axi_last_read_address[1] < queue + 256)
+              first_read = sar_link::axi_last_read_address[1];
+          end
+        end
+        for (int i = 0; i < 60 && tx_owed(connection) > 0; i++)
+          wait_us(1.0);
+        sent = 3 - sar_model::tx_done_expect[connection].size();
+        $display("reopen after %0d descriptors, connection %0d: first descriptor read at index %0d, %0d of 3 pdus sent", n,
+                 connection, (first_read < 0) ? -1 : (first_read - queue) / 16, sent);
+        if (first_read != queue || sent != 3 || sar_model::tx_expect[connection].size() != 0) begin
+          misses++;
+          missed = {missed, $sformatf(" %0d", n)};
+        end
+
+        // what was not sent is reported above; the counters then expect only what was
+        sar_model::count_exact(CNT_TX_PDUS, sent - 3);
+        sar_model::tx_expect[connection].delete();
+        sar_model::tx_done_expect[connection].delete();
+      end
+      if (misses > 0)
+        sar_model::fail($sformatf("reopen: after close and reopen, %0d of 7 connections did not read descriptor 0 first and send 3 pdus (after n =%s descriptors)",
+                                  misses, missed));
+      finish_run("reopen", 200.0);
+    endtask
+
     // commands that meet traffic
     static task automatic test_commands();
+      test_reopen();
+      host_stop();
       test_close_abort();
     endtask
 
@@ -3325,7 +3416,7 @@ package sar_tests;
       // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
                                                "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
-                                               "tx_share", "commands", "close_abort"};
+                                               "tx_share", "commands", "close_abort", "reopen"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3340,6 +3431,7 @@ package sar_tests;
         "tx_share":   test_tx_share();
         "commands":   test_commands();
         "close_abort": test_close_abort();
+        "reopen":     test_reopen();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
