@@ -78,7 +78,9 @@
       "+test=lookup",
       "+test=tx_control",
       "+test=rings",
-      "+test=moderation"
+      "+test=moderation",
+      "+test=tx_share",
+      "+test=commands"
     ],
     "timescale": "1ns/1ps"
   },

@@ -519,6 +519,7 @@ package sar_tests;
         "workload": return 3000.0;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
+        "tx_share": return 1500.0;
         default:    return 2500.0;
       endcase
     endfunction
@@ -3051,6 +3052,313 @@ package sar_tests;
       finish_run("moderation", 300.0);
     endtask
 
+    // end a case with traffic still in flight: the model forgets it, and cells cut by rst_n are not judged
+    static task automatic cut_traffic();
+      host_stop();
+      sar_model::tx_reset_window = 1;
+      sar_model::rx_reset_window = 1;
+      apply_reset();
+      wait_us(2.0);
+      sar_model::tx_reset_window = 0;
+      sar_model::rx_reset_window = 0;
+    endtask
+
+    // transmit service shared by more connections than prefetch slots
+    // Four slow connections with queued descriptors take every slot first. A connection of priority 0
+    // that comes after them is still eligible at once: its request, descriptor and payload reads take
+    // 12 us at 4 us of latency, so 10 cell times bound its first cell.
+    static task automatic share_priority();
+      longint doorbell;
+      longint waited;
+      apply_reset();
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(4000.0, 4000.0, 4000.0);
+      for (int c = 10; c < 14; c++) begin
+        tx_connect(c, 0, 3, sar_traffic::tx_header_for(c, 0), 511);
+        for (int i = 0; i < 4; i++)
+          sar_traffic::tx_job(c, 952, -1, 0, 0);
+      end
+      enable(1, 0);
+      host_enable = 1;
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
+                                  sar_model::tx_cell_times[12].size() * sar_model::tx_cell_times[13].size() == 0; i++)
+        wait_us(0.5);
+      for (int c = 10; c < 14; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us", c));
+
+      tx_connect(20, 1, 0, sar_traffic::tx_header_for(20, 1), 1);
+      tx_doorbell_line[20] = -1;
+      sar_traffic::tx_job(20, 40, -1, 0, 0);
+      while (tx_doorbell_line[20] < 0)
+        wait_us(0.5);
+      doorbell = tx_doorbell_line[20];
+      while (sar_model::tx_first_cell_time[20] < 0 && line_now() - doorbell < 60 * 53)
+        wait_us(0.5);
+      if (sar_model::tx_first_cell_time[20] < 0) begin
+        waited = line_now() - doorbell;
+        sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent no cell in %0d line cycles after its request, behind four slow connections on port 0",
+                                  waited));
+      end else begin
+        waited = sar_model::tx_first_cell_time[20] - doorbell;
+        $display("priority 0 behind four slow connections: first cell %0d line cycles after the request", waited);
+        if (waited > 10 * 53)
+          sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent its first cell %0d line cycles after its request, behind four slow connections on port 0",
+                                    waited));
+      end
+      for (int i = 0; i < 40 && sar_model::tx_done_expect[20].size() > 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_expect[20].size() != 0 || sar_model::tx_done_expect[20].size() != 0)
+        sar_model::fail("tx_share: connection 20's pdu was not sent and completed");
+      cut_traffic();
+    endtask
+
+    // both ports at full rate
+    // The first four requests are all for port 0 and the host keeps every queue supplied. After a
+    // warm-up, each port must send a cell every cell time, one cell short at most over the window.
+    static task automatic share_ports();
+      int window;
+      int start_count[2];
+      int sent[2];
+      window = 40;
+      configure(6, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(4000.0, 4000.0, 4000.0);
+      for (int c = 40; c < 48; c++) begin
+        tx_connect(c, (c >= 44), 0, sar_traffic::tx_header_for(c, c >= 44), 1);
+        sar_traffic::tx_jobs_random(c, 20, 1, 40);
+      end
+      enable(1, 0);
+      host_enable = 1;
+      for (int i = 0; i < 200 && sar_model::tx_cells_total[0] + sar_model::tx_cells_total[1] == 0; i++)
+        wait_us(0.5);
+      wait_us(20 * 2.65);
+      start_count = sar_model::tx_cells_total;
+      wait_us(window * 2.65);
+      for (int p = 0; p < 2; p++)
+        sent[p] = sar_model::tx_cells_total[p] - start_count[p];
+      $display("ports over %0d cell times: %0d cells on port 0, %0d on port 1", window, sent[0], sent[1]);
+      for (int p = 0; p < 2; p++)
+        if (sent[p] < window - 1)
+          sar_model::fail($sformatf("tx_share: port %0d sent %0d cells in %0d cell times (port %0d sent %0d), expected full rate on both",
+                                    p, sent[p], window, 1 - p, sent[1 - p]));
+      finish_run("tx_share ports", 600.0);
+    endtask
+
+    static task automatic test_tx_share();
+      share_priority();
+      share_ports();
+    endtask
+
+    // TX_CLOSE swept across a payload read error
+    // Cell 0 of a 10-cell PDU fails its read, with a short PDU queued behind it. The CMD write of the
+    // close starts from 60 core cycles before the error response to 90 after it, in steps of 10, one
+    // connection per point. Descriptor 0 must get exactly one done entry, of status 1, and one abort cell.
+    // Descriptor 1 is sent whole (status 0), cut (status 2, with its own abort cell) or not started (no
+    // entry), depending on where the close lands.
+    static task automatic test_close_abort();
+      int connection;
+      int offset;
+      int latency;
+      int reads;
+      int unsigned address;
+      logic [31:0] status;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      realtime accepted;
+      realtime close_time;
+      int entries[2];
+      int first_status[2];
+      int aborts;
+      int seen;
+      string outcome;
+      string verdict;
+      int misses;
+      string missed;
+      apply_reset();
+      configure(4, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(1500.0, 1500.0, 1500.0);
+      misses = 0;
+      missed = "";
+      latency = sar_link::axi_read_latency[0];
+      enable(1, 0);
+      host_enable = 1;
+      for (int point = 0; point < 16; point++) begin
+        offset = -60 + 10 * point;
+        connection = 100 + point;
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        sar_model::tx_lenient[connection] = 1;
+        reg_write(REG_CMD_ARG0, connection);
+        arg_shadow[0] = connection;
+        arg_known[0] = 1;
+
+        // the host stays off until the close is written, so that no access of its own delays the write
+        host_stop();
+        address = sar_traffic::tx_next_address;
+        sar_traffic::tx_job(connection, 472, 0, 0, 0);
+        sar_traffic::tx_job(connection, 20, -1, 0, 0);
+        sar_model::count_exact(CNT_TX_ABORTS, 1);
+        reads = sar_link::axi_reads_accepted[0];
+        host_kick();
+        for (int i = 0; i < 4000 && !(sar_link::axi_reads_accepted[0] > reads && sar_link::axi_last_read_address[0] == address); i++) begin
+          reads = sar_link::axi_reads_accepted[0];
+          wait_core(1);
+        end
+        accepted = $realtime;
+        wait_core(latency + offset);
+        reg_write(REG_CMD, CMD_TX_CLOSE);
+        close_time = sar_link::reg_request_time;
+        host_enable = 1;
+        reg_read(REG_CMD_STATUS, status);
+        for (int i = 0; i < 200 && status[0]; i++)
+          reg_read(REG_CMD_STATUS, status);
+        if (status[8:0] !== 9'h000)
+          sar_model::fail($sformatf("close_abort: TX_CLOSE of connection %0d gave CMD_STATUS %03h", connection, status[8:0]));
+        flags = 32'h3;
+        for (int i = 0; i < 50 && flags[1:0] != 2'b00; i++) begin
+          tx_read(connection, flags, queue_word, remaining);
+          if (flags[1:0] != 2'b00)
+            wait_us(2.0);
+        end
+        if (flags[1:0] != 2'b00)
+          sar_model::fail($sformatf("close_abort: close of connection %0d never completed: flags %08h", connection, flags));
+        wait_us(10.0);
+
+        // done entries per descriptor, and abort cells
+        entries = '{0, 0};
+        first_status = '{-1, -1};
+        outcome = "";
+        foreach (sar_model::tx_done_words[connection][i]) begin
+          seen = sar_model::tx_done_words[connection][i][11:8];
+          outcome = {outcome, $sformatf(" %0d:%0d", seen, sar_model::tx_done_words[connection][i][15:12])};
+          if (seen < 2) begin
+            entries[seen]++;
+            if (first_status[seen] < 0)
+              first_status[seen] = sar_model::tx_done_words[connection][i][15:12];
+          end
+        end
+        aborts = sar_model::tx_abort_cells[connection];
+        verdict = "";
+        if (sar_link::read_error_time < accepted)
+          verdict = ", no error response";
+        if (entries[0] != 1 || first_status[0] != 1)
+          verdict = {verdict, $sformatf(", descriptor 0 has %0d done entries", entries[0])};
+        if (entries[1] > 1 || (entries[1] == 1 && first_status[1] == 1))
+          verdict = {verdict, $sformatf(", descriptor 1 has %0d done entries", entries[1])};
+        if (aborts != 1 + int'(entries[1] == 1 && first_status[1] == 2))
+          verdict = {verdict, $sformatf(", %0d abort cells", aborts)};
+        $display("close %0d cycles from the error response (reg_req at %0.1f), connection %0d: done entries (index:status)%s, %0d abort cells%s",
+                 offset, (close_time - sar_link::read_error_time) / sar_link::period_ns, connection, outcome, aborts,
+                 (verdict == "") ? "" : {"; wrong:", verdict.substr(1, verdict.len() - 1)});
+        if (verdict != "") begin
+          misses++;
+          missed = {missed, $sformatf(" %0d", offset)};
+        end
+        sar_model::tx_expect[connection].delete();
+        sar_model::tx_done_expect[connection].delete();
+      end
+      if (misses > 0)
+        sar_model::fail($sformatf("close_abort: %0d of 16 closes ended descriptor 0 wrongly, at%s cycles from the error response; expected one done entry of status 1 and one abort cell",
+                                  misses, missed));
+      finish_run("close_abort", 200.0);
+    endtask
+
+    // jobs, cells and done entries still to come for a connection
+    static function automatic int tx_owed(input int connection);
+      return sar_traffic::tx_jobs[connection].size() + sar_model::tx_expect[connection].size() +
+             sar_model::tx_done_expect[connection].size();
+    endfunction
+
+    // close and reopen of a connection that went idle after n descriptors (n = 5 to 11)
+    // TX_OPEN restarts the queue at index 0 with phase 1, so the first descriptor read after the reopen
+    // is at descriptor 0 and the three new PDUs are sent.
+    static task automatic test_reopen();
+      int connection;
+      int reads;
+      int unsigned queue;
+      longint first_read;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      int sent;
+      int misses;
+      string missed;
+      apply_reset();
+      configure(4, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(1000.0, 1000.0, 1000.0);
+      enable(1, 0);
+      host_enable = 1;
+      misses = 0;
+      missed = "";
+      for (int n = 5; n <= 11; n++) begin
+        connection = 126 + n;
+        queue = TXQ_BASE + 256 * connection;
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        sar_traffic::tx_jobs_random(connection, n, 1, 100);
+        for (int i = 0; i < 100 && tx_owed(connection) > 0; i++)
+          wait_us(1.0);
+        flags = 32'h4;
+        for (int i = 0; i < 20 && flags[2]; i++) begin
+          wait_us(2.0);
+          tx_read(connection, flags, queue_word, remaining);
+        end
+        if (tx_owed(connection) > 0 || flags[2:0] != 3'b001)
+          sar_model::fail($sformatf("reopen: connection %0d did not send its %0d pdus and go idle: flags %08h", connection, n, flags));
+
+        // idle close, queue cleared, reopen
+        command_expect(CMD_TX_CLOSE, connection, 0, 0, 1, 0);
+        tx_read(connection, flags, queue_word, remaining);
+        if (flags[1:0] != 2'b00)
+          sar_model::fail($sformatf("reopen: idle close of connection %0d left flags %08h", connection, flags));
+        tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+        tx_read(connection, flags, queue_word, remaining);
+        if (queue_word[4:0] !== 5'h10)
+          sar_model::fail($sformatf("reopen: TX_READ after the reopen of connection %0d gives read index %0d phase %0d",
+                                    connection, queue_word[3:0], queue_word[4]));
+
+        // three pdus and one request; the first descriptor read names the index
+        host_stop();
+        sar_traffic::tx_jobs_random(connection, 3, 1, 100);
+        reads = sar_link::axi_reads_accepted[1];
+        host_kick();
+        host_enable = 1;
+        first_read = -1;
+        for (int i = 0; i < 2000 && first_read < 0; i++) begin
+          wait_core(1);
+          if (sar_link::axi_reads_accepted[1] > reads) begin
+            reads = sar_link::axi_reads_accepted[1];
+            if (sar_link::axi_last_read_address[1] >= queue && sar_link::axi_last_read_address[1] < queue + 256)
+              first_read = sar_link::axi_last_read_address[1];
+          end
+        end
+        for (int i = 0; i < 60 && tx_owed(connection) > 0; i++)
+          wait_us(1.0);
+        sent = 3 - sar_model::tx_done_expect[connection].size();
+        $display("reopen after %0d descriptors, connection %0d: first descriptor read at index %0d, %0d of 3 pdus sent", n,
+                 connection, (first_read < 0) ? -1 : (first_read - queue) / 16, sent);
+        if (first_read != queue || sent != 3 || sar_model::tx_expect[connection].size() != 0) begin
+          misses++;
+          missed = {missed, $sformatf(" %0d", n)};
+        end
+
+        // what was not sent is reported above; the counters then expect only what was
+        sar_model::count_exact(CNT_TX_PDUS, sent - 3);
+        sar_model::tx_expect[connection].delete();
+        sar_model::tx_done_expect[connection].delete();
+      end
+      if (misses > 0)
+        sar_model::fail($sformatf("reopen: after close and reopen, %0d of 7 connections did not read descriptor 0 first and send 3 pdus (after n =%s descriptors)",
+                                  misses, missed));
+      finish_run("reopen", 200.0);
+    endtask
+
+    // commands that meet traffic
+    static task automatic test_commands();
+      test_reopen();
+      host_stop();
+      test_close_abort();
+    endtask
+
     static task automatic report();
       $display("%0d tx cells on port 0, %0d on port 1, %0d tx done entries, %0d rx cells taken, %0d rx done entries",
                sar_model::tx_cells_total[0], sar_model::tx_cells_total[1], sar_model::tx_done_count,
@@ -3107,7 +3415,8 @@ package sar_tests;
     static task run(input string name);
       // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
-                                               "reset_mgmt", "lookup", "tx_control", "rings", "moderation"};
+                                               "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
+                                               "tx_share", "commands", "close_abort", "reopen"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3119,6 +3428,10 @@ package sar_tests;
         "tx_control": test_tx_control();
         "rings":      test_rings();
         "moderation": test_moderation();
+        "tx_share":   test_tx_share();
+        "commands":   test_commands();
+        "close_abort": test_close_abort();
+        "reopen":     test_reopen();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
