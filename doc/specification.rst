@@ -507,10 +507,10 @@ tells the host that it may reuse the buffer. The exception is an aborted PDU, wh
 flight when its entry is written. Their data are discarded.
 
 The pending flag is set when a request arrives for a connection that is active or has a descriptor read in
-flight, and cleared when a descriptor read is issued. When a read returns the entry at the read index not
-present, the connection reads again if the flag is set, and otherwise goes idle. A request is therefore not
-lost while a read is in flight. Presence is the phase bit, so an entry left over from the queue's previous pass
-is not taken as new.
+flight, or when the connection's prefetched descriptors are given back, and cleared when a descriptor read is
+issued. When a read returns the entry at the read index not present, the connection reads again if the flag is
+set, and otherwise goes idle. A request is therefore not lost while a read is in flight. Presence is the phase
+bit, so an entry left over from the queue's previous pass is not taken as new.
 
 An AXI error on a payload read marks the PDU aborted. The second pass sends that cell as an abort cell with a
 done entry of status 1, discards the PDU's later cells that are still in flight and releases their FIFO places,
@@ -590,8 +590,25 @@ of status 2. Prefetched descriptors not yet started get no done entry. The close
 that finds the connection on no shaper list, with no descriptor read and no cell in flight. The queue restarts
 at index 0 with phase 1, so the host must clear its phase bits before it reopens a connection.
 
-The prefetch buffer has 4 slots of 4 descriptors. A connection that needs descriptors while no slot is free
-waits in a 256-bit set, which is searched 8 connections per cycle, round robin. A read for a connection that
+The prefetch buffer has 4 slots of 4 descriptors. Slots 0 and 1 serve port 0 and slots 2 and 3 serve port 1,
+so one port's connections never hold the slots of the other. A connection that needs descriptors takes an
+empty slot of its port. While another connection waits for a slot, a connection gives its slot back at a first
+pass in two cases: when its next dispatch will not start a PDU (a PDU with cells left, or a peak interval above
+1), and after it has started 15 PDUs from the slot while the other slot of its port holds descriptors. A slot
+with descriptors is also taken for a waiting connection without a pass of its holder when the holder's next
+dispatch will not start a PDU, the holder has started no PDU from it for three ticks of a 512-cycle timer
+(1024 to 1536 core cycles) and the other slot of the port holds descriptors. The other slot then keeps the
+port supplied while this one is read for the new connection.
+
+Descriptors given back are dropped and read again from the connection's read index and expected phase when it
+needs them, because the read index only advances when a PDU starts. A connection that gives its slot back sets
+its pending flag in the same pass. A slot taken without a pass records its holder, and the holder's next pass
+sets its pending flag and closes the record. While a record is open the slot is not taken from a second
+connection with descriptors.
+
+A connection that finds no slot of its port waits in a 256-bit set, which is searched 8 connections per cycle,
+round robin from the connection after the last one taken. The set does not hold the port, so a request refused
+for want of a slot holds the set back until a slot turns free, or for 32 cycles. A read for a connection that
 has just received a slot fetches 4 descriptors. A refill, made when 2 or fewer remain, fetches only the room
 left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can also be
 shorter.

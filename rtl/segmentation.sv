@@ -206,7 +206,20 @@ module segmentation #(
   logic [SLOTS-1:0] slot_rsp_error;
   logic [SLOTS-1:0] slot_new_entries;
   descriptor_t      slot_entry [SLOTS][4];
+  logic [1:0]       slot_age [SLOTS];
+  logic [SLOTS-1:0] slot_keep;
+  logic [3:0]       slot_starts [SLOTS];
+  logic             hit_long;
+  logic [SLOTS-1:0] lost_valid;
+  logic [7:0]       lost_conn [SLOTS];
+  logic [SLOTS-1:0] lost_match;
+  logic [SLOTS-1:0] lost_match_q;
+  logic [SLOTS-1:0] lost_found;
+  logic             pending_now;
   logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_free_q;
+  logic [8:0]       age_timer;
+  logic             age_tick;
 
   // records
   record_t              record_data [RECORDS];
@@ -255,6 +268,8 @@ module segmentation #(
   // fetch requests waiting for a prefetch slot
   logic [255:0] wanted;
   logic [4:0]   wanted_scan;
+  logic [2:0]   wanted_from;
+  logic         wanted_hold;
   logic         wanted_hit;
   logic [2:0]   wanted_low;
   logic         wanted_any;
@@ -287,12 +302,8 @@ module segmentation #(
   // first stage results
   logic        lookup_hit;
   logic [1:0]  lookup_slot;
-  logic        lookup_free;
-  logic [1:0]  lookup_free_slot;
   logic        lookup_hit_q;
   logic [1:0]  lookup_slot_q;
-  logic        lookup_free_q;
-  logic [1:0]  lookup_free_slot_q;
   logic        hit;
   logic [1:0]  hit_slot;
   logic        free_found;
@@ -378,21 +389,24 @@ module segmentation #(
   logic        close_clear;
 
   // prefetch slot lookup
+  // Slots 0 and 1 serve port 0, slots 2 and 3 port 1. A slot with descriptors can be taken from a connection
+  // that will not start a pdu at its next dispatch and has started none for three age ticks, but only while
+  // the other slot of the port holds descriptors, so that the port keeps a connection to send. The connection
+  // is recorded, and its next pass sets its pending flag, so that it reads the descriptors again. A slot is not
+  // taken from a second connection while a record for it is open.
 
   always_comb begin
     lookup_hit = 1'b0;
     lookup_slot = '0;
-    lookup_free = 1'b0;
-    lookup_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      slot_free[s] = !slot_valid[s] || (!slot_busy[s] && !slot_done[s] && slot_count[s] == 3'd0);
+      slot_free[s] = !slot_valid[s] ||
+                     (!slot_busy[s] && !slot_done[s] &&
+                      (slot_count[s] == 3'd0 || (!slot_keep[s] && slot_age[s] == 2'd3 && slot_count[s ^ 1] != 3'd0)) &&
+                      !(lost_valid[s] && (slot_count[s] != 3'd0 || slot_more[s])));
+      lost_match[s] = lost_valid[s] && lost_conn[s] == job_conn;
       if (slot_valid[s] && slot_conn[s] == job_conn) begin
         lookup_hit = 1'b1;
         lookup_slot = 2'(s);
-      end
-      if (slot_free[s]) begin
-        lookup_free = 1'b1;
-        lookup_free_slot = 2'(s);
       end
     end
   end
@@ -401,8 +415,35 @@ module segmentation #(
   always_ff @(posedge clk_core) begin
     lookup_hit_q <= lookup_hit;
     lookup_slot_q <= lookup_slot;
-    lookup_free_q <= lookup_free;
-    lookup_free_slot_q <= lookup_free_slot;
+    lost_match_q <= lost_match;
+  end
+
+  // slot of the connection's port for a connection without one, an empty slot before one with descriptors
+  always_ff @(posedge clk_core) begin
+    if (pass_state == P_EXEC1) begin
+      logic [1:0] first;
+      logic [1:0] second;
+      logic [1:0] take;
+      logic       empty [2];
+      logic       taken [2];
+      first = {st.port, 1'b0};
+      second = {st.port, 1'b1};
+      for (int k = 0; k < 2; k++) begin
+        take = {st.port, 1'(k)};
+        taken[k] = slot_free[take];
+        empty[k] = taken[k] && (!slot_valid[take] || slot_count[take] == 3'd0);
+      end
+      free_found <= taken[0] || taken[1];
+      if (empty[0]) begin
+        free_slot <= first;
+      end else if (empty[1]) begin
+        free_slot <= second;
+      end else if (taken[0]) begin
+        free_slot <= first;
+      end else begin
+        free_slot <= second;
+      end
+    end
   end
 
   // records of a connection still queued, the head excluded on its own second pass
@@ -436,10 +477,11 @@ module segmentation #(
     end
   end
 
-  // the waiting set is searched eight connections per cycle, round robin
+  // the waiting set is searched eight connections per cycle, round robin from the connection after the last one
+  // taken
   always_comb begin
     logic [7:0] group;
-    group = wanted[{wanted_scan, 3'd0} +: 8];
+    group = wanted[{wanted_scan, 3'd0} +: 8] & (8'hFF << wanted_from);
     wanted_hit = 1'b0;
     wanted_low = '0;
     for (int k = 7; k >= 0; k--) begin
@@ -453,6 +495,7 @@ module segmentation #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       wanted_scan <= '0;
+      wanted_from <= '0;
       wanted_any <= 1'b0;
       wanted_conn <= '0;
     end else begin
@@ -462,11 +505,37 @@ module segmentation #(
         wanted_any <= 1'b1;
         wanted_conn <= {wanted_scan, wanted_low};
       end
-      if (!wanted_any && !wanted_hit) begin
+      if (!wanted_any && wanted_hit) begin
+        wanted_from <= wanted_low + 3'd1;
+        if (wanted_low == 3'd7) begin
+          wanted_scan <= wanted_scan + 5'd1;
+        end
+      end else if (!wanted_any) begin
+        wanted_from <= '0;
         wanted_scan <= wanted_scan + 5'd1;
       end
     end
   end
+
+  // A request refused for want of a slot on its port holds back the waiting set until a slot turns free, or for
+  // 32 cycles, because the set does not tell the ports apart and would otherwise be tried without end.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      age_timer <= '0;
+      slot_free_q <= '0;
+      wanted_hold <= 1'b0;
+    end else begin
+      age_timer <= age_timer + 9'd1;
+      slot_free_q <= slot_free;
+      if (pass_state == P_EXEC2 && job == JOB_REQ && do_want) begin
+        wanted_hold <= 1'b1;
+      end else if (age_timer[4:0] == 5'd0 || (slot_free & ~slot_free_q) != '0) begin
+        wanted_hold <= 1'b0;
+      end
+    end
+  end
+
+  assign age_tick = (age_timer == '0);
 
   assign pick_second = (pass_state == P_IDLE) && wr_pass_request && second_free;
   assign pick_cmd = (pass_state == P_IDLE) && !wr_pass_request && cmd_valid && fetch_free;
@@ -476,7 +545,7 @@ module segmentation #(
   assign pick_req_ring = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
                          !(sched_valid && tx_enable) && txreq_valid && fetch_free;
   assign pick_req_wanted = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
-                           !(sched_valid && tx_enable) && !txreq_valid && wanted_any && (slot_free != '0) && fetch_free;
+                           !(sched_valid && tx_enable) && !txreq_valid && wanted_any && !wanted_hold && (slot_free != '0) && fetch_free;
 
   assign cmd_ready = pick_cmd;
   assign unused_base = txq_base[7:0];
@@ -573,12 +642,12 @@ module segmentation #(
     st <= conn_state_t'(st_grant_data);
     hit <= lookup_hit_q;
     hit_slot <= lookup_slot_q;
-    free_found <= lookup_free_q;
-    free_slot <= lookup_free_slot_q;
     head_entry <= slot_entry[lookup_slot_q][slot_head[lookup_slot_q]];
     hit_count <= lookup_hit_q ? slot_count[lookup_slot_q] : 3'd0;
     hit_busy <= lookup_hit_q && (slot_busy[lookup_slot_q] || slot_done[lookup_slot_q]);
     hit_more <= lookup_hit_q && slot_more[lookup_slot_q];
+    lost_found <= lost_match_q;
+    hit_long <= lookup_hit_q && slot_starts[lookup_slot_q] == 4'd15 && slot_count[lookup_slot_q ^ 2'd1] != 3'd0;
   end
 
   // first execute cycle: lengths, addresses and residues
@@ -620,9 +689,12 @@ module segmentation #(
     end
   end
 
+  assign pending_now = st.pending || (lost_found != '0);
+
   // second execute cycle: new state and every side effect
   always_comb begin
     next_st = st;
+    next_st.pending = pending_now;
     do_enq = 1'b0;
     // an interval of one slot is the line rate, which the port paces by itself
     do_enq_delay = (st.interval <= 9'd1) ? 9'd0 : st.interval;
@@ -731,7 +803,7 @@ module segmentation #(
           next_st.pending = 1'b1;
           do_free_slot = (slot_count[job_slot] == 3'd0);
         end else if (!slot_new_entries[job_slot]) begin
-          if (st.pending) begin
+          if (pending_now) begin
             do_fetch = 1'b1;
             fetch_slot = job_slot;
             fetch_alloc = 1'b0;
@@ -771,7 +843,7 @@ module segmentation #(
           push_discard = 1'b1;
           next_st.pdu_valid = 1'b0;
           next_st.discarding = 1'b0;
-          if (hit_count != 3'd0 || st.pending || hit_busy) begin
+          if (hit_count != 3'd0 || pending_now || hit_busy) begin
             do_enq = 1'b1;
           end else begin
             next_st.active = 1'b0;
@@ -781,7 +853,7 @@ module segmentation #(
           next_st.active = 1'b0;
           next_st.discarding = 1'b0;
           do_release = 1'b1;
-          if (st.pending && !hit_busy) begin
+          if (pending_now && !hit_busy) begin
             if (hit || free_found) begin
               do_fetch = 1'b1;
               next_st.pending = 1'b0;
@@ -832,11 +904,17 @@ module segmentation #(
 
           // refill the prefetch slot while two or fewer remain
           fetch_room = 3'd4 - (hit_count - 3'(start_pdu));
-          if (!hit_busy && (hit_count - 3'(start_pdu)) <= 3'd2 && (st.pending || hit_more)) begin
+          // while others wait, a connection gives its slot back when it will not start a pdu at its next dispatch,
+          // or after 15 pdus from the slot while the other slot of its port holds descriptors, and reads again
+          // when it needs descriptors
+          if (do_enq && wanted_any && hit && !hit_busy && (!cell_last || st.interval > 9'd1 || hit_long)) begin
+            do_free_slot = 1'b1;
+            next_st.pending = pending_now || (hit_count - 3'(start_pdu)) != 3'd0 || hit_more;
+          end else if (!hit_busy && (hit_count - 3'(start_pdu)) <= 3'd2 && (pending_now || hit_more)) begin
             if (hit || free_found) begin
               do_fetch = 1'b1;
               next_st.pending = 1'b0;
-            end else if (st.pending) begin
+            end else if (pending_now) begin
               do_want = 1'b1;
             end
           end
@@ -1012,6 +1090,8 @@ module segmentation #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       slot_valid <= '0;
+      slot_keep <= '0;
+      lost_valid <= '0;
       slot_busy <= '0;
       slot_done <= '0;
       slot_more <= '0;
@@ -1021,6 +1101,9 @@ module segmentation #(
       slot_new_entries <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_conn[s] <= '0;
+        lost_conn[s] <= '0;
+        slot_age[s] <= '0;
+        slot_starts[s] <= '0;
         slot_count[s] <= '0;
         slot_head[s] <= '0;
         slot_fetch_index[s] <= '0;
@@ -1069,9 +1152,27 @@ module segmentation #(
         if (do_consume) begin
           slot_head[hit_slot] <= slot_head[hit_slot] + 2'd1;
         end
+        // kept while the next dispatch starts a pdu at once
+        if (job == JOB_FIRST && hit) begin
+          slot_keep[hit_slot] <= cell_last && st.interval <= 9'd1;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (lost_found[s]) begin
+            lost_valid[s] <= 1'b0;
+          end
+        end
+        // connection whose descriptors are given back
+        if (do_fetch && fetch_alloc && slot_valid[fetch_slot] &&
+            (slot_count[fetch_slot] != 3'd0 || slot_more[fetch_slot])) begin
+          lost_valid[fetch_slot] <= 1'b1;
+          lost_conn[fetch_slot] <= slot_conn[fetch_slot];
+        end
         if (do_fetch) begin
           slot_valid[fetch_slot] <= 1'b1;
           slot_conn[fetch_slot] <= job_conn;
+          if (fetch_alloc) begin
+            slot_keep[fetch_slot] <= 1'b1;
+          end
           slot_busy[fetch_slot] <= 1'b1;
           slot_rsp_beat[fetch_slot] <= '0;
           slot_rsp_present[fetch_slot] <= '0;
@@ -1087,6 +1188,16 @@ module segmentation #(
       end
 
       for (int s = 0; s < SLOTS; s++) begin
+        if ((pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) || slot_consumed[s]) begin
+          slot_age[s] <= '0;
+        end else if (age_tick && slot_age[s] != 2'd3) begin
+          slot_age[s] <= slot_age[s] + 2'd1;
+        end
+        if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) begin
+          slot_starts[s] <= '0;
+        end else if (slot_consumed[s] && slot_starts[s] != 4'd15) begin
+          slot_starts[s] <= slot_starts[s] + 4'd1;
+        end
         if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) begin
           slot_count[s] <= '0;
         end else begin
