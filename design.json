@@ -79,6 +79,7 @@
       "+test=tx_control",
       "+test=rings",
       "+test=moderation",
+      "+test=tx_share",
       "+test=commands"
     ],
     "timescale": "1ns/1ps"

@@ -967,6 +967,13 @@ cells, and the peak rate is never exceeded. A connection with a peak interval of
 each cell, and its port paces it. A slot lasts one cell time (212 ``clk_core`` cycles, 53 ``utp_clk`` cycles).
 The same spacing applies between the last cell of one PDU and the first cell of the next.
 
+Each port has descriptors prefetched for two connections at a time. A connection with a new PDU becomes
+eligible when its descriptors have been read, and while two other connections of its port hold the prefetch
+places it waits until one of them gives its place back. A connection gives its place back when it is between
+cells of a PDU or between PDUs with a peak interval above 1, after it has started 15 PDUs, or when it has
+started no PDU for 1536 ``clk_core`` cycles. Descriptors given back are read again, so a descriptor can be
+read more than once.
+
 Each port sends the eligible connection of the highest priority (0 highest) first, and connections of one
 priority in the order in which they became eligible. The order of connections that became eligible in the same
 slot is free. A cell is dispatched to a port only when the port's transmit FIFO has room for it, counting cells
