@@ -520,6 +520,7 @@ package sar_tests;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
         "tx_share": return 1500.0;
+        "commands": return 3000.0;
         default:    return 2500.0;
       endcase
     endfunction
@@ -3352,9 +3353,95 @@ package sar_tests;
       finish_run("reopen", 200.0);
     endtask
 
+    // receive and lookup commands with rx_enable at 0 and a receive done entry waiting
+    // Write responses come 1500 core cycles late, so the PDUs' done entries are still to be written when
+    // rx_enable falls just after the last cell has left the port. 3000 cycles later every write issued
+    // has its response, and the command waits for nothing but the cells ahead of it, at most the 36 of
+    // the receive buffer at the 106 core cycles per cell that the block sustains. It must therefore end
+    // within 4000 cycles of its CMD write with rx_enable still 0. Once rx_enable is 1 again, every PDU
+    // must arrive whole.
+    static task automatic test_rx_disabled();
+      logic [28:0] key;
+      int codes[2];
+      string names[2];
+      logic [31:0] arguments[2];
+      int responses;
+      int taken;
+      int cells;
+      int length;
+      logic [31:0] status;
+      logic [31:0] result;
+      realtime start;
+      codes = '{CMD_LOOKUP_QUERY, CMD_RX_READ};
+      names = '{"LOOKUP_QUERY", "RX_READ"};
+      key = {1'b0, 12'h001, 16'd100};
+      arguments = '{32'(key), 32'd10};
+      apply_reset();
+      configure(4, 5, 8, 16'hFFFF, 2'b00, 16);
+      rx_connect(10, key);
+      sar_link::axi_write_latency = 1500;
+      enable(0, 1);
+      host_enable = 1;
+      wait_us(10.0);
+      for (int round = 0; round < 2; round++) begin
+        responses = sar_link::done_responses;
+        taken = sar_link::rx_cells_taken[0];
+        cells = 0;
+        for (int i = 0; i < 3; i++) begin
+          length = sar_model::random_range(100, 300);
+          sar_traffic::rx_pdu(10, length, GOOD, 0, -1);
+          cells += sar_model::cells_for_length(length);
+        end
+        sar_traffic::rx_flush_lanes(0);
+        for (int i = 0; i < 20000 && sar_link::rx_cells_taken[0] < taken + cells; i++)
+          wait_core(1);
+        enable(0, 0);
+        if (sar_link::done_responses - responses >= 3)
+          sar_model::fail($sformatf("rx_disabled: all three done entries were written before rx_enable fell (%s)", names[round]));
+        wait_core(3000);
+
+        reg_write(REG_CMD_ARG0, arguments[round]);
+        arg_shadow[0] = arguments[round];
+        arg_known[0] = 1;
+        reg_write(REG_CMD, codes[round]);
+        start = $realtime;
+        do
+          reg_read(REG_CMD_STATUS, status);
+        while (status[0] && $realtime - start < cycles(4000));
+        $display("%s with rx_enable 0: CMD_STATUS %03h after %0.0f core cycles, %0d of 3 done entries written", names[round],
+                 status[8:0], ($realtime - start) / sar_link::period_ns, sar_link::done_responses - responses);
+        if (status[0]) begin
+          sar_model::fail($sformatf("rx_disabled: %s still busy 4000 core cycles after its CMD write, with rx_enable 0 and %0d of 3 receive done entries written",
+                                    names[round], sar_link::done_responses - responses));
+          enable(0, 1);
+          start = $realtime;
+          do
+            reg_read(REG_CMD_STATUS, status);
+          while (status[0] && $realtime - start < 100000.0);
+          $display("%s ended %0.0f core cycles after rx_enable returned to 1", names[round], ($realtime - start) / sar_link::period_ns);
+        end
+        if (status[8:0] !== 9'h000)
+          sar_model::fail($sformatf("rx_disabled: %s ended with CMD_STATUS %03h", names[round], status[8:0]));
+        if (codes[round] == CMD_LOOKUP_QUERY) begin
+          reg_read(REG_CMD_RESULT0, result);
+          if (result !== sar_model::lookup_result(key))
+            sar_model::fail($sformatf("rx_disabled: LOOKUP_QUERY of key %07h gave %08h, expected %08h", key, result,
+                                      sar_model::lookup_result(key)));
+        end
+
+        // no later damage
+        enable(0, 1);
+        wait_drain(200.0, $sformatf("rx_disabled: pdus behind %s", names[round]));
+      end
+      sar_link::axi_write_latency = 2;
+      finish_run("rx_disabled", 200.0);
+    endtask
+
     // commands that meet traffic
     static task automatic test_commands();
       test_reopen();
+      host_stop();
+      test_rx_disabled();
       host_stop();
       test_close_abort();
     endtask
@@ -3416,7 +3503,8 @@ package sar_tests;
       // these wait on clock edges through wait_core, wait_mgmt and wait_line alone
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
                                                "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
-                                               "tx_share", "commands", "close_abort", "reopen"};
+                                               "tx_share", "commands", "close_abort", "reopen",
+                                               "rx_disabled"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3432,6 +3520,7 @@ package sar_tests;
         "commands":   test_commands();
         "close_abort": test_close_abort();
         "reopen":     test_reopen();
+        "rx_disabled": test_rx_disabled();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
