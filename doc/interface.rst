@@ -421,15 +421,17 @@ Each reset returns only its own side of the handshake to idle.
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - Every register, counter and table returns to its reset value. ``reg_ack`` does not rise while ``rst_n``
-       is low and until STATUS.core_ready is 1 (the reset sweep, about 12.9 us after ``rst_n`` rises), also
-       when the core had finished the access just before ``rst_n``. An access already acknowledged when
-       ``rst_n`` asserts completes its handshake, and ``reg_ack`` falls after ``reg_req``.
+     - Every register, counter and table returns to its reset value. The assertion reaches the clk_mgmt side
+       through a synchronizer, so from the fourth ``clk_mgmt`` edge after ``rst_n`` falls, ``reg_ack`` does
+       not rise while ``rst_n`` is low and until STATUS.core_ready is 1 (the reset sweep, about 12.9 us after
+       ``rst_n`` rises). An access already acknowledged when ``rst_n`` asserts completes its handshake, and
+       ``reg_ack`` falls after ``reg_req``.
    * - request pending at ``rst_n``
-     - A request that has not been acknowledged when ``rst_n`` asserts is performed after core_ready and
-       acknowledged then, even when the core had performed it before the reset. A write then takes effect on
-       the reset values, so a pending write to CMD starts its command with zero arguments. A request already
-       acknowledged is not repeated.
+     - An access that the core finished just before ``rst_n`` can still be acknowledged at the first three
+       ``clk_mgmt`` edges after the fall, and it is then not repeated. A request not acknowledged by then is
+       performed after core_ready and acknowledged then, even when the core had performed it before the
+       reset. A write then takes effect on the reset values, so a pending write to CMD starts its command with
+       zero arguments. A request already acknowledged is never repeated.
    * - ``mgmt_rst_n`` low
      - ``reg_ack`` goes low and the clk_mgmt side returns to idle. Registers, counters, tables and traffic are
        not affected.
@@ -677,7 +679,7 @@ used needs ``rst_n``.
 
 With tx_enable at 0 the block reads no request entries and starts no new cell, and the ports start no cell.
 Request entries already read and commands are still served. Cells already in the transmit FIFOs wait there,
-reads already issued complete, and transmit done entries wait until tx_enable is 1 again.
+while reads already issued complete and transmit done entries are still written.
 
 With rx_enable at 0 the ports take no new cell, while the cells in the receive buffer are still processed and
 their payload and done entries written. The free ring is not read, so a cell that needs a buffer after the

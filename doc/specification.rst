@@ -761,8 +761,8 @@ the ring is empty, while the ring is held after a read error, while rx_enable is
 Every burst with an error beat counts once in axi_errors, for every read ID, and so does every failed write
 burst. Each half of a 4 KB split counts on its own. A last receive done entry (word 0 bit 12) waits until every
 earlier payload write has its response. It then gets status bit 19 if the connection's error flag is set, and the
-flag is cleared. Transmit done entries wait while tx_enable is 0. Receive payload and done entries are written
-whatever rx_enable is.
+flag is cleared. Transmit done entries, receive payload and receive done entries are written whatever the
+enables are.
 
 register_file
 -------------
