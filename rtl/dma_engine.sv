@@ -601,12 +601,12 @@ module dma_engine (
     end else begin
       case (tx_step)
         TX_IDLE: begin
-          if (txdone_valid && tx_enable && core_ready) begin
+          if (txdone_valid && core_ready) begin
             tx_step <= TX_SPACE;
           end
         end
         TX_SPACE: begin
-          if (txdone_ring_ready && tx_enable) begin
+          if (txdone_ring_ready) begin
             tx_step <= TX_READY;
           end
         end
@@ -735,7 +735,7 @@ module dma_engine (
 
   // write issue: round robin between the two sides, one transaction at a time
   assign rx_offer = rx_step == RX_READY;
-  assign tx_offer = (tx_step == TX_READY) && tx_enable;
+  assign tx_offer = tx_step == TX_READY;
   assign pick_rx = (issue_step == ISSUE_IDLE) && rx_offer && (issue_turn_rx || !tx_offer);
   assign pick_tx = (issue_step == ISSUE_IDLE) && tx_offer && !pick_rx;
   assign rx_take = pick_rx;
