@@ -3437,6 +3437,138 @@ package sar_tests;
       finish_run("rx_disabled", 200.0);
     endtask
 
+    // transmit commands and done entries with tx_enable at 0
+    // Connection 170 on port 0 queues three PDUs of 1, 2 and 1 cells, which fill the port's four FIFO
+    // places, so all four payload reads are issued at once and no further cell can be dispatched. tx_enable
+    // falls as soon as the read of the last cell is seen. Payload reads take 1000 core cycles and write
+    // responses 1500, so every done entry is still to be written then. 4000 cycles later every read
+    // issued has returned and every done entry has its response, so the three entries must be in the ring
+    // with status 0. The done ring has 64 entries and the host reads it, so it is never full. A command
+    // then waits for no done entry and no read, only for its own pass and at most one ahead of it (under
+    // 30 core cycles each with a state cache miss), while the status reads cross the register port in a
+    // few clk_mgmt cycles each. Each command must therefore end within 400 core cycles of its CMD write
+    // with tx_enable still 0, and no cell may start on either port until tx_enable is 1 again.
+    static task automatic test_tx_disabled();
+      int connection;
+      int limit;
+      int codes[3];
+      string names[3];
+      int lengths[3];
+      int unsigned last_address;
+      int reads;
+      int responses;
+      bit dispatched;
+      bit stuck;
+      longint fall_line;
+      longint starts[2];
+      longint held[2];
+      logic [31:0] status;
+      logic [31:0] results[3];
+      logic [31:0] prod;
+      string wrong;
+      realtime start;
+      connection = 170;
+      limit = 400;
+      codes = '{CMD_TX_READ, CMD_TX_CLOSE, CMD_TX_READ};
+      names = '{"TX_READ", "TX_CLOSE", "TX_READ after the close"};
+      lengths[0] = sar_model::random_range(1, 40);
+      lengths[1] = sar_model::random_range(49, 88);
+      lengths[2] = sar_model::random_range(1, 40);
+      apply_reset();
+      configure(4, 6, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(12500.0, 1000.0, 1000.0);
+      sar_link::axi_write_latency = 1500;
+      tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), 1);
+      for (int i = 0; i < 3; i++) begin
+        last_address = sar_traffic::tx_next_address;
+        sar_traffic::tx_job(connection, lengths[i], -1, 0, 0);
+      end
+
+      // tx_enable falls once the last cell is dispatched
+      responses = sar_link::done_responses;
+      reads = sar_link::axi_reads_accepted[0];
+      enable(1, 0);
+      host_enable = 1;
+      dispatched = 0;
+      for (int i = 0; i < 20000 && !dispatched; i++) begin
+        wait_core(1);
+        dispatched = sar_link::axi_reads_accepted[0] > reads && sar_link::axi_last_read_address[0] == last_address;
+        reads = sar_link::axi_reads_accepted[0];
+      end
+      enable(0, 0);
+      fall_line = line_now();
+      starts = sar_link::tx_last_start;
+      if (!dispatched)
+        sar_model::fail("tx_disabled: the payload read of the last pdu's cell was not seen in 20000 core cycles");
+      if (sar_link::done_responses - responses >= 3)
+        sar_model::fail("tx_disabled: all three done entries were written before tx_enable fell");
+      wait_core(4000);
+
+      // done entries of the pdus already dispatched
+      reg_read(REG_TXDONE_PROD, prod);
+      wrong = "";
+      foreach (sar_model::tx_done_words[connection][i])
+        if (sar_model::tx_done_words[connection][i][15:12] != 4'd0)
+          wrong = {wrong, $sformatf(" %08h", sar_model::tx_done_words[connection][i])};
+      $display("tx_enable 0 for 4000 core cycles: TXDONE_PROD %0d, %0d of 3 done entries seen by the host", prod[11:0],
+               sar_model::tx_done_words[connection].size());
+      if (prod[11:0] != 12'd3 || sar_model::tx_done_words[connection].size() != 3 || wrong != "")
+        sar_model::fail($sformatf("tx_disabled: 4000 core cycles after tx_enable fell, TXDONE_PROD is %0d and the host has %0d done entries%s, expected 3 of status 0",
+                                  prod[11:0], sar_model::tx_done_words[connection].size(),
+                                  (wrong == "") ? "" : {" with word 0", wrong}));
+
+      // commands
+      stuck = 0;
+      for (int round = 0; round < 3 && !stuck; round++) begin
+        reg_write(REG_CMD_ARG0, connection);
+        arg_shadow[0] = connection;
+        arg_known[0] = 1;
+        reg_write(REG_CMD, codes[round]);
+        start = $realtime;
+        do
+          reg_read(REG_CMD_STATUS, status);
+        while (status[0] && $realtime - start < cycles(limit));
+        $display("%s of connection %0d with tx_enable 0: CMD_STATUS %03h after %0.0f core cycles", names[round], connection,
+                 status[8:0], ($realtime - start) / sar_link::period_ns);
+        if (status[0]) begin
+          sar_model::fail($sformatf("tx_disabled: %s of connection %0d still busy %0d core cycles after its CMD write, with tx_enable 0 and %0d of 3 transmit done entries written",
+                                    names[round], connection, limit, sar_link::done_responses - responses));
+          stuck = 1;
+          held = sar_link::tx_last_start;
+          enable(1, 0);
+          start = $realtime;
+          do
+            reg_read(REG_CMD_STATUS, status);
+          while (status[0] && $realtime - start < 100000.0);
+          $display("%s ended %0.0f core cycles after tx_enable returned to 1", names[round], ($realtime - start) / sar_link::period_ns);
+        end
+        if (status[8:0] !== 9'h000)
+          sar_model::fail($sformatf("tx_disabled: %s of connection %0d ended with CMD_STATUS %03h", names[round], connection,
+                                    status[8:0]));
+        for (int i = 0; i < 3; i++)
+          reg_read(REG_CMD_RESULT0 + 12'(4 * i), results[i]);
+        if (round == 0 && (results[0][2:0] !== 3'b001 || results[1][4:0] !== 5'h13 || results[2] !== 32'h0))
+          sar_model::fail($sformatf("tx_disabled: TX_READ of connection %0d gave %08h %08h %08h, expected open and idle at read index 3 with phase 1",
+                                    connection, results[0], results[1], results[2]));
+        if (round == 2 && results[0][2:0] !== 3'b000)
+          sar_model::fail($sformatf("tx_disabled: TX_READ after the idle close of connection %0d gave flags %08h, expected closed",
+                                    connection, results[0]));
+      end
+
+      // the cells wait in the fifos while tx_enable is 0
+      if (!stuck) begin
+        held = sar_link::tx_last_start;
+        enable(1, 0);
+      end
+      for (int p = 0; p < 2; p++)
+        if (held[p] != starts[p])
+          sar_model::fail($sformatf("tx_disabled: port %0d started a cell %0d line cycles after tx_enable fell", p,
+                                    held[p] - fall_line));
+
+      sar_link::axi_write_latency = 2;
+      finish_run("tx_disabled", 200.0);
+    endtask
+
     // commands that meet traffic
     static task automatic test_commands();
       test_reopen();
@@ -3444,6 +3576,8 @@ package sar_tests;
       test_rx_disabled();
       host_stop();
       test_close_abort();
+      host_stop();
+      test_tx_disabled();
     endtask
 
     static task automatic report();
@@ -3504,7 +3638,7 @@ package sar_tests;
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
                                                "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
                                                "tx_share", "commands", "close_abort", "reopen",
-                                               "rx_disabled"};
+                                               "rx_disabled", "tx_disabled"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3521,6 +3655,7 @@ package sar_tests;
         "close_abort": test_close_abort();
         "reopen":     test_reopen();
         "rx_disabled": test_rx_disabled();
+        "tx_disabled": test_tx_disabled();
         default:      sar_model::fail($sformatf("unknown test %s", name));
       endcase
       report();
