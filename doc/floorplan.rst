@@ -301,6 +301,16 @@ sink of a tree sits the same number of cells below the source.
   input, so the shift clock takes no detour through the clock generator. A third
   chain carries ``test_mode`` to the select from beside the other selects.
 
+The builder sizes each cell from a straight-line fit of its Liberty tables at an input slew of 0.3 ns
+and from a wire length estimated from each cluster's span. On the routed layout that leaves each level's
+branches up to 0.1 ns apart, which adds up over the eight levels of ``clk_core``. After the route,
+``flow/balance.tcl`` times the ``clk_core`` and ``clk_mem`` trees on the extracted wires and resizes
+their cells from the leaves up. The branches below each cell are brought, by a smaller or larger cell
+of their kind, to the latency that leaves the widest miss smallest, and among latencies within 10 ps
+of that, to the one nearest their present mean, so that each branch keeps its place against its
+neighbours above. A leaf keeps an edge of 0.21 ns at ss at its output, which is about 130 ps at tt,
+and the cells above it keep 0.6 ns. Only the resized cells move, and their nets are routed again.
+
 In shift mode the selects pass ``clk_core`` through the matched delay, a
 ``dlygate4sd1_1`` and a ``dlymetal6s2s_1`` in series, whose delay tracks the
 divider's clock-to-output within 0.03 ns at ss, tt and ff (0.80, 0.40 and 0.26 ns

@@ -1,26 +1,21 @@
 # ECO on the routed database: the setup, hold, slew, capacitance and antenna misses that the route left are
 # repaired in place and rerouted incrementally; a clean database is written back unchanged
 
-foreach corner {slow fast} {
-    set libs($corner) $::env([string toupper $corner]_LIB_FILES)
-}
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
-}
-read_db $::env(ODB_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join $::env(PROJECT_DIR) flow modes.tcl]
+source [file join $::env(PROJECT_DIR) flow routed_db.tcl]
+
+# Hold is counted and repaired with a margin, since sign-off's extraction and derates read a few hold
+# paths up to 20 ps worse than this one does.
+set hold_margin 0.05
 
 proc misses {stage} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
     write_spef $::env(REPORTS_DIR)/$stage.spef
     set counts {}
     foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
         set_mode $mode
         set setup [llength [find_timing_paths -path_delay max -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-        set hold [llength [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-        utl::report [format "eco %s: %-10s setup misses %5d, hold misses %5d" $stage $scene $setup $hold]
+        set hold [llength [find_timing_paths -path_delay min -scenes $scene -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+        utl::report [format "eco %s: %-10s setup misses %5d, hold under %.2f ns %5d" $stage $scene $setup $::hold_margin $hold]
         dict incr counts timing [expr {$setup + $hold}]
     }
     set_mode func
@@ -46,7 +41,7 @@ remove_fillers
 global_route -start_incremental
 read_spef $::env(REPORTS_DIR)/before.spef
 set_mode func
-repair_timing -setup -hold -hold_margin 0.05 {*}$::env(ECO_REPAIR_ARGS)
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(ECO_REPAIR_ARGS)
 repair_design
 detailed_placement
 global_route -end_incremental

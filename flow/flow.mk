@@ -43,7 +43,7 @@ endif
 ROUTE_SCRIPTS := flow/global_route.tcl flow/antenna_repair.tcl flow/decap.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/async.sdc
 
-.PHONY: synth floorplan place cts groute route eco final gds check-floorplan signoff-early flow-images route-images congestion-image
+.PHONY: synth floorplan place cts groute route balance eco final gds check-floorplan signoff-early flow-images route-images congestion-image
 .PHONY: clean-flow
 .PHONY: clock-report utilization
 
@@ -53,6 +53,7 @@ place: $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v $(FLOW_OUT)/placed_timing.rpt
 cts: $(FLOW_OUT)/cts.def
 groute: $(FLOW_OUT)/groute.def
 route: $(FLOW_OUT)/routed.def
+balance: $(FLOW_OUT)/balanced.odb
 eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.def
 gds: $(FLOW_OUT)/final.gds route-images congestion-image
@@ -105,17 +106,27 @@ $(FLOW_OUT)/routed.def: $(FLOW_OUT)/groute.def $(call content,route,flow/decap.t
 	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_OUT)/route.odb
 	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
-# ECO on the routed database, kept as route.odb when the route ends, since its result takes the routed
-# database's place for the finish
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.def $(call content,eco,flow/eco.tcl flow/modes.tcl $(SDC_FILES),ECO_REPAIR_ARGS)
+# stages on the routed database, which is kept as route.odb when the route ends, since their result takes
+# the routed database's place for the finish
+ROUTED_STAGE = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(CURDIR)/constraints/func.sdc \
+    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8"
+
+# clock balance
+$(FLOW_OUT)/balanced.odb: $(FLOW_OUT)/routed.def \
+    $(call content,balance,flow/balance.tcl flow/clock_balance.tcl flow/routed_db.tcl flow/modes.tcl $(SDC_FILES))
+	mkdir -p $(FLOW_OUT)/balance
+	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part REPORTS_DIR=$(FLOW_OUT)/balance $(ROUTED_STAGE) \
+	    $(PNR_RUN) flow/balance.tcl > $(FLOW_OUT)/balance/balance.log 2>&1 || (tail -20 $(FLOW_OUT)/balance/balance.log; exit 1)
+	mv $@.part $@
+	grep "^clock balance" $(FLOW_OUT)/balance/balance.log
+
+# ECO repair of what the route and the balance left
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/balanced.odb $(call content,eco,flow/eco.tcl flow/routed_db.tcl flow/modes.tcl $(SDC_FILES),ECO_REPAIR_ARGS)
 	mkdir -p $(FLOW_OUT)/eco
-	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
-	    FLOW_SDC=$(CURDIR)/constraints/func.sdc REPORTS_DIR=$(FLOW_OUT)/eco \
-	    SLOW_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
-	    FAST_LIB_FILES="$(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
-	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	    $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/eco/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco/eco.log; exit 1)
+	ODB_IN=$(FLOW_OUT)/balanced.odb ODB_OUT=$@.part REPORTS_DIR=$(FLOW_OUT)/eco ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+	    $(ROUTED_STAGE) $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/eco/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco/eco.log; exit 1)
 	mv $@.part $@
 	grep "^eco" $(FLOW_OUT)/eco/eco.log
 
