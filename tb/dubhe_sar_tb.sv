@@ -256,6 +256,8 @@ module dubhe_sar_tb;
     // gated clock counts start again at each rst_n, as the counters and caches do
     sar_link::reset_seen = seen_reset;
     sar_link::reset_cycles = reset_cycles;
+    if (seen_reset && rst_n === 1'b1)
+      sar_link::released = 1;
     if (rst_n !== 1'b1)
       sar_link::clear_gate_counts();
   end

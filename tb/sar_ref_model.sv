@@ -1127,6 +1127,9 @@ package sar_ref_model;
     static bit reset_seen;
     static longint reset_cycles;
 
+    // rst_n has risen after the first pulse; the ports are judged from then on
+    static bit released;
+
     // host model settings and statistics
     static int axi_read_latency[3];
     static int axi_read_jitter;
@@ -1203,6 +1206,7 @@ package sar_ref_model;
       utp_rises = 0;
       reset_seen = 0;
       reset_cycles = 0;
+      released = 0;
       core_waiters = 0;
       mgmt_waiters = 0;
       line_waiters = 0;

@@ -127,7 +127,8 @@ module utopia_phy_model (
     tx_clav_before = tx_clav_seen;
     tx_clav_seen = tx_clav;
 
-    if (tx_enb_n === 1'b0) begin
+    // A register that starts at random can assert tx_enb_n before the first reset.
+    if (tx_enb_n === 1'b0 && sar_link::released) begin
       if (^{tx_soc, tx_data} === 1'bx)
         sar_model::fail($sformatf("tx port %0d: unknown data or soc with tx_enb_n asserted", port));
       if (tx_soc === 1'b1) begin
