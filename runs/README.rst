@@ -189,3 +189,21 @@ marks a figure the stage does not produce.
      - none
      - 0
      - 60,814 cells, none added or moved, 49 spares rewired
+   * - `route-011 <route-011.rst>`_ (route-011a)
+     - 6140674
+     - full run of rtl/ for release 1.3 before the clock balance stage, clock report fails (clk_core to clk_mem at the crossings 0.70 ns at ss)
+     - +1.243 (func, ss)
+     - 0.00
+     - +0.088 (func, ff)
+     - none
+     - 0
+     - 47,679 synthesized cells
+   * - `route-011 <route-011.rst>`_
+     - e52d45b
+     - release 1.3, full run with the clock balance stage, SIGNOFF PASS (recording run, 31 passed)
+     - +1.209 (func, ss)
+     - 0.00
+     - +0.120 (shift, ff)
+     - none
+     - 0
+     - 61,520 cells, 49.57% of the core
