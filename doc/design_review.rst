@@ -327,7 +327,7 @@ before the tests were written.
        advice to poll the producer index under a count alone.
      - Revision gives the read-back of IRQ_MODERATION as the test between 1.0 and 1.1, and keeps the advice for
        release 1.1.
-     - REVISION reads 0x0000_0102 and ignores a write; IRQ_MODERATION reads back as written
+     - REVISION reads 0x0000_0103 and ignores a write; IRQ_MODERATION reads back as written
      - ``test=moderation``
    * - N2
      - minor

@@ -489,7 +489,7 @@ Registers
    * - 0x018
      - REVISION
      - RO
-     - 0x0000_0102
+     - 0x0000_0103
      - [15:8] major, [7:0] minor release number, see `Revision`_
    * - 0x020
      - TXREQ_BASE
@@ -662,6 +662,10 @@ register (`Resets and the register port`_) and returns the same value.
      - entries wait with no time limit
    * - 1.2
      - 0x0000_0102
+     - present
+     - entries wait at most 32,640 ``clk_core`` cycles
+   * - 1.3
+     - 0x0000_0103
      - present
      - entries wait at most 32,640 ``clk_core`` cycles
 

@@ -816,7 +816,7 @@ released layout (doc/floorplan.rst, section ECO and spare cells).
 In release 1.2 each unit uses a time field of 255, in the test for 1 or more as well as in the comparison, when
 the time field is 0 and the count field is 2 or more, so that no entry waits longer than 32,640 cycles. The time
 field of IRQ_MODERATION is unchanged and reads back as written. Release 1.2 also adds REVISION, a read-only
-word at 0x018 that reads 0x0000_0102. With IRQ_MODERATION at 0
+word at 0x018 that gives the release (doc/interface.rst, section Revision). With IRQ_MODERATION at 0
 the units behave as in release 1.1, so the block matches release 1.0 cycle for cycle apart from the REVISION
 read. Release 1.2 is built as a metal-only ECO on the layout of release 1.1, with the spare cells that release 1.1
 placed (Floorplan, section Metal-only ECO of release 1.2).
