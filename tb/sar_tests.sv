@@ -3145,8 +3145,75 @@ package sar_tests;
       finish_run("tx_share ports", 600.0);
     endtask
 
+    // a newcomer on a port whose places are held by slow connections
+    // Connections 10 to 13 wait 511 slots between cells, so the holders start no PDU while connection 40
+    // waits. A holder gives its place back after 1536 core cycles without a PDU start, and with reads of
+    // 2 to 30 core cycles the newcomer's cell must then be out within 12 cell times of its request. When
+    // each slow connection is requested only after the one before has sent a cell, 12 and 13 find no
+    // place free and take both from holders that are between cells and do not pass again for 511 slots.
+    static task automatic share_newcomer(input bit staggered);
+      longint doorbell;
+      longint waited;
+      string order;
+      order = staggered ? "requested one at a time" : "requested together";
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      for (int i = 0; i < 3; i++)
+        sar_link::axi_read_latency[i] = 2;
+      sar_link::axi_read_jitter = 28;
+      for (int c = 10; c < 14; c++) begin
+        tx_connect(c, 0, 3, sar_traffic::tx_header_for(c, 0), 511);
+        if (!staggered)
+          for (int i = 0; i < 4; i++)
+            sar_traffic::tx_job(c, 952, -1, 0, 0);
+      end
+      enable(1, 0);
+      host_enable = 1;
+      if (staggered)
+        for (int c = 10; c < 14; c++) begin
+          for (int i = 0; i < 4; i++)
+            sar_traffic::tx_job(c, 952, -1, 0, 0);
+          for (int i = 0; i < 200 && sar_model::tx_cell_times[c].size() == 0; i++)
+            wait_us(0.5);
+        end
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
+                                  sar_model::tx_cell_times[12].size() * sar_model::tx_cell_times[13].size() == 0; i++)
+        wait_us(0.5);
+      for (int c = 10; c < 14; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us (%s)", c, order));
+
+      tx_connect(40, 0, 0, sar_traffic::tx_header_for(40, 0), 1);
+      tx_doorbell_line[40] = -1;
+      sar_traffic::tx_job(40, 40, -1, 0, 0);
+      while (tx_doorbell_line[40] < 0)
+        wait_us(0.5);
+      doorbell = tx_doorbell_line[40];
+      while (sar_model::tx_first_cell_time[40] < 0 && line_now() - doorbell < 40 * 53)
+        wait_us(0.5);
+      if (sar_model::tx_first_cell_time[40] < 0) begin
+        waited = line_now() - doorbell;
+        sar_model::fail($sformatf("tx_share: connection 40 (priority 0, port 0) sent no cell in %0d line cycles after its request, with four slow connections holding the places of port 0 (%s)",
+                                  waited, order));
+      end else begin
+        waited = sar_model::tx_first_cell_time[40] - doorbell;
+        $display("newcomer behind four slow holders on port 0 (%s): cell %0d line cycles after the request", order,
+                 waited);
+        if (waited > 12 * 53)
+          sar_model::fail($sformatf("tx_share: connection 40 (priority 0, port 0) sent its cell %0d line cycles after its request, with four slow connections holding the places of port 0 (%s), expected %0d at most",
+                                    waited, order, 12 * 53));
+        for (int i = 0; i < 40 && sar_model::tx_done_expect[40].size() > 0; i++)
+          wait_us(0.5);
+      end
+      if (sar_model::tx_expect[40].size() != 0 || sar_model::tx_done_expect[40].size() != 0)
+        sar_model::fail($sformatf("tx_share: connection 40's pdu was not sent and completed (%s)", order));
+      sar_link::axi_read_jitter = 0;
+      cut_traffic();
+    endtask
+
     static task automatic test_tx_share();
       share_priority();
+      share_newcomer(0);
+      share_newcomer(1);
       share_ports();
     endtask
 
