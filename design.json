@@ -80,6 +80,7 @@
       "+test=rings",
       "+test=moderation",
       "+test=tx_share",
+      "+test=tx_rate",
       "+test=commands"
     ],
     "timescale": "1ns/1ps"

@@ -127,6 +127,10 @@ package sar_tests;
     static bit host_hold_rxdone;
     static int host_txdone_limit;
     static bit host_post_free;
+
+    // free places a descriptor queue needs before the host refills it
+    static int host_refill_room;
+
     static int unsigned rx_pool[$];
     static int unsigned rx_posted_order[$];
 
@@ -268,6 +272,8 @@ package sar_tests;
       int index;
       changed = 0;
       for (int c = 0; c < 256; c++) begin
+        if (16 - (sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c]) < host_refill_room)
+          continue;
         while (sar_traffic::tx_hold_posting[c] == 0 && sar_traffic::tx_jobs[c].size() > 0 &&
                sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c] < 16) begin
           job = sar_traffic::tx_jobs[c].pop_front();
@@ -520,6 +526,7 @@ package sar_tests;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
         "tx_share": return 1500.0;
+        "tx_rate":  return 3000.0;
         "commands": return 3000.0;
         default:    return 2500.0;
       endcase
@@ -3217,6 +3224,101 @@ package sar_tests;
       share_ports();
     endtask
 
+    // both ports at full rate from shaped connections, with both receive streams at full rate
+    // Three connections at interval 2 together offer 1.5 times a port's rate. Each queue is refilled once
+    // four of its places are free, with one request entry per refill, and every read takes 4 us. From 60
+    // cell times after the first cells on both ports, each port must send a cell in each of 115 cell times.
+    static task automatic rate_case(input int per_port, input int interval);
+      int connection;
+      int rx_connections[2][$];
+      int sent[2];
+      int gap[2];
+      int received[2];
+      real cell_us;
+      int warm_up;
+      int window;
+      string setting;
+      warm_up = 60;
+      window = 115;
+      cell_us = 212 * sar_link::period_ns / 1000.0;
+      setting = $sformatf("%0d connections per port at interval %0d", per_port, interval);
+      configure(8, 8, 4, 16'hFFFF, 2'b10, 220);
+      set_latency(4000.0, 4000.0, 4000.0);
+      sar_link::axi_read_jitter = 0;
+      sar_link::axi_write_latency = latency_cycles(1000.0);
+      host_refill_room = 4;
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 20; i++) begin
+          connection = 100 + 20 * p + i;
+          rx_connect(connection, sar_traffic::new_key(p));
+          rx_connections[p].push_back(connection);
+        end
+
+      // connections alternate between the ports, so that both start together
+      for (int i = 0; i < per_port; i++)
+        for (int p = 0; p < 2; p++) begin
+          connection = 10 + 20 * p + i;
+          tx_connect(connection, p, 0, sar_traffic::tx_header_for(connection, p), interval);
+          sar_model::tx_stream[connection] = 1;
+          sar_traffic::tx_jobs_random(connection, 200 / interval + 16, 1, 40);
+        end
+      enable(1, 1);
+      for (int p = 0; p < 2; p++) begin
+        sar_traffic::rx_pdus_random(rx_connections[p], 120, 1, 200);
+        sar_traffic::rx_flush_lanes(p);
+      end
+      host_enable = 1;
+
+      for (int i = 0; i < 200 && (sar_model::tx_cells_total[0] == 0 || sar_model::tx_cells_total[1] == 0); i++)
+        wait_us(0.5);
+      if (sar_model::tx_cells_total[0] == 0 || sar_model::tx_cells_total[1] == 0) begin
+        sar_model::fail($sformatf("tx_rate: %s, no cell on port %0d in 100 us", setting,
+                                  (sar_model::tx_cells_total[0] == 0) ? 0 : 1));
+      end else begin
+        wait_us(warm_up * cell_us);
+
+        // the window starts a core cycle after a line edge, so no cell start falls on either end
+        wait_line();
+        #(sar_link::period_ns);
+        sar_link::start_measure(0);
+        sar_link::start_measure(1);
+        wait_us(window * cell_us);
+        for (int p = 0; p < 2; p++) begin
+          sar_link::measure[p] = 0;
+          sent[p] = sar_link::tx_cells_measured[p];
+          gap[p] = sar_link::tx_gap_max[p];
+          received[p] = sar_link::rx_cells_measured[p];
+        end
+        $display("%s over %0d cell times: port 0 %0d cells longest gap %0d, port 1 %0d cells longest gap %0d (receive %0d and %0d cells)",
+                 setting, window, sent[0], gap[0], sent[1], gap[1], received[0], received[1]);
+        for (int i = 0; i < per_port; i++)
+          for (int p = 0; p < 2; p++)
+            if (sar_traffic::tx_jobs[10 + 20 * p + i].size() == 0)
+              sar_model::fail($sformatf("tx_rate: %s, the host ran out of pdus for connection %0d before the end of the window",
+                                        setting, 10 + 20 * p + i));
+        for (int p = 0; p < 2; p++) begin
+          if (sar_model::rx_source[p].size() == 0)
+            sar_model::fail($sformatf("tx_rate: %s, the receive cells of port %0d ran out before the end of the window",
+                                      setting, p));
+          if (sent[p] < window)
+            sar_model::fail($sformatf("tx_rate: %s, port %0d sent %0d cells in %0d cell times, expected %0d",
+                                      setting, p, sent[p], window, window));
+          if (gap[p] > 53)
+            sar_model::fail($sformatf("tx_rate: %s, port %0d had a gap of %0d line cycles between cells, expected 53",
+                                      setting, p, gap[p]));
+        end
+      end
+      cut_traffic();
+      host_refill_room = 1;
+    endtask
+
+    static task automatic test_tx_rate();
+      apply_reset();
+      rate_case(3, 2);
+      rate_case(8, 2);
+      rate_case(16, 1);
+    endtask
+
     // TX_CLOSE swept across a payload read error
     // Cell 0 of a 10-cell PDU fails its read, with a short PDU queued behind it. The CMD write of the
     // close starts from 60 core cycles before the error response to 90 after it, in steps of 10, one
@@ -3681,6 +3783,7 @@ package sar_tests;
       host_hold_rxdone = 0;
       host_txdone_limit = -1;
       host_post_free = 1;
+      host_refill_room = 1;
       done = 0;
       sar_traffic::rx_max_pdu_set = 16'hFFFF;
       txreq_log = 4;
@@ -3705,7 +3808,7 @@ package sar_tests;
       sar_link::edges_on_demand = name inside {"workload", "lengths", "rx_errors", "axi_errors", "reset_core",
                                                "reset_mgmt", "lookup", "tx_control", "rings", "moderation",
                                                "tx_share", "commands", "close_abort", "reopen",
-                                               "rx_disabled", "tx_disabled"};
+                                               "rx_disabled", "tx_disabled", "tx_rate"};
       case (name)
         "workload":   test_workload();
         "lengths":    test_lengths();
@@ -3718,6 +3821,7 @@ package sar_tests;
         "rings":      test_rings();
         "moderation": test_moderation();
         "tx_share":   test_tx_share();
+        "tx_rate":    test_tx_rate();
         "commands":   test_commands();
         "close_abort": test_close_abort();
         "reopen":     test_reopen();
