@@ -80,7 +80,6 @@
       "+test=rings",
       "+test=moderation",
       "+test=tx_share",
-      "+test=tx_rate",
       "+test=commands"
     ],
     "timescale": "1ns/1ps"

@@ -525,7 +525,7 @@ package sar_tests;
         "workload": return 3000.0;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
-        "tx_share": return 1500.0;
+        "tx_share": return 3500.0;
         "tx_rate":  return 3000.0;
         "commands": return 3000.0;
         default:    return 2500.0;
@@ -3217,13 +3217,6 @@ package sar_tests;
       cut_traffic();
     endtask
 
-    static task automatic test_tx_share();
-      share_priority();
-      share_newcomer(0);
-      share_newcomer(1);
-      share_ports();
-    endtask
-
     // both ports at full rate from shaped connections, with both receive streams at full rate
     // Three connections at interval 2 together offer 1.5 times a port's rate. Each queue is refilled once
     // four of its places are free, with one request entry per refill, and every read takes 4 us. From 60
@@ -3317,6 +3310,14 @@ package sar_tests;
       rate_case(3, 2);
       rate_case(8, 2);
       rate_case(16, 1);
+    endtask
+
+    static task automatic test_tx_share();
+      share_priority();
+      share_newcomer(0);
+      share_newcomer(1);
+      share_ports();
+      test_tx_rate();
     endtask
 
     // TX_CLOSE swept across a payload read error
