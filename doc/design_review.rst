@@ -157,8 +157,8 @@ the protocol models (``make model``) or the check that covers the row, and says 
      - serious
      - A connection sending single-cell PDUs back to back needed one descriptor read per PDU. With 4 us of
        read latency against a cell time of 2.65 us it reached only about 60% of full rate.
-     - Descriptors are read four at a time (one 64-byte burst) into a prefetch buffer of four connections by
-       four descriptors, refilled when no more than two remain. Two descriptors cover 5.3 us.
+     - Descriptors are read four at a time (one 64-byte burst) into a prefetch buffer of six connections, three
+       for each port, by four descriptors, refilled when no more than two remain. Two descriptors cover 5.3 us.
      - single-cell PDUs back to back at 4 us read latency, gap figure 53 or less
      - ``test=workload``
    * - C2

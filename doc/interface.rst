@@ -973,12 +973,16 @@ cells, and the peak rate is never exceeded. A connection with a peak interval of
 each cell, and its port paces it. A slot lasts one cell time (212 ``clk_core`` cycles, 53 ``utp_clk`` cycles).
 The same spacing applies between the last cell of one PDU and the first cell of the next.
 
-Each port has descriptors prefetched for two connections at a time. A connection with a new PDU becomes
-eligible when its descriptors have been read, and while two other connections of its port hold the prefetch
-places it waits until one of them gives its place back. A connection gives its place back when it is between
-cells of a PDU or between PDUs with a peak interval above 1, after it has started 15 PDUs, or when it has
-started no PDU for 1536 ``clk_core`` cycles. Descriptors given back are read again, so a descriptor can be
-read more than once.
+Each port has descriptors prefetched for three connections at a time. A connection with a new PDU becomes
+eligible when its descriptors have been read, and while three other connections of its port hold the prefetch
+places it waits until one of them gives its place back. A connection gives its place back when it goes idle.
+While other connections of its port wait, a connection with a peak interval above 2 also gives its place back
+at each cell it sends. A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders
+can fill the port. It gives its place back after it has started 15 PDUs from it, and loses it when it has
+started no PDU for 1536 ``clk_core`` cycles unless its next cell starts a PDU at an interval of 1. These two
+apply to every connection while others of its port wait and another place of the port holds descriptors, so
+that the port keeps a connection to send. Descriptors given back are read again, so a descriptor can be read
+more than once.
 
 Each port sends the eligible connection of the highest priority (0 highest) first, and connections of one
 priority in the order in which they became eligible. The order of connections that became eligible in the same

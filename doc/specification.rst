@@ -494,7 +494,7 @@ segmentation
 ------------
 
 Segmentation reads request entries from the DMA engine, keeps a request pending flag per connection, and
-fetches up to four descriptors per read (at most one 64-byte burst) into a prefetch buffer of four slots of
+fetches up to four descriptors per read (at most one 64-byte burst) into a prefetch buffer of six slots of
 four descriptors in gated flip-flops, one slot per connection. It reads more for a connection when no more than
 two present descriptors remain. A connection with a present descriptor is put on the shaper, which returns it
 when it may send.
@@ -593,28 +593,31 @@ of status 2. Prefetched descriptors not yet started get no done entry. The close
 that finds the connection on no shaper list, with no descriptor read and no cell in flight. The queue restarts
 at index 0 with phase 1, so the host must clear its phase bits before it reopens a connection.
 
-The prefetch buffer has 4 slots of 4 descriptors. Slots 0 and 1 serve port 0 and slots 2 and 3 serve port 1,
-so one port's connections never hold the slots of the other. A connection that needs descriptors takes an
-empty slot of its port. While another connection waits for a slot, a connection gives its slot back at a first
-pass in two cases: when its next dispatch will not start a PDU (a PDU with cells left, or a peak interval above
-1), and after it has started 15 PDUs from the slot while the other slot of its port holds descriptors. A slot
-with descriptors is also taken for a waiting connection without a pass of its holder when the holder's next
-dispatch will not start a PDU, the holder has started no PDU from it for three ticks of a 512-cycle timer
-(1024 to 1536 core cycles) and the other slot of the port holds descriptors. The other slot then keeps the
-port supplied while this one is read for the new connection.
+The prefetch buffer has 6 slots of 4 descriptors. Slots 0 to 2 serve port 0 and slots 3 to 5 serve port 1,
+so one port's connections never hold the slots of the other. Three slots let three connections at a peak
+interval of 2 keep a port's FIFO full, so that a late read or pass does not leave a gap on the line. A
+connection that needs descriptors takes an empty slot of its port. While another connection of its port waits
+for a slot, a connection gives its slot back at a first pass in two cases: when its peak interval is above 2,
+and after it has started 15 PDUs from the slot while another slot of its port holds descriptors. A read for each
+PDU would leave gaps at an interval of 1 or 2, so such a connection keeps its slot between PDUs. A slot with
+descriptors is also taken for a waiting connection without a pass of its holder when the holder's next dispatch
+will not start a PDU, the holder has started no PDU from it for three ticks of a 512-cycle timer (1024 to 1536
+core cycles) and another slot of the port holds descriptors. That slot then keeps the port supplied while this
+one is read for the new connection.
 
 Descriptors given back are dropped and read again from the connection's read index and expected phase when it
 needs them, because the read index only advances when a PDU starts. A connection that gives its slot back sets
-its pending flag in the same pass. A slot taken without a pass records its holder, and the holder's next pass
-sets its pending flag and closes the record. While a record is open the slot is not taken from a second
-connection with descriptors.
+its pending flag in the same pass. A slot taken without a pass puts its holder into the waiting set below. The
+pass that takes the holder from the set sets its pending flag while it is active, and otherwise reads its
+descriptors again, as for a request.
 
 A connection that finds no slot of its port waits in a 256-bit set, which is searched 8 connections per cycle,
 round robin from the connection after the last one taken. The set does not hold the port, so a request refused
-for want of a slot holds the set back until a slot turns free, or for 32 cycles. A read for a connection that
-has just received a slot fetches 4 descriptors. A refill, made when 2 or fewer remain, fetches only the room
-left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can also be
-shorter.
+for want of a slot holds the set back until a slot turns free, or for 32 cycles. For the same reason a port
+counts as waiting from the time a connection of it enters the set until the set is empty. A read for a
+connection that has just received a slot fetches 4 descriptors. A refill, made when 2 or fewer remain, fetches
+only the room left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can
+also be shorter.
 
 With tx_enable at 0 no new cell is started, while commands and request entries already read are still served.
 

@@ -36,8 +36,9 @@ module clock_gen (
   logic unused_scan_en;
 
   // divider reset
-  // The dividers take a synchronous reset from a plain synchronizer of rst_n, so an
-  // assertion never cuts a clk_mem or clk_line phase short.
+  // The dividers take a synchronous reset from a plain synchronizer of rst_n, so no phase of
+  // clk_mem or clk_line is shorter than one clk_core cycle. An assertion can cut a clk_line
+  // high phase to 12.5 ns.
   sync_2ff u_divider_sync (
     .clk   (clk_core),
     .rst_n (1'b1),

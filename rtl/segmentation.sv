@@ -99,7 +99,8 @@ module segmentation #(
   output logic         count_tx_abort
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
+  localparam int PORT_SLOTS = 3;
   localparam int RECORDS = 6;
   localparam int BUFFER_BEATS = 24;
   localparam int CELL_CREDITS = 4;
@@ -210,14 +211,14 @@ module segmentation #(
   logic [SLOTS-1:0] slot_keep;
   logic [3:0]       slot_starts [SLOTS];
   logic             hit_long;
-  logic [SLOTS-1:0] lost_valid;
-  logic [7:0]       lost_conn [SLOTS];
-  logic [SLOTS-1:0] lost_match;
-  logic [SLOTS-1:0] lost_match_q;
-  logic [SLOTS-1:0] lost_found;
+  logic             slot_taken;
+  logic [7:0]       taken_conn;
+  logic             taken_port;
   logic             pending_now;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_free_q;
+  logic [SLOTS-1:0] slot_stocked;
+  logic [SLOTS-1:0] other_stocked;
   logic [8:0]       age_timer;
   logic             age_tick;
 
@@ -274,13 +275,15 @@ module segmentation #(
   logic [2:0]   wanted_low;
   logic         wanted_any;
   logic [7:0]   wanted_conn;
+  logic         wanted_empty;
+  logic [1:0]   port_waiting;
 
   // pass engine
   pass_state_t pass_state;
   job_t        job;
   logic [7:0]  job_conn;
   logic        job_port;
-  logic [1:0]  job_slot;
+  logic [2:0]  job_slot;
   logic [3:0]  job_code;
   logic [2:0]  job_arg0;
   logic [27:0] job_arg1;
@@ -297,17 +300,17 @@ module segmentation #(
   logic        pick_first;
   logic        pick_req_ring;
   logic        pick_req_wanted;
-  logic [1:0]  done_slot;
+  logic [2:0]  done_slot;
 
   // first stage results
   logic        lookup_hit;
-  logic [1:0]  lookup_slot;
+  logic [2:0]  lookup_slot;
   logic        lookup_hit_q;
-  logic [1:0]  lookup_slot_q;
+  logic [2:0]  lookup_slot_q;
   logic        hit;
-  logic [1:0]  hit_slot;
+  logic [2:0]  hit_slot;
   logic        free_found;
-  logic [1:0]  free_slot;
+  logic [2:0]  free_slot;
   logic        records_pending;
   descriptor_t head_entry;
   logic [23:0] queue_base;
@@ -365,7 +368,7 @@ module segmentation #(
   logic        do_enq;
   logic [8:0]  do_enq_delay;
   logic        do_fetch;
-  logic [1:0]  fetch_slot;
+  logic [2:0]  fetch_slot;
   logic [3:0]  fetch_index;
   logic        fetch_phase;
   logic        fetch_alloc;
@@ -389,11 +392,24 @@ module segmentation #(
   logic        close_clear;
 
   // prefetch slot lookup
-  // Slots 0 and 1 serve port 0, slots 2 and 3 port 1. A slot with descriptors can be taken from a connection
+  // Slots 0 to 2 serve port 0, slots 3 to 5 port 1. A slot with descriptors can be taken from a connection
   // that will not start a pdu at its next dispatch and has started none for three age ticks, but only while
-  // the other slot of the port holds descriptors, so that the port keeps a connection to send. The connection
-  // is recorded, and its next pass sets its pending flag, so that it reads the descriptors again. A slot is not
-  // taken from a second connection while a record for it is open.
+  // another slot of the port holds descriptors, so that the port keeps a connection to send. The connection
+  // is put into the waiting set, and the pass that takes it from there reads its descriptors again.
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_stocked[s] = slot_valid[s] && slot_count[s] != 3'd0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      other_stocked[s] = 1'b0;
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && (t >= PORT_SLOTS) == (s >= PORT_SLOTS) && slot_stocked[t]) begin
+          other_stocked[s] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     lookup_hit = 1'b0;
@@ -401,12 +417,10 @@ module segmentation #(
     for (int s = SLOTS - 1; s >= 0; s--) begin
       slot_free[s] = !slot_valid[s] ||
                      (!slot_busy[s] && !slot_done[s] &&
-                      (slot_count[s] == 3'd0 || (!slot_keep[s] && slot_age[s] == 2'd3 && slot_count[s ^ 1] != 3'd0)) &&
-                      !(lost_valid[s] && (slot_count[s] != 3'd0 || slot_more[s])));
-      lost_match[s] = lost_valid[s] && lost_conn[s] == job_conn;
+                      (!slot_stocked[s] || (!slot_keep[s] && slot_age[s] == 2'd3 && other_stocked[s])));
       if (slot_valid[s] && slot_conn[s] == job_conn) begin
         lookup_hit = 1'b1;
-        lookup_slot = 2'(s);
+        lookup_slot = 3'(s);
       end
     end
   end
@@ -415,34 +429,30 @@ module segmentation #(
   always_ff @(posedge clk_core) begin
     lookup_hit_q <= lookup_hit;
     lookup_slot_q <= lookup_slot;
-    lost_match_q <= lost_match;
   end
 
   // slot of the connection's port for a connection without one, an empty slot before one with descriptors
   always_ff @(posedge clk_core) begin
     if (pass_state == P_EXEC1) begin
-      logic [1:0] first;
-      logic [1:0] second;
-      logic [1:0] take;
-      logic       empty [2];
-      logic       taken [2];
-      first = {st.port, 1'b0};
-      second = {st.port, 1'b1};
-      for (int k = 0; k < 2; k++) begin
-        take = {st.port, 1'(k)};
-        taken[k] = slot_free[take];
-        empty[k] = taken[k] && (!slot_valid[take] || slot_count[take] == 3'd0);
+      logic [2:0] base;
+      logic [2:0] take;
+      logic [2:0] pick;
+      logic       found;
+      logic       pick_empty;
+      base = st.port ? 3'(PORT_SLOTS) : 3'd0;
+      pick = base;
+      found = 1'b0;
+      pick_empty = 1'b0;
+      for (int k = 0; k < PORT_SLOTS; k++) begin
+        take = base + 3'(k);
+        if (slot_free[take] && (!found || (!pick_empty && !slot_stocked[take]))) begin
+          pick = take;
+          pick_empty = !slot_stocked[take];
+          found = 1'b1;
+        end
       end
-      free_found <= taken[0] || taken[1];
-      if (empty[0]) begin
-        free_slot <= first;
-      end else if (empty[1]) begin
-        free_slot <= second;
-      end else if (taken[0]) begin
-        free_slot <= first;
-      end else begin
-        free_slot <= second;
-      end
+      free_slot <= pick;
+      free_found <= found;
     end
   end
 
@@ -472,7 +482,7 @@ module segmentation #(
     done_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_done[s]) begin
-        done_slot = 2'(s);
+        done_slot = 3'(s);
       end
     end
   end
@@ -517,14 +527,25 @@ module segmentation #(
     end
   end
 
-  // A request refused for want of a slot on its port holds back the waiting set until a slot turns free, or for
-  // 32 cycles, because the set does not tell the ports apart and would otherwise be tried without end.
+  // A port counts as waiting from the first connection of it put into the waiting set until the set is empty,
+  // because the set does not hold the port. A request refused for want of a slot on its port holds back the
+  // set until a slot turns free, or for 32 cycles, so that it is not tried without end.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      wanted_empty <= 1'b1;
+      port_waiting <= '0;
       age_timer <= '0;
       slot_free_q <= '0;
       wanted_hold <= 1'b0;
     end else begin
+      wanted_empty <= (wanted == '0);
+      for (int p = 0; p < 2; p++) begin
+        if (pass_state == P_EXEC2 && ((do_want && st.port == 1'(p)) || (slot_taken && taken_port == 1'(p)))) begin
+          port_waiting[p] <= 1'b1;
+        end else if (wanted_empty) begin
+          port_waiting[p] <= 1'b0;
+        end
+      end
       age_timer <= age_timer + 9'd1;
       slot_free_q <= slot_free;
       if (pass_state == P_EXEC2 && job == JOB_REQ && do_want) begin
@@ -552,7 +573,7 @@ module segmentation #(
 
   // reserved fields, the port bit above 0, the argument bits beyond their fields
   assign unused_inputs = {cmd_arg0[31:12], cmd_arg0[9], cmd_arg1[3:0], cmd_arg2[31:9], desc_rsp_data[2:1],
-                          desc_rsp_tag[3:2], pr_rsp_last};
+                          desc_rsp_tag[3], pr_rsp_last};
   assign sched_ready = pick_first;
   assign txreq_ready = pick_req_ring;
 
@@ -646,8 +667,7 @@ module segmentation #(
     hit_count <= lookup_hit_q ? slot_count[lookup_slot_q] : 3'd0;
     hit_busy <= lookup_hit_q && (slot_busy[lookup_slot_q] || slot_done[lookup_slot_q]);
     hit_more <= lookup_hit_q && slot_more[lookup_slot_q];
-    lost_found <= lost_match_q;
-    hit_long <= lookup_hit_q && slot_starts[lookup_slot_q] == 4'd15 && slot_count[lookup_slot_q ^ 2'd1] != 3'd0;
+    hit_long <= lookup_hit_q && slot_starts[lookup_slot_q] == 4'd15 && other_stocked[lookup_slot_q];
   end
 
   // first execute cycle: lengths, addresses and residues
@@ -689,7 +709,7 @@ module segmentation #(
     end
   end
 
-  assign pending_now = st.pending || (lost_found != '0);
+  assign pending_now = st.pending;
 
   // second execute cycle: new state and every side effect
   always_comb begin
@@ -904,10 +924,11 @@ module segmentation #(
 
           // refill the prefetch slot while two or fewer remain
           fetch_room = 3'd4 - (hit_count - 3'(start_pdu));
-          // while others wait, a connection gives its slot back when it will not start a pdu at its next dispatch,
-          // or after 15 pdus from the slot while the other slot of its port holds descriptors, and reads again
-          // when it needs descriptors
-          if (do_enq && wanted_any && hit && !hit_busy && (!cell_last || st.interval > 9'd1 || hit_long)) begin
+          // While another connection of its port waits, a connection with a peak interval above 2 gives its slot
+          // back at every pass, and any other after 15 pdus from the slot while another slot of its port holds
+          // descriptors. It reads again when it needs descriptors. At an interval of 1 or 2 a read for each pdu
+          // would cost more than the port can spare, so such a connection keeps its slot between pdus.
+          if (do_enq && port_waiting[st.port] && hit && !hit_busy && (st.interval > 9'd2 || hit_long)) begin
             do_free_slot = 1'b1;
             next_st.pending = pending_now || (hit_count - 3'(start_pdu)) != 3'd0 || hit_more;
           end else if (!hit_busy && (hit_count - 3'(start_pdu)) <= 3'd2 && (pending_now || hit_more)) begin
@@ -971,6 +992,12 @@ module segmentation #(
     end
   end
 
+  // holder of a slot taken with descriptors in it
+  assign slot_taken = do_fetch && fetch_alloc && slot_valid[fetch_slot] &&
+                      (slot_count[fetch_slot] != 3'd0 || slot_more[fetch_slot]);
+  assign taken_conn = slot_conn[fetch_slot];
+  assign taken_port = (fetch_slot >= 3'(PORT_SLOTS));
+
   // write-back and side-effect registers
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -1033,7 +1060,7 @@ module segmentation #(
       if (do_fetch) begin
         desc_req_addr <= {queue_base, fetch_index, 4'd0};
         desc_req_beats <= {fetch_count, 1'b0};
-        desc_req_tag <= {2'd0, fetch_slot};
+        desc_req_tag <= {1'b0, fetch_slot};
       end
       if (do_pr) begin
         pr_req_addr <= {cell_address, 3'd0};
@@ -1057,12 +1084,15 @@ module segmentation #(
       end else if (do_unwant) begin
         wanted[job_conn] <= 1'b0;
       end
+      if (slot_taken) begin
+        wanted[taken_conn] <= 1'b1;
+      end
     end
   end
 
   // prefetch slots and descriptor responses
 
-  logic [1:0] rsp_slot;
+  logic [2:0] rsp_slot;
   logic [1:0] rsp_position;
   logic       rsp_odd;
   logic       rsp_present;
@@ -1071,7 +1101,7 @@ module segmentation #(
   logic [2:0] slot_committed [SLOTS];
   logic [SLOTS-1:0] slot_consumed;
 
-  assign rsp_slot = desc_rsp_tag[1:0];
+  assign rsp_slot = desc_rsp_tag[2:0];
   assign rsp_odd = slot_rsp_beat[rsp_slot][0];
   assign rsp_position = slot_head[rsp_slot] + slot_count[rsp_slot][1:0] + slot_rsp_beat[rsp_slot][2:1];
   assign rsp_present = (desc_rsp_data[0] == slot_fetch_phase[rsp_slot]) && !slot_rsp_stop[rsp_slot] &&
@@ -1082,8 +1112,8 @@ module segmentation #(
     rsp_failed = slot_rsp_error[rsp_slot] || desc_rsp_error;
     rsp_committed = rsp_failed ? 3'd0 : slot_rsp_present[rsp_slot] + 3'(rsp_odd && rsp_present);
     for (int s = 0; s < SLOTS; s++) begin
-      slot_committed[s] = (desc_rsp_valid && desc_rsp_last && rsp_slot == 2'(s)) ? rsp_committed : 3'd0;
-      slot_consumed[s] = (pass_state == P_EXEC2) && do_consume && (hit_slot == 2'(s));
+      slot_committed[s] = (desc_rsp_valid && desc_rsp_last && rsp_slot == 3'(s)) ? rsp_committed : 3'd0;
+      slot_consumed[s] = (pass_state == P_EXEC2) && do_consume && (hit_slot == 3'(s));
     end
   end
 
@@ -1091,7 +1121,6 @@ module segmentation #(
     if (!rst_core_n) begin
       slot_valid <= '0;
       slot_keep <= '0;
-      lost_valid <= '0;
       slot_busy <= '0;
       slot_done <= '0;
       slot_more <= '0;
@@ -1101,7 +1130,6 @@ module segmentation #(
       slot_new_entries <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_conn[s] <= '0;
-        lost_conn[s] <= '0;
         slot_age[s] <= '0;
         slot_starts[s] <= '0;
         slot_count[s] <= '0;
@@ -1156,17 +1184,6 @@ module segmentation #(
         if (job == JOB_FIRST && hit) begin
           slot_keep[hit_slot] <= cell_last && st.interval <= 9'd1;
         end
-        for (int s = 0; s < SLOTS; s++) begin
-          if (lost_found[s]) begin
-            lost_valid[s] <= 1'b0;
-          end
-        end
-        // connection whose descriptors are given back
-        if (do_fetch && fetch_alloc && slot_valid[fetch_slot] &&
-            (slot_count[fetch_slot] != 3'd0 || slot_more[fetch_slot])) begin
-          lost_valid[fetch_slot] <= 1'b1;
-          lost_conn[fetch_slot] <= slot_conn[fetch_slot];
-        end
         if (do_fetch) begin
           slot_valid[fetch_slot] <= 1'b1;
           slot_conn[fetch_slot] <= job_conn;
@@ -1188,17 +1205,17 @@ module segmentation #(
       end
 
       for (int s = 0; s < SLOTS; s++) begin
-        if ((pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) || slot_consumed[s]) begin
+        if ((pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 3'(s)) || slot_consumed[s]) begin
           slot_age[s] <= '0;
         end else if (age_tick && slot_age[s] != 2'd3) begin
           slot_age[s] <= slot_age[s] + 2'd1;
         end
-        if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) begin
+        if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 3'(s)) begin
           slot_starts[s] <= '0;
         end else if (slot_consumed[s] && slot_starts[s] != 4'd15) begin
           slot_starts[s] <= slot_starts[s] + 4'd1;
         end
-        if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 2'(s)) begin
+        if (pass_state == P_EXEC2 && do_fetch && fetch_alloc && fetch_slot == 3'(s)) begin
           slot_count[s] <= '0;
         end else begin
           slot_count[s] <= slot_count[s] + slot_committed[s] - 3'(slot_consumed[s]);
@@ -1215,8 +1232,8 @@ module segmentation #(
       logic even_clk;
       logic odd_clk;
 
-      assign even_enable = desc_rsp_valid && rsp_slot == 2'(s) && rsp_position == 2'(e) && !rsp_odd;
-      assign odd_enable = desc_rsp_valid && rsp_slot == 2'(s) && rsp_position == 2'(e) && rsp_odd;
+      assign even_enable = desc_rsp_valid && rsp_slot == 3'(s) && rsp_position == 2'(e) && !rsp_odd;
+      assign odd_enable = desc_rsp_valid && rsp_slot == 3'(s) && rsp_position == 2'(e) && rsp_odd;
 
       clock_gate u_even_gate (
         .clk         (clk_core),
