@@ -159,9 +159,13 @@ proc clock_balance::balance {tree net} {
             }
             set present [mean [lmap {inst options} $choices { lindex $options 0 1 }]]
 
-            # widest miss of each reachable latency as the target
+            # Widest miss of each reachable latency as the target. A target later than the latest branch by more
+            # than 20 ps is not taken, because slowing a whole family for a closer match adds insertion delay and
+            # opens a gap to its cousins that the levels above cannot close.
+            set latest [tcl::mathfunc::max {*}[lmap {inst options} $choices { lindex $options 0 1 }]]
             set targets {}
             foreach target [lsort -real -unique [concat {*}[lmap {inst options} $choices { lmap option $options { lindex $option 1 } }]]] {
+                if {$target > $latest + 0.02} continue
                 set worst 0.0
                 foreach {inst options} $choices {
                     set nearest inf
