@@ -308,7 +308,8 @@ branches up to 0.1 ns apart, which adds up over the eight levels of ``clk_core``
 their cells from the leaves up. The branches below each cell are brought, by a smaller or larger cell
 of their kind, to the latency that leaves the widest miss smallest, and among latencies within 10 ps
 of that, to the one nearest their present mean, so that each branch keeps its place against its
-neighbours above. A leaf keeps an edge of 0.21 ns at ss at its output, which is about 130 ps at tt,
+neighbours above. No latency later than the family's latest branch by more than 20 ps is taken, because a
+whole family slowed for a closer match moves away from its cousins and adds insertion delay. A leaf keeps an edge of 0.21 ns at ss at its output, which is about 130 ps at tt,
 and the cells above it keep 0.6 ns. Only the resized cells move, and their nets are routed again.
 
 In shift mode the selects pass ``clk_core`` through the matched delay, a
