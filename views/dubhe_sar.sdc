@@ -3,9 +3,9 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.825 clk_mgmt 2.402}
-    tt_025C_1v80 {clk_core 1.601 clk_mgmt 1.335}
-    ff_n40C_1v95 {clk_core 1.095 clk_mgmt 0.894}
+    ss_100C_1v60 {clk_core 2.785 clk_mgmt 2.355}
+    tt_025C_1v80 {clk_core 1.582 clk_mgmt 1.299}
+    ff_n40C_1v95 {clk_core 1.085 clk_mgmt 0.872}
 }
 if {![info exists sar_corner]} {
     set sar_corner ss_100C_1v60
