@@ -3076,8 +3076,6 @@ package sar_tests;
     // that comes after them is still eligible at once: its request, descriptor and payload reads take
     // 12 us at 4 us of latency, so 10 cell times bound its first cell.
     static task automatic share_priority();
-      longint doorbell;
-      longint waited;
       apply_reset();
       configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
       set_latency(4000.0, 4000.0, 4000.0);
@@ -3088,37 +3086,50 @@ package sar_tests;
       end
       enable(1, 0);
       host_enable = 1;
+      slow_started("");
+      newcomer_cell(20, 1, 60, 10, "behind four slow connections on port 0",
+                    "priority 0 behind four slow connections: first cell");
+      cut_traffic();
+    endtask
+
+    // every slow connection has sent a cell
+    static task automatic slow_started(input string setting);
       for (int i = 0; i < 200 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
                                   sar_model::tx_cell_times[12].size() * sar_model::tx_cell_times[13].size() == 0; i++)
         wait_us(0.5);
       for (int c = 10; c < 14; c++)
         if (sar_model::tx_cell_times[c].size() == 0)
-          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us", c));
+          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us%s", c, setting));
+    endtask
 
-      tx_connect(20, 1, 0, sar_traffic::tx_header_for(20, 1), 1);
-      tx_doorbell_line[20] = -1;
-      sar_traffic::tx_job(20, 40, -1, 0, 0);
-      while (tx_doorbell_line[20] < 0)
+    // one single-cell pdu of priority 0 and interval 1, its cell within bound cell times of its request
+    static task automatic newcomer_cell(input int connection, input bit port, input int patience, input int bound,
+                                        input string setting, input string label);
+      longint doorbell;
+      longint waited;
+      tx_connect(connection, port, 0, sar_traffic::tx_header_for(connection, port), 1);
+      tx_doorbell_line[connection] = -1;
+      sar_traffic::tx_job(connection, 40, -1, 0, 0);
+      while (tx_doorbell_line[connection] < 0)
         wait_us(0.5);
-      doorbell = tx_doorbell_line[20];
-      while (sar_model::tx_first_cell_time[20] < 0 && line_now() - doorbell < 60 * 53)
+      doorbell = tx_doorbell_line[connection];
+      while (sar_model::tx_first_cell_time[connection] < 0 && line_now() - doorbell < patience * 53)
         wait_us(0.5);
-      if (sar_model::tx_first_cell_time[20] < 0) begin
+      if (sar_model::tx_first_cell_time[connection] < 0) begin
         waited = line_now() - doorbell;
-        sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent no cell in %0d line cycles after its request, behind four slow connections on port 0",
-                                  waited));
+        sar_model::fail($sformatf("tx_share: connection %0d (priority 0, port %0d) sent no cell in %0d line cycles after its request, %s",
+                                  connection, port, waited, setting));
       end else begin
-        waited = sar_model::tx_first_cell_time[20] - doorbell;
-        $display("priority 0 behind four slow connections: first cell %0d line cycles after the request", waited);
-        if (waited > 10 * 53)
-          sar_model::fail($sformatf("tx_share: connection 20 (priority 0, port 1) sent its first cell %0d line cycles after its request, behind four slow connections on port 0",
-                                    waited));
+        waited = sar_model::tx_first_cell_time[connection] - doorbell;
+        $display("%s %0d line cycles after the request", label, waited);
+        if (waited > bound * 53)
+          sar_model::fail($sformatf("tx_share: connection %0d (priority 0, port %0d) sent its cell %0d line cycles after its request, %s, expected %0d at most",
+                                    connection, port, waited, setting, bound * 53));
       end
-      for (int i = 0; i < 40 && sar_model::tx_done_expect[20].size() > 0; i++)
+      for (int i = 0; i < 40 && sar_model::tx_done_expect[connection].size() > 0; i++)
         wait_us(0.5);
-      if (sar_model::tx_expect[20].size() != 0 || sar_model::tx_done_expect[20].size() != 0)
-        sar_model::fail("tx_share: connection 20's pdu was not sent and completed");
-      cut_traffic();
+      if (sar_model::tx_expect[connection].size() != 0 || sar_model::tx_done_expect[connection].size() != 0)
+        sar_model::fail($sformatf("tx_share: connection %0d's pdu was not sent and completed, %s", connection, setting));
     endtask
 
     // both ports at full rate
@@ -3156,11 +3167,9 @@ package sar_tests;
     // Connections 10 to 13 wait 511 slots between cells, so the holders start no PDU while connection 40
     // waits. A holder gives its place back after 1536 core cycles without a PDU start, and with reads of
     // 2 to 30 core cycles the newcomer's cell must then be out within 12 cell times of its request. When
-    // each slow connection is requested only after the one before has sent a cell, 12 and 13 find no
-    // place free and take both from holders that are between cells and do not pass again for 511 slots.
+    // each slow connection is requested only after the one before has sent a cell, the last ones find no
+    // place free and take one from a holder that is between cells and does not pass again for 511 slots.
     static task automatic share_newcomer(input bit staggered);
-      longint doorbell;
-      longint waited;
       string order;
       order = staggered ? "requested one at a time" : "requested together";
       configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
@@ -3182,37 +3191,9 @@ package sar_tests;
           for (int i = 0; i < 200 && sar_model::tx_cell_times[c].size() == 0; i++)
             wait_us(0.5);
         end
-      for (int i = 0; i < 200 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
-                                  sar_model::tx_cell_times[12].size() * sar_model::tx_cell_times[13].size() == 0; i++)
-        wait_us(0.5);
-      for (int c = 10; c < 14; c++)
-        if (sar_model::tx_cell_times[c].size() == 0)
-          sar_model::fail($sformatf("tx_share: slow connection %0d sent no cell in 100 us (%s)", c, order));
-
-      tx_connect(40, 0, 0, sar_traffic::tx_header_for(40, 0), 1);
-      tx_doorbell_line[40] = -1;
-      sar_traffic::tx_job(40, 40, -1, 0, 0);
-      while (tx_doorbell_line[40] < 0)
-        wait_us(0.5);
-      doorbell = tx_doorbell_line[40];
-      while (sar_model::tx_first_cell_time[40] < 0 && line_now() - doorbell < 40 * 53)
-        wait_us(0.5);
-      if (sar_model::tx_first_cell_time[40] < 0) begin
-        waited = line_now() - doorbell;
-        sar_model::fail($sformatf("tx_share: connection 40 (priority 0, port 0) sent no cell in %0d line cycles after its request, with four slow connections holding the places of port 0 (%s)",
-                                  waited, order));
-      end else begin
-        waited = sar_model::tx_first_cell_time[40] - doorbell;
-        $display("newcomer behind four slow holders on port 0 (%s): cell %0d line cycles after the request", order,
-                 waited);
-        if (waited > 12 * 53)
-          sar_model::fail($sformatf("tx_share: connection 40 (priority 0, port 0) sent its cell %0d line cycles after its request, with four slow connections holding the places of port 0 (%s), expected %0d at most",
-                                    waited, order, 12 * 53));
-        for (int i = 0; i < 40 && sar_model::tx_done_expect[40].size() > 0; i++)
-          wait_us(0.5);
-      end
-      if (sar_model::tx_expect[40].size() != 0 || sar_model::tx_done_expect[40].size() != 0)
-        sar_model::fail($sformatf("tx_share: connection 40's pdu was not sent and completed (%s)", order));
+      slow_started($sformatf(" (%s)", order));
+      newcomer_cell(40, 0, 40, 12, $sformatf("with four slow connections holding the places of port 0 (%s)", order),
+                    $sformatf("newcomer behind four slow holders on port 0 (%s): cell", order));
       sar_link::axi_read_jitter = 0;
       cut_traffic();
     endtask
