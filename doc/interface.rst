@@ -979,9 +979,9 @@ places it waits until one of them gives its place back. A connection gives its p
 While other connections of its port wait, a connection with a peak interval above 2 also gives its place back
 at each cell it sends. A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders
 can fill the port. It gives its place back after it has started 15 PDUs from it, and loses it when it has
-started no PDU for 1536 ``clk_core`` cycles unless its next cell starts a PDU at an interval of 1. These two
-apply to every connection while others of its port wait and another place of the port holds descriptors, so
-that the port keeps a connection to send. Descriptors given back are read again, so a descriptor can be read
+started no PDU for 1536 ``clk_core`` cycles, unless it has sent no cell since the place was filled or its
+next cell starts a PDU at an interval of 1. These two apply to every connection while others of its port
+wait and another place of the port holds descriptors, so that the port keeps a connection to send. Descriptors given back are read again, so a descriptor can be read
 more than once.
 
 Each port sends the eligible connection of the highest priority (0 highest) first, and connections of one

@@ -600,9 +600,10 @@ connection that needs descriptors takes an empty slot of its port. While another
 for a slot, a connection gives its slot back at a first pass in two cases: when its peak interval is above 2,
 and after it has started 15 PDUs from the slot while another slot of its port holds descriptors. A read for each
 PDU would leave gaps at an interval of 1 or 2, so such a connection keeps its slot between PDUs. A slot with
-descriptors is also taken for a waiting connection without a pass of its holder when the holder's next dispatch
-will not start a PDU, the holder has started no PDU from it for three ticks of a 512-cycle timer (1024 to 1536
-core cycles) and another slot of the port holds descriptors. That slot then keeps the port supplied while this
+descriptors is also taken for a waiting connection without a pass of its holder when the holder has had a
+cell dispatched since the slot was filled, its next dispatch will not start a PDU, it has started no PDU from
+the slot for three ticks of a 512-cycle timer (1024 to 1536 core cycles) and another slot of the port holds
+descriptors. That slot then keeps the port supplied while this
 one is read for the new connection.
 
 Descriptors given back are dropped and read again from the connection's read index and expected phase when it
