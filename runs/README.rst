@@ -200,10 +200,28 @@ marks a figure the stage does not produce.
      - 47,679 synthesized cells
    * - `route-011 <route-011.rst>`_
      - e52d45b
-     - release 1.3, full run with the clock balance stage, SIGNOFF PASS (recording run, 31 passed)
+     - release 1.3's first layout, full run with the clock balance stage, SIGNOFF PASS (recording run, 31 passed); superseded by route-012
      - +1.209 (func, ss)
      - 0.00
      - +0.120 (shift, ff)
      - none
      - 0
      - 61,520 cells, 49.57% of the core
+   * - `route-012 <route-012.rst>`_ (route-012a)
+     - 5925583
+     - full run of rtl/ with three prefetch slots per port, clock report fails (clk_core insertion 3.63 ns, clk_core to clk_line at the crossings 0.87 ns at ss)
+     - +1.149 (func, ss)
+     - 0.00
+     - +0.085 (func, ff)
+     - none
+     - 0
+     - 50,126 synthesized cells
+   * - `route-012 <route-012.rst>`_
+     - 9b69885
+     - release 1.3, full run with the balance stage's latency bound, SIGNOFF PASS (recording run)
+     - +1.150 (func, ss)
+     - 0.00
+     - +0.095 (shift, ff)
+     - none
+     - 0
+     - 63,250 cells, 50.06% of the core
