@@ -146,7 +146,10 @@ does not run the four slow connections to the end. A probe bound into one worklo
 (not committed) saw four slots taken from their holders, and that run drained every connection. The clock
 balance stage still treats each family alone, and clk_core's skew at ss is 0.48 ns against 0.38 ns in
 route-011. The recording run was made before the bench's newcomer checks were gathered into one task
-(f209ad0), which prints the same lines. ``make signoff`` from a clean checkout has not been run on it.
+(f209ad0), which prints the same lines. ``make signoff`` from a clean checkout of
+c78590e rebuilt the layout to the sums in ``releases/sha256sums`` and gave ``SIGNOFF PASS dubhe_sar: 31
+passed; not applicable: lock, frozen, levels`` with ``--release``; the clock report at every corner in both
+modes, utilization, scan shift and both four-state checks passed, in 75 minutes after the layout.
 
 .. image:: ../doc/images/route-012.png
    :width: 140
