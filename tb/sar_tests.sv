@@ -525,8 +525,8 @@ package sar_tests;
         "workload": return 3000.0;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
-        "tx_share": return 3500.0;
-        "tx_rate":  return 3000.0;
+        "tx_share": return 4000.0;
+        "tx_rate":  return 6000.0;
         "commands": return 3000.0;
         default:    return 2500.0;
       endcase
@@ -3199,9 +3199,12 @@ package sar_tests;
     endtask
 
     // both ports at full rate from shaped connections, with both receive streams at full rate
-    // Three connections at interval 2 together offer 1.5 times a port's rate. Each queue is refilled once
-    // four of its places are free, with one request entry per refill, and every read takes 4 us. From 60
-    // cell times after the first cells on both ports, each port must send a cell in each of 115 cell times.
+    // The connections of a port together offer at least 1.5 times its rate (per_port / interval). Each
+    // queue is refilled once four of its places are free, with one request entry per refill, and every read
+    // takes 4 us. From 60 cell times after the first cells on both ports, each port must send a cell in each
+    // of 115 cell times. Each connection is given 200 / interval + 16 PDUs, which is more than a full queue
+    // and one cell per interval over the 175 cell times of warm-up and window, so the host still holds some
+    // at the end of the window.
     static task automatic rate_case(input int per_port, input int interval);
       int connection;
       int rx_connections[2][$];
@@ -3286,11 +3289,23 @@ package sar_tests;
       host_refill_room = 1;
     endtask
 
-    static task automatic test_tx_rate();
+    // full-rate cases of tx_share
+    // At interval 4 each of eight connections may send a quarter of the line rate, and while the others
+    // wait it gives its place back at every cell, so the three places of a port change hands all the time.
+    static task automatic share_rates();
       apply_reset();
       rate_case(3, 2);
       rate_case(8, 2);
       rate_case(16, 1);
+      rate_case(8, 4);
+    endtask
+
+    // more connections than places at longer intervals, outside the sign-off
+    static task automatic test_tx_rate();
+      share_rates();
+      rate_case(8, 3);
+      rate_case(8, 6);
+      rate_case(16, 8);
     endtask
 
     static task automatic test_tx_share();
@@ -3298,7 +3313,7 @@ package sar_tests;
       share_newcomer(0);
       share_newcomer(1);
       share_ports();
-      test_tx_rate();
+      share_rates();
     endtask
 
     // TX_CLOSE swept across a payload read error
