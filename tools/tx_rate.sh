@@ -1,0 +1,105 @@
+#!/bin/bash
+# usage: tools/tx_rate.sh OUT_DIR
+set -u -o pipefail
+
+fail() {
+  echo "tx-rate: FAIL: $*"
+  exit 1
+}
+
+[ $# -eq 1 ] || fail "usage: tools/tx_rate.sh OUT_DIR"
+out=$1
+sizes=${TX_RATE_SIZES:-8 20}
+seeds=${TX_RATE_SEEDS:-1 2 3}
+jobs=${TX_RATE_JOBS:-6}
+time_limit=${TX_RATE_TIMEOUT:-600}
+python=${PYTHON:-python3}
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+default_line='  parameter int CACHE_ENTRIES = 8'
+
+# inputs
+command -v poppy >/dev/null 2>&1 || fail "simulator poppy not found"
+for file in design.json rtl/dubhe_sar.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+  [ -f "$file" ] || fail "$file missing"
+done
+[ "$(grep -cx "$default_line" rtl/dubhe_sar.sv)" -eq 1 ] || fail "rtl/dubhe_sar.sv has no single line '$default_line'"
+mkdir -p "$out" || fail "cannot make $out"
+
+# source lists: kit cells for the clock cells, design.json's sources, then the bench
+for size in $sizes; do
+  dir=$out/cache$size
+  mkdir -p "$dir" || fail "cannot make $dir"
+  rm -f "$dir"/seed*.log "$dir"/seed*.status
+  top=rtl/dubhe_sar.sv
+
+  # the sign-off bench may not override parameters, so another size runs on a copy of the top
+  if [ "$size" != 8 ]; then
+    top=$dir/dubhe_sar.sv
+    sed "s/^$default_line\$/  parameter int CACHE_ENTRIES = $size/" rtl/dubhe_sar.sv > "$top" || fail "cannot write $top"
+    [ "$(diff rtl/dubhe_sar.sv "$top" | grep -c '^>')" -eq 1 ] || fail "$top differs from rtl/dubhe_sar.sv in more than the default"
+  fi
+
+  {
+    printf '%s\n' "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"
+    "$python" -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"
+  } | sed "s|^rtl/dubhe_sar.sv\$|$top|" > "$dir/sources.f" || fail "cannot write $dir/sources.f"
+  grep -qx "$top" "$dir/sources.f" || fail "$dir/sources.f does not hold $top"
+  while read -r file; do
+    [ -f "$file" ] || fail "source $file missing"
+  done < "$dir/sources.f"
+done
+
+# runs, at most $jobs at a time
+run_one() {
+  local size=$1 seed=$2
+  local log=$out/cache$size/seed$seed.log
+  timeout --kill-after=30 "$time_limit" poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
+    --threads 1 --build-threads 1 --seed "$seed" -f "$out/cache$size/sources.f" --top dubhe_sar_tb \
+    +test=tx_rate +seed="$seed" > "$log" 2>&1
+  echo $? > "$log.status"
+}
+
+start=$(date +%s)
+for size in $sizes; do
+  for seed in $seeds; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+    run_one "$size" "$seed" &
+  done
+done
+wait
+
+# verdict per run: exit 0 and the bench's own pass line, nothing less
+passed=0
+failed=0
+for size in $sizes; do
+  for seed in $seeds; do
+    log=$out/cache$size/seed$seed.log
+    status=$(cat "$log.status" 2>/dev/null || echo missing)
+    echo "tx-rate: CACHE_ENTRIES $size, seed $seed"
+    grep -E ' over [0-9]+ cell times: |MISMATCH' "$log" | sed 's/^/  /'
+    if [ "$status" = 124 ] || [ "$status" = 137 ]; then
+      verdict="no result within $time_limit s"
+    elif [ "$status" != 0 ]; then
+      grep -E '^(FATAL|ERROR)|error:' "$log" | head -20
+      verdict="simulator exit $status"
+    elif grep -q '^BENCH FAIL$' "$log"; then
+      verdict="BENCH FAIL"
+    elif [ "$(grep -c '^BENCH PASS$' "$log")" -ne 1 ]; then
+      verdict="no closing pass line"
+    else
+      verdict=pass
+    fi
+    if [ "$verdict" = pass ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      echo "  $verdict, see $log"
+    fi
+  done
+done
+
+echo "tx-rate: $(( $(date +%s) - start )) s"
+echo "tx-rate: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
