@@ -13,6 +13,7 @@ include flow/content.mk
 -include scripts/scan_sim.mk
 -include scripts/xcheck.mk
 -include flow/views.mk
+-include tools/tx_rate.mk
 
 .PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
@@ -25,6 +26,7 @@ help:
 	@echo "make xcheck    four-state reset check of the RTL (xcheck-netlist: of the routed netlist)"
 	@echo "make scan-sim  scan shift through every chain of the routed netlist"
 	@echo "make views     abstract, timing models, netlists, parasitics and constraints for the top, with their checks"
+	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3 (not in CI)"
 
 lock:
 	signoff lock
