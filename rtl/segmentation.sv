@@ -310,6 +310,7 @@ module segmentation #(
   logic        hit;
   logic [2:0]  hit_slot;
   logic        free_found;
+  logic        park;
   logic [2:0]  free_slot;
   logic        records_pending;
   descriptor_t head_entry;
@@ -711,6 +712,9 @@ module segmentation #(
 
   assign pending_now = st.pending;
 
+  // above interval 2 the next pdu is taken into the state as its descriptor arrives, and the slot given back
+  assign park = !slot_rsp_error[job_slot] && !st.pdu_valid && hit_count != 3'd0 && st.interval > 9'd2;
+
   // second execute cycle: new state and every side effect
   always_comb begin
     next_st = st;
@@ -799,7 +803,7 @@ module segmentation #(
       JOB_REQ: begin
         do_unwant = 1'b1;
         if (st.open && !st.closing) begin
-          if (st.active || hit_busy) begin
+          if (hit_busy || (st.active && (st.pdu_valid || hit_count != 3'd0))) begin
             next_st.pending = 1'b1;
           end else if (hit_count != 3'd0) begin
             do_enq = 1'b1;
@@ -819,6 +823,25 @@ module segmentation #(
         if (!st.open || st.closing) begin
           do_free_slot = 1'b1;
           close_clear = st.closing && !st.active && !records_pending;
+        end else if (park) begin
+          do_consume = 1'b1;
+          do_free_slot = 1'b1;
+          next_st.pending = pending_now || hit_count != 3'd1 || hit_more;
+          next_st.pdu_valid = 1'b1;
+          next_st.address = cell_address;
+          next_st.remaining = head_entry.length;
+          next_st.length = head_entry.length;
+          next_st.uu = head_entry.uu;
+          next_st.cpi = head_entry.cpi;
+          next_st.tag = head_entry.tag;
+          next_st.read_index = st.read_index + 4'd1;
+          if (st.read_index == 4'd15) begin
+            next_st.phase = !st.phase;
+          end
+          if (!st.active) begin
+            do_enq = 1'b1;
+            do_enq_delay = '0;
+          end
         end else if (slot_rsp_error[job_slot]) begin
           next_st.pending = 1'b1;
           do_free_slot = (slot_count[job_slot] == 3'd0);
@@ -924,11 +947,31 @@ module segmentation #(
 
           // refill the prefetch slot while two or fewer remain
           fetch_room = 3'd4 - (hit_count - 3'(start_pdu));
-          // While another connection of its port waits, a connection with a peak interval above 2 gives its slot
-          // back at every pass, and any other after 15 pdus from the slot while another slot of its port holds
-          // descriptors. It reads again when it needs descriptors. At an interval of 1 or 2 a read for each pdu
-          // would cost more than the port can spare, so such a connection keeps its slot between pdus.
-          if (do_enq && port_waiting[st.port] && hit && !hit_busy && (st.interval > 9'd2 || hit_long)) begin
+          if (st.interval > 9'd2) begin
+            // Above interval 2 a connection holds a slot only while its next descriptor is read, and reads at the
+            // last cell of each pdu, so that the read ends within the interval and the slot serves others between.
+            if (hit && !hit_busy) begin
+              do_free_slot = 1'b1;
+              next_st.pending = pending_now || (hit_count - 3'(start_pdu)) != 3'd0 || hit_more;
+            end
+            if (cell_last && !hit_busy && next_st.pending) begin
+              if (hit || free_found) begin
+                do_fetch = 1'b1;
+                do_free_slot = 1'b0;
+                fetch_slot = hit ? hit_slot : free_slot;
+                fetch_alloc = 1'b1;
+                fetch_index = next_st.read_index;
+                fetch_phase = next_st.phase;
+                next_st.pending = 1'b0;
+              end else begin
+                do_want = 1'b1;
+              end
+            end
+            if (cell_last && (do_fetch || do_want || hit_busy)) begin
+              do_enq = 1'b1;
+            end
+          end else if (do_enq && port_waiting[st.port] && hit && !hit_busy && hit_long) begin
+            // after 15 pdus from its slot a connection gives the slot back while others of its port wait
             do_free_slot = 1'b1;
             next_st.pending = pending_now || (hit_count - 3'(start_pdu)) != 3'd0 || hit_more;
           end else if (!hit_busy && (hit_count - 3'(start_pdu)) <= 3'd2 && (pending_now || hit_more)) begin
@@ -984,7 +1027,10 @@ module segmentation #(
       next_st.active = 1'b1;
     end
 
-    // descriptors fetched: room left in the slot, never past the end of the queue
+    // descriptors fetched: room left in the slot, one above interval 2, never past the end of the queue
+    if (st.interval > 9'd2 && fetch_room != 3'd0) begin
+      fetch_room = 3'd1;
+    end
     if (fetch_room > 3'(16 - fetch_index) && fetch_index[3:2] == 2'b11) begin
       fetch_count = 3'(16 - fetch_index);
     end else begin
@@ -993,7 +1039,7 @@ module segmentation #(
   end
 
   // holder of a slot taken with descriptors in it
-  assign slot_taken = do_fetch && fetch_alloc && slot_valid[fetch_slot] &&
+  assign slot_taken = do_fetch && fetch_alloc && slot_valid[fetch_slot] && !(hit && fetch_slot == hit_slot) &&
                       (slot_count[fetch_slot] != 3'd0 || slot_more[fetch_slot]);
   assign taken_conn = slot_conn[fetch_slot];
   assign taken_port = (fetch_slot >= 3'(PORT_SLOTS));
