@@ -159,8 +159,11 @@ the protocol models (``make model``) or the check that covers the row, and says 
        read latency against a cell time of 2.65 us it reached only about 60% of full rate.
      - Descriptors are read four at a time (one 64-byte burst) into a prefetch buffer of six connections, three
        for each port, by four descriptors, refilled when no more than two remain. Two descriptors cover 5.3 us.
-     - single-cell PDUs back to back at 4 us read latency, gap figure 53 or less
-     - ``test=workload``
+       Above a peak interval of 2 a connection reads one descriptor per PDU into its state and holds a place
+       only for that read.
+     - single-cell PDUs back to back at 4 us read latency with a gap figure of 53 or less, and more
+       connections per port than places at intervals 1, 2 and 4 with 115 cells in 115 cell times
+     - ``test=workload``, ``test=tx_share``
    * - C2
      - serious
      - A close was to complete when the wheel next dequeued the connection. An idle connection is on no list,

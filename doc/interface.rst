@@ -933,7 +933,8 @@ never writes a queue.
 
 The block reads up to four descriptors in one burst into its prefetch buffer, starting at the next descriptor
 that it has not read, and never past descriptor 15. It reads more when no more than two present descriptors
-remain for an active connection, and then reads only as many as its prefetch buffer has room for (2 to 4). It
+remain for an active connection, and then reads only as many as its prefetch buffer has room for (2 to 4). A
+connection with a peak interval above 2 reads one descriptor at a time instead (see `Shaping`_). The block
 uses present descriptors in order from the read index and stops at the first one that is not present. When a
 read finds the descriptor at the read index not present, the block reads again if a request came for the
 connection meanwhile, and otherwise the connection goes idle until its next request.
@@ -973,16 +974,21 @@ cells, and the peak rate is never exceeded. A connection with a peak interval of
 each cell, and its port paces it. A slot lasts one cell time (212 ``clk_core`` cycles, 53 ``utp_clk`` cycles).
 The same spacing applies between the last cell of one PDU and the first cell of the next.
 
-Each port has descriptors prefetched for three connections at a time. A connection with a new PDU becomes
-eligible when its descriptors have been read, and while three other connections of its port hold the prefetch
-places it waits until one of them gives its place back. A connection gives its place back when it goes idle.
-While other connections of its port wait, a connection with a peak interval above 2 also gives its place back
-at each cell it sends. A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders
-can fill the port. It gives its place back after it has started 15 PDUs from it, and loses it when it has
-started no PDU for 1536 ``clk_core`` cycles, unless it has sent no cell since the place was filled or its
-next cell starts a PDU at an interval of 1. These two apply to every connection while others of its port
-wait and another place of the port holds descriptors, so that the port keeps a connection to send. Descriptors given back are read again, so a descriptor can be read
-more than once.
+Each port has three prefetch places. A connection with a new PDU becomes eligible when its descriptors have
+been read, and while the three places of its port are taken it waits until one is given back. A connection
+with a peak interval above 2 holds a place only while its next descriptor is read. It reads one descriptor at
+the last cell of each PDU and stays scheduled meanwhile. When the descriptor arrives the connection takes it as
+its next PDU and gives the place back, about 4.5 us after the read was issued, while its next cell is due no
+sooner than three cell times after the last. Each place therefore serves a read every 4.5 us or so, and the
+three places of a port carry more reads than the port can send PDUs, for any number of connections at any
+interval above 2.
+
+A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders can fill the port. A
+connection gives its place back when it goes idle. While others of its port wait and another place of the port
+holds descriptors, a holder also gives its place back after it has started 15 PDUs from it, and loses it when
+it has started no PDU for 1536 ``clk_core`` cycles, unless it has sent no cell since the place was filled or
+its next cell starts a PDU at an interval of 1. The port then keeps a connection to send. Descriptors given
+back are read again, so a descriptor can be read more than once.
 
 Each port sends the eligible connection of the highest priority (0 highest) first, and connections of one
 priority in the order in which they became eligible. The order of connections that became eligible in the same
@@ -1298,7 +1304,9 @@ requests for a connection that it has just opened.
        payload read outstanding, at once when it is idle. A scheduled connection leaves the shaper when its
        slot comes, so a close can take up to one peak interval. A PDU that was cut short then gets a done entry
        with status 2. Descriptors not yet started get no done entry, and TX_READ gives the read index of the
-       first of them.
+       first of them. A connection with a peak interval above 2 starts its next PDU when that PDU's descriptor
+       arrives, before its first cell is due, so a close can end a PDU of which no cell was sent. That PDU
+       gets an abort cell and status 2.
    * - TX_OPEN of a closing connection
      - status 6, nothing changes. The host polls TX_READ until closing is 0.
    * - transmit command and a full transmit done ring

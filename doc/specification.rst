@@ -133,7 +133,9 @@ remain for an active connection. The hardest case is a connection sending single
 full rate. Its two remaining descriptors last 2 x 2.65 us = 5.3 us, against 4 us of latency and about 0.3 us
 for the request to be issued and the entries to be checked, so the connection is not starved. Without the
 prefetch, each PDU would wait for its own descriptor read and the connection would reach only about 60% of full
-rate.
+rate. A connection at a peak interval above 2 has at least three cell times (7.95 us) between cells, so it
+reads one descriptor per PDU after its last cell and holds a prefetch place only for that read (section
+`segmentation`_).
 
 On receive, payload and done entries are posted writes. The block waits for write responses only before the last
 done entry of a PDU. With single-cell PDUs on both ports at full rate a PDU ends every 106 core cycles
@@ -496,7 +498,8 @@ segmentation
 Segmentation reads request entries from the DMA engine, keeps a request pending flag per connection, and
 fetches up to four descriptors per read (at most one 64-byte burst) into a prefetch buffer of six slots of
 four descriptors in gated flip-flops, one slot per connection. It reads more for a connection when no more than
-two present descriptors remain. A connection with a present descriptor is put on the shaper, which returns it
+two present descriptors remain. A connection at a peak interval above 2 reads one descriptor at a time, which
+it takes into its state as soon as it arrives. A connection with a present descriptor is put on the shaper, which returns it
 when it may send.
 
 For each scheduled cell the first pass reads the connection's state, advances the payload address and the
@@ -509,8 +512,8 @@ hands a done entry to the DMA engine. All payload reads of the PDU have returned
 tells the host that it may reuse the buffer. The exception is an aborted PDU, whose later reads may still be in
 flight when its entry is written. Their data are discarded.
 
-The pending flag is set when a request arrives for a connection that is active or has a descriptor read in
-flight, or when the connection's prefetched descriptors are given back, and cleared when a descriptor read is
+The pending flag is set when a request arrives for a connection that has a descriptor read in flight, or that
+is active and has a PDU in progress or descriptors in its slot, or when the connection's prefetched descriptors are given back, and cleared when a descriptor read is
 issued. When a read returns the entry at the read index not present, the connection reads again if the flag is
 set, and otherwise goes idle. A request is therefore not lost while a read is in flight. Presence is the phase
 bit, so an entry left over from the queue's previous pass is not taken as new.
@@ -589,17 +592,29 @@ has one of its four FIFO places free, counting the cells in flight for it (``por
 On an AXI error the errored cell goes out as an abort cell (last cell, length 0) with a done entry of status 1,
 and the residue restarts. Later cells of that PDU that are already queued are dropped, and the next first pass
 ends the PDU. A close of a connection with a PDU in progress ends that PDU with an abort cell and a done entry
-of status 2. Prefetched descriptors not yet started get no done entry. The close completes at the first pass
+of status 2. Prefetched descriptors not yet started get no done entry. A PDU taken into the state before its
+first cell counts as in progress. The close completes at the first pass
 that finds the connection on no shaper list, with no descriptor read and no cell in flight. The queue restarts
 at index 0 with phase 1, so the host must clear its phase bits before it reopens a connection.
 
 The prefetch buffer has 6 slots of 4 descriptors. Slots 0 to 2 serve port 0 and slots 3 to 5 serve port 1,
 so one port's connections never hold the slots of the other. Three slots let three connections at a peak
 interval of 2 keep a port's FIFO full, so that a late read or pass does not leave a gap on the line. A
-connection that needs descriptors takes an empty slot of its port. While another connection of its port waits
-for a slot, a connection gives its slot back at a first pass in two cases: when its peak interval is above 2,
-and after it has started 15 PDUs from the slot while another slot of its port holds descriptors. A read for each
-PDU would leave gaps at an interval of 1 or 2, so such a connection keeps its slot between PDUs. A slot with
+connection that needs descriptors takes an empty slot of its port.
+
+A connection at a peak interval above 2 uses a slot only to read its next descriptor. The read is issued at the
+first pass of the last cell of each PDU, for one descriptor, and the connection stays on the wheel. The
+descriptor pass that follows the read starts the next PDU from the slot's head entry, as a first pass would
+(length, UU, CPI, tag, payload address and read index), and gives the slot back. The first pass of the next
+cell then finds the PDU in the state. A slot is thus held for about 4.5 us per PDU, against an interval of at
+least three cell times (7.95 us), so each port's three slots carry one read every 1.5 us or so, and a port
+sends one PDU per cell time at most. When the read finds no descriptor present, the connection is dispatched
+at its slot without a cell and goes idle. A connection above interval 2 that still holds a slot with
+descriptors at a first pass gives it back there.
+
+A read for each PDU would leave gaps at an interval of 1 or 2, so such a connection keeps its slot between
+PDUs. It gives the slot back at a first pass after it has started 15 PDUs from the slot, while another
+connection of its port waits and another slot of its port holds descriptors. A slot with
 descriptors is also taken for a waiting connection without a pass of its holder when the holder has had a
 cell dispatched since the slot was filled, its next dispatch will not start a PDU, it has started no PDU from
 the slot for three ticks of a 512-cycle timer (1024 to 1536 core cycles) and another slot of the port holds
@@ -609,14 +624,15 @@ one is read for the new connection.
 Descriptors given back are dropped and read again from the connection's read index and expected phase when it
 needs them, because the read index only advances when a PDU starts. A connection that gives its slot back sets
 its pending flag in the same pass. A slot taken without a pass puts its holder into the waiting set below. The
-pass that takes the holder from the set sets its pending flag while it is active, and otherwise reads its
-descriptors again, as for a request.
+pass that takes a connection from the set treats it as a request. A connection that is active with no PDU in
+progress and no descriptors then reads at once, so that its next PDU is taken before its slot on the wheel
+comes.
 
 A connection that finds no slot of its port waits in a 256-bit set, which is searched 8 connections per cycle,
 round robin from the connection after the last one taken. The set does not hold the port, so a request refused
 for want of a slot holds the set back until a slot turns free, or for 32 cycles. For the same reason a port
 counts as waiting from the time a connection of it enters the set until the set is empty. A read for a
-connection that has just received a slot fetches 4 descriptors. A refill, made when 2 or fewer remain, fetches
+connection that has just received a slot fetches 4 descriptors, or 1 above interval 2. A refill, made when 2 or fewer remain, fetches
 only the room left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can
 also be shorter.
 
