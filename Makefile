@@ -18,7 +18,7 @@ include flow/content.mk
 .PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
 help:
-	@echo "make test      checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test      checks run in CI: four-state check, full-rate cases, lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     protocol models (not in CI)"
 	@echo "make place     synthesis, floorplan, placement"
@@ -26,7 +26,7 @@ help:
 	@echo "make xcheck    four-state reset check of the RTL (xcheck-netlist: of the routed netlist)"
 	@echo "make scan-sim  scan shift through every chain of the routed netlist"
 	@echo "make views     abstract, timing models, netlists, parasitics and constraints for the top, with their checks"
-	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3 (not in CI)"
+	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3"
 
 lock:
 	signoff lock
@@ -43,7 +43,7 @@ model:
 # what CI runs: the function checks, then the flow through placement with its checks
 test: test-function test-flow
 
-test-function: xcheck
+test-function: xcheck tx-rate
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early
