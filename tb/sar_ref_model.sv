@@ -527,6 +527,16 @@ package sar_ref_model;
         void'(tx_expect[connection].pop_front());
     endfunction
 
+    // the abort cell that ends the pdu at the head, which a close can cut before its first cell
+    static function automatic bit tx_abort_of_head(input int connection, input cell_t seen);
+      tx_expect_t last;
+      last = tx_expect[connection][0];
+      foreach (tx_expect[connection][i])
+        if (tx_expect[connection][i].pdu_number == last.pdu_number)
+          last = tx_expect[connection][i];
+      return seen[423:32] === {last.cell_data[423:384], 320'h0, last.cell_data[63:48], 16'h0};
+    endfunction
+
     static function automatic void tx_cell_seen(input int port, input cell_t cell_data, input longint line_cycle);
       int unsigned key;
       int connection;
@@ -561,7 +571,7 @@ package sar_ref_model;
       if (tx_lenient[connection] || tx_reset_window) begin
         // a close may cut the pdu short, with or without an abort cell
         is_abort = cell_data[393] && cell_byte(cell_data, 47) == 8'h00 && cell_byte(cell_data, 48) == 8'h00;
-        if (is_abort && !expected.first) begin
+        if (is_abort && (!expected.first || tx_abort_of_head(connection, cell_data))) begin
           tx_skip_pdu(connection);
           return;
         end
