@@ -1561,7 +1561,194 @@ package sar_tests;
       tx_connect(80, 0, 0, sar_traffic::tx_header_for(80, 0), 1);
       sar_model::tx_lenient[80] = 0;
       sar_traffic::tx_job(80, 90, -1, 0, 0);
+
+      // peak rate and a close above interval 2, side by side
+      // Commands are not shared between processes, so the close case opens its connection only after the
+      // four of the peak-rate case are open.
+      set_latency(4000.0, 4000.0, 4000.0);
+      peak_rate_start();
+      fork
+        peak_rate_check();
+        close_unsent_case();
+      join
       finish_run("transmit control", 1500.0);
+    endtask
+
+    // peak rate of connections above interval 2 that read a descriptor per pdu
+    // A cell's first pass puts its connection back on the wheel its interval I after the current slot, so the
+    // cell k places later is dispatched no sooner than kI - 1 cell times after it. A cell reaches the wire up
+    // to four cell times after its dispatch, so two cells k apart are more than kI - 5 cell times apart on the
+    // wire, and a window of W cell times holds at most ceil((W + 5) / I) cells of a connection. Each port
+    // carries about half its rate and a read of about 4.5 us ends well before the next cell is due three or
+    // more cell times on, so each cell should leave in its own slot. The lower bound, W / I - 1, allows one
+    // cell for the window's ends and the wait behind another connection's cell in the FIFO.
+    static int peak_intervals[4] = '{3, 5, 3, 7};
+    static int peak_warm_up = 10;
+    static int peak_window = 60;
+
+    static task automatic peak_rate_start();
+      int connection;
+      int port;
+      for (int i = 0; i < 4; i++) begin
+        connection = 90 + i;
+        port = i / 2;
+        tx_connect(connection, port, 1, sar_traffic::tx_header_for(connection, port), peak_intervals[i]);
+        sar_traffic::tx_jobs_random(connection, (peak_warm_up + peak_window + 5) / peak_intervals[i] + 4, 1, 40);
+      end
+    endtask
+
+    static task automatic peak_rate_check();
+      int connection;
+      int port;
+      int interval;
+      int window;
+      int most;
+      int least;
+      int count;
+      longint lead;
+      longint lead_max;
+      longint start[2];
+      longint times[$];
+      real cell_us;
+      window = peak_window;
+      cell_us = 212 * sar_link::period_ns / 1000.0;
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[90].size() * sar_model::tx_cell_times[91].size() *
+                                  sar_model::tx_cell_times[92].size() * sar_model::tx_cell_times[93].size() == 0; i++)
+        wait_us(0.5);
+      for (int c = 90; c < 94; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("peak rate: connection %0d sent no cell in 100 us", c));
+      wait_us(peak_warm_up * cell_us);
+
+      // window from a core cycle after a line edge
+      wait_line();
+      #(sar_link::period_ns);
+      start = sar_link::line_cycle;
+      wait_us(window * cell_us);
+      for (int i = 0; i < 4; i++) begin
+        connection = 90 + i;
+        port = i / 2;
+        interval = peak_intervals[i];
+        most = (window + 5 + interval - 1) / interval;
+        least = window / interval - 1;
+        times.delete();
+        foreach (sar_model::tx_cell_times[connection][n])
+          if (sar_model::tx_cell_times[connection][n] >= start[port] &&
+              sar_model::tx_cell_times[connection][n] < start[port] + 53 * window)
+            times.push_back(sar_model::tx_cell_times[connection][n]);
+        count = times.size();
+
+        // how far any cell runs ahead of the one k before it plus k intervals
+        lead_max = 0;
+        for (int m = 0; m < count; m++)
+          for (int n = m + 1; n < count; n++) begin
+            lead = 53 * interval * (n - m) - (times[n] - times[m]);
+            if (lead > lead_max)
+              lead_max = lead;
+          end
+        $display("peak rate: connection %0d at interval %0d on port %0d sent %0d cells in %0d cell times (%0d to %0d allowed), lead %0d line cycles",
+                 connection, interval, port, count, window, least, most, lead_max);
+        if (count > most || lead_max >= 5 * 53)
+          sar_model::fail($sformatf("peak rate: connection %0d at interval %0d sent %0d cells in %0d cell times with a lead of %0d line cycles, expected %0d at most and a lead under %0d",
+                                    connection, interval, count, window, lead_max, most, 5 * 53));
+        if (count < least)
+          sar_model::fail($sformatf("peak rate: connection %0d at interval %0d sent %0d cells in %0d cell times, expected %0d at least",
+                                    connection, interval, count, window, least));
+        if (sar_model::tx_expect[connection].size() == 0)
+          sar_model::fail($sformatf("peak rate: connection %0d had no pdu queued at the end of the window", connection));
+      end
+    endtask
+
+    // TX_CLOSE of a pdu taken into the state before its first cell
+    // Connection 95 at interval 100 queues three single-cell pdus. Its first cell's pass reads descriptor 1,
+    // which has arrived five cell times after that cell has left, so pdu 1 is in progress with no cell sent.
+    // The close must end it with an abort cell and status 2 at the connection's slot, within one interval
+    // (a cell time more for the passes and the polling), and leave descriptor 2 at the read index.
+    static task automatic close_unsent_case();
+      int connection;
+      int interval;
+      int lengths[3];
+      int entries[3];
+      int statuses[3];
+      int index;
+      string outcome;
+      string verdict;
+      longint close_line;
+      longint closed_line;
+      real cell_us;
+      logic [31:0] flags;
+      logic [31:0] queue_word;
+      logic [31:0] remaining;
+      connection = 95;
+      interval = 100;
+      cell_us = 212 * sar_link::period_ns / 1000.0;
+      tx_connect(connection, 1, 2, sar_traffic::tx_header_for(connection, 1), interval);
+      sar_model::tx_lenient[connection] = 1;
+      for (int i = 0; i < 3; i++) begin
+        lengths[i] = sar_model::random_range(1, 40);
+        sar_traffic::tx_job(connection, lengths[i], -1, 0, 0);
+      end
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[connection].size() == 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_cell_times[connection].size() == 0)
+        sar_model::fail($sformatf("close before a first cell: connection %0d sent no cell in 100 us", connection));
+      wait_us(5 * cell_us);
+
+      // pdu 1 started, none of its cells sent
+      tx_read(connection, flags, queue_word, remaining);
+      if (flags[2:0] !== 3'b101 || queue_word[4:0] !== 5'h12 || remaining !== lengths[1] ||
+          sar_model::tx_cell_times[connection].size() != 1)
+        sar_model::fail($sformatf("close before a first cell: before the close, connection %0d gave flags %08h queue %08h remaining %0d after %0d cells, expected active at read index 2 with %0d bytes of pdu 1 and one cell",
+                                  connection, flags, queue_word, remaining, sar_model::tx_cell_times[connection].size(),
+                                  lengths[1]));
+
+      close_line = line_now();
+      command_expect(CMD_TX_CLOSE, connection, 0, 0, 1, 0);
+      flags = 32'h3;
+      for (int i = 0; i < 2 * interval && flags[1:0] != 2'b00; i++) begin
+        tx_read(connection, flags, queue_word, remaining);
+        if (flags[1:0] != 2'b00)
+          wait_us(1.0);
+      end
+      closed_line = line_now();
+      if (flags[1:0] != 2'b00)
+        sar_model::fail($sformatf("close before a first cell: close of connection %0d never completed: flags %08h",
+                                  connection, flags));
+      wait_us(10.0);
+
+      // done entries per descriptor, and abort cells
+      entries = '{0, 0, 0};
+      statuses = '{-1, -1, -1};
+      outcome = "";
+      foreach (sar_model::tx_done_words[connection][i]) begin
+        index = sar_model::tx_done_words[connection][i][11:8];
+        outcome = {outcome, $sformatf(" %0d:%0d", index, sar_model::tx_done_words[connection][i][15:12])};
+        if (index < 3) begin
+          entries[index]++;
+          statuses[index] = sar_model::tx_done_words[connection][i][15:12];
+        end
+      end
+      verdict = "";
+      if (closed_line - close_line > 53 * (interval + 1))
+        verdict = {verdict, $sformatf(", the close took over %0d cell times", interval + 1)};
+      if (queue_word[4:0] !== 5'h12)
+        verdict = {verdict, $sformatf(", read index %0d phase %0d", queue_word[3:0], queue_word[4])};
+      if (entries[0] != 1 || statuses[0] != 0)
+        verdict = {verdict, ", descriptor 0 not one entry of status 0"};
+      if (entries[1] != 1 || statuses[1] != 2)
+        verdict = {verdict, ", descriptor 1 not one entry of status 2"};
+      if (entries[2] != 0 || sar_model::tx_done_words[connection].size() != 2)
+        verdict = {verdict, ", entries beyond descriptors 0 and 1"};
+      if (sar_model::tx_cell_times[connection].size() != 2 || sar_model::tx_abort_cells[connection] != 1)
+        verdict = {verdict, $sformatf(", %0d cells of which %0d abort cells", sar_model::tx_cell_times[connection].size(),
+                                      sar_model::tx_abort_cells[connection])};
+      $display("close before a first cell, connection %0d: closed %0d line cycles after TX_CLOSE, read index %0d, done entries (index:status)%s, %0d cells of which %0d abort cells%s",
+               connection, closed_line - close_line, queue_word[3:0], outcome, sar_model::tx_cell_times[connection].size(),
+               sar_model::tx_abort_cells[connection], (verdict == "") ? "" : {"; wrong:", verdict.substr(1, verdict.len() - 1)});
+      if (verdict != "")
+        sar_model::fail($sformatf("close before a first cell, connection %0d:%s", connection, verdict.substr(1, verdict.len() - 1)));
+      sar_model::tx_expect[connection].delete();
+      sar_model::tx_done_expect[connection].delete();
     endtask
 
     // unknown command codes
