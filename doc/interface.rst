@@ -994,8 +994,9 @@ Each port sends the eligible connection of the highest priority (0 highest) firs
 priority in the order in which they became eligible. The order of connections that became eligible in the same
 slot is free. A cell is dispatched to a port only when the port's transmit FIFO has room for it, counting cells
 in flight. The FIFO holds four cells, so a cell reaches the wire up to four cell times after it is dispatched.
-The interval sets the peak rate, and the spacing of one connection's cells on the wire can be shorter than its
-interval by the time that cells wait in the FIFO.
+The interval sets the peak rate. The spacing of one connection's cells on the wire can be shorter than its
+interval by up to one cell time, because a cell can be dispatched anywhere in its slot, and by the time that
+cells wait in the FIFO.
 
 Transmit done entry
 -------------------

@@ -185,3 +185,12 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/revision_value.patch"
 fails = "bench"
+
+# faults planted in the prefetch rule above interval 2: the slot held past the read, and the spacing lost
+[[fault]]
+patch = "signoff/faults/park_idle_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/read_off_wheel.patch"
+fails = "bench"
