@@ -3,9 +3,9 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.785 clk_mgmt 2.355}
-    tt_025C_1v80 {clk_core 1.582 clk_mgmt 1.299}
-    ff_n40C_1v95 {clk_core 1.085 clk_mgmt 0.872}
+    ss_100C_1v60 {clk_core 2.859 clk_mgmt 2.317}
+    tt_025C_1v80 {clk_core 1.619 clk_mgmt 1.286}
+    ff_n40C_1v95 {clk_core 1.104 clk_mgmt 0.863}
 }
 if {![info exists sar_corner]} {
     set sar_corner ss_100C_1v60
