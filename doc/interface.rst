@@ -978,10 +978,10 @@ Each port has three prefetch places. A connection with a new PDU becomes eligibl
 been read, and while the three places of its port are taken it waits until one is given back. A connection
 with a peak interval above 2 holds a place only while its next descriptor is read. It reads one descriptor at
 the last cell of each PDU and stays scheduled meanwhile. When the descriptor arrives the connection takes it as
-its next PDU and gives the place back, about 4.5 us after the read was issued, while its next cell is due no
-sooner than three cell times after the last. Each place therefore serves a read every 4.5 us or so, and the
-three places of a port carry more reads than the port can send PDUs, for any number of connections at any
-interval above 2.
+its next PDU and gives the place back. At 4 us of read latency a place is held for about 4.5 us, while the
+connection's next cell is due no sooner than three cell times (7.95 us) after the last. The three places of a
+port therefore carry more reads than the port can send PDUs, for any number of connections at any interval
+above 2.
 
 A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders can fill the port. A
 connection gives its place back when it goes idle. While others of its port wait and another place of the port
