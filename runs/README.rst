@@ -218,10 +218,28 @@ marks a figure the stage does not produce.
      - 50,126 synthesized cells
    * - `route-012 <route-012.rst>`_
      - 9b69885
-     - release 1.3, full run with the balance stage's latency bound, SIGNOFF PASS (recording run)
+     - release 1.3, full run with the balance stage's latency bound, SIGNOFF PASS (recording run); superseded by route-013
      - +1.150 (func, ss)
      - 0.00
      - +0.095 (shift, ff)
      - none
      - 0
      - 63,250 cells, 50.06% of the core
+   * - `route-013 <route-013.rst>`_ (first recording run)
+     - e8a54c9
+     - release 1.3, full run with one descriptor read per PDU above interval 2, SIGNOFF FAIL on rtl (u_segmentation.hit_long, its slot counters unpaired)
+     - +0.797 (func, ss)
+     - 0.00
+     - +0.094 (shift, ff)
+     - none
+     - 0
+     - 50,273 synthesized cells
+   * - `route-013 <route-013.rst>`_
+     - d961754
+     - release 1.3, the same layout with the slot counters under [[retimed]], SIGNOFF PASS (recording run, 31 passed)
+     - +0.797 (func, ss)
+     - 0.00
+     - +0.094 (shift, ff)
+     - none
+     - 0
+     - 63,831 cells, 49.99% of the core
