@@ -119,7 +119,8 @@ the protocol models (``make model``) or the check that covers the row, and says 
        with a correct trailer.
      - An AXI error ends a transmit PDU with an AAL5 abort and a failed done entry, and marks a receive
        completion failed.
-     - error responses on reads and on writes
+     - error responses on reads and on writes, a payload read that fails on a middle beat only, and a
+       failing read burst cut by a clean burst of another read ID
      - ``test=axi_errors``
    * - R12
      - minor

@@ -40,6 +40,9 @@ module axi_host_model (
 );
   import sar_ref_model::*;
 
+  // longest wait of an error burst for a burst of another id to cut it
+  localparam int CUT_WAIT_CYCLES = 800;
+
   typedef struct packed {
     logic [31:0] address;
     logic [7:0] length;
@@ -63,7 +66,7 @@ module axi_host_model (
     logic [31:0] address;
     logic [7:0] length;
     logic [3:0] id;
-    logic [1:0] response;
+    logic [15:0] responses;
     longint ready_cycle;
     longint serial;
     logic [511:0] beats;
@@ -105,6 +108,10 @@ module axi_host_model (
   bit r_busy;
   int r_id;
   int r_beat[3];
+  bit r_error_given[3];
+  int cut_from;
+  longint cut_until;
+  bit cut_running;
 
 
   // handshake stability checks
@@ -137,8 +144,14 @@ module axi_host_model (
     outstanding = 0;
     r_busy = 0;
     r_id = 0;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 3; i++) begin
       r_beat[i] = 0;
+      r_error_given[i] = 0;
+    end
+    cut_from = -1;
+    cut_until = 0;
+    cut_running = 0;
+    sar_link::axi_error_held = 0;
     sar_link::axi_burst_in_progress = 0;
     sar_link::axi_done_waiting = 0;
     prev_arvalid = 1'b0;
@@ -212,16 +225,25 @@ module axi_host_model (
   function automatic void accept_read();
     read_t request;
     int id;
+    int error_beats;
     id = arid;
     request.address = araddr;
     request.length = arlen;
     request.id = arid;
-    request.response = sar_model::axi_fault_check(araddr, 8 * (arlen + 1), 0);
+    if (sar_link::axi_beat_errors)
+      request.responses = sar_model::axi_fault_beats(araddr, arlen + 1);
+    else
+      request.responses = {8{sar_model::axi_fault_check(araddr, 8 * (arlen + 1), 0)}};
     request.ready_cycle = cycle + sar_link::axi_read_latency[id] + ((sar_link::axi_read_jitter > 0) ? sar_model::random_range(0, sar_link::axi_read_jitter) : 0);
     request.serial = serial++;
-    if (request.response != 2'b00) begin
+
+    // one error per burst, however many of its beats fail
+    error_beats = 0;
+    for (int i = 0; i <= int'(arlen); i++)
+      error_beats += int'(request.responses[2 * i + 1]);
+    if (error_beats > 0) begin
       sar_model::axi_error_bursts++;
-      sar_model::axi_error_beats += arlen + 1;
+      sar_model::axi_error_beats += error_beats;
     end
     // data is taken when the request is accepted
     request.beats = '0;
@@ -233,14 +255,14 @@ module axi_host_model (
     outstanding++;
   endfunction
 
-  // pick the next read burst; with reorder set, the newest ready burst goes first
-  function automatic int next_read();
+  // pick the next read burst of an id other than skip; with reorder set, the newest ready burst goes first
+  function automatic int next_read(input int skip);
     int choice;
     longint best;
     choice = -1;
     best = -1;
     for (int id = 0; id < 3; id++)
-      if (r_queue[id].size() > 0 && r_queue[id][0].ready_cycle <= cycle) begin
+      if (id != skip && r_queue[id].size() > 0 && r_queue[id][0].ready_cycle <= cycle) begin
         if (choice < 0 || (sar_link::axi_reorder ? (r_queue[id][0].serial > best) : (r_queue[id][0].serial < best))) begin
           choice = id;
           best = r_queue[id][0].serial;
@@ -326,14 +348,25 @@ module axi_host_model (
 
       // read data
       if (rvalid && rready === 1'b1) begin
-        if (rresp[1] && r_beat[r_id] == 0)
+        if (rresp[1] && !r_error_given[r_id]) begin
           sar_link::read_error_time = $realtime;
+          r_error_given[r_id] = 1;
+          if (sar_link::axi_error_cut && !rlast) begin
+            cut_from = r_id;
+            cut_until = cycle + CUT_WAIT_CYCLES;
+            sar_link::axi_error_held = 1;
+          end
+        end
         r_beat[r_id]++;
         if (rlast) begin
+          if (!r_error_given[r_id] && (r_error_given[0] || r_error_given[1] || r_error_given[2]))
+            sar_link::axi_error_cuts++;
           void'(r_queue[r_id].pop_front());
           outstanding--;
           r_beat[r_id] = 0;
+          r_error_given[r_id] = 0;
           r_busy = 0;
+          cut_running = 0;
         end
       end
 
@@ -362,21 +395,32 @@ module axi_host_model (
         drive.bvalid = 1'b0;
       end
       if (!(rvalid && rready !== 1'b1)) begin
-        // with reorder set, beats of another id may also cut into a burst
-        if (!r_busy || (sar_link::axi_reorder && chance(20))) begin
-          int choice;
-          choice = next_read();
+        int choice;
+        if (cut_from >= 0) begin
+          // an error burst held for a cut gives way to the first ready burst of another id, which runs whole
+          choice = next_read(cut_from);
+          if (choice >= 0) begin
+            r_id = choice;
+            cut_running = 1;
+          end
+          if (choice >= 0 || cycle >= cut_until) begin
+            cut_from = -1;
+            sar_link::axi_error_held = 0;
+          end
+        end else if (!cut_running && (!r_busy || (sar_link::axi_reorder && chance(20)))) begin
+          // with reorder set, beats of another id may also cut into a burst
+          choice = next_read(-1);
           if (choice >= 0) begin
             r_busy = 1;
             r_id = choice;
           end
         end
-        if (r_busy && chance(100 - sar_link::axi_beat_gap_percent)) begin
+
+        if (cut_from < 0 && r_busy && chance(100 - sar_link::axi_beat_gap_percent)) begin
           drive.rvalid = 1'b1;
           drive.rid = 4'(r_id);
-          drive.rdata = (r_queue[r_id][0].response == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] :
-                                                                    64'hDEAD_BEEF_DEAD_BEEF;
-          drive.rresp = r_queue[r_id][0].response;
+          drive.rresp = r_queue[r_id][0].responses[2 * r_beat[r_id] +: 2];
+          drive.rdata = (drive.rresp == 2'b00) ? r_queue[r_id][0].beats[64 * r_beat[r_id] +: 64] : 64'hDEAD_BEEF_DEAD_BEEF;
           drive.rlast = (r_beat[r_id] == int'(r_queue[r_id][0].length));
         end else begin
           drive.rvalid = 1'b0;

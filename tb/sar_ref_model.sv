@@ -818,6 +818,22 @@ package sar_ref_model;
       return response;
     endfunction
 
+    // Responses of a read burst's beats, 2 bits each, from every read fault that covers the beat. A fault
+    // given once is used up by the burst.
+    static function automatic logic [15:0] axi_fault_beats(input int unsigned address, input int beats);
+      logic [15:0] responses;
+      responses = '0;
+      for (int i = axi_faults.size() - 1; i >= 0; i--)
+        if (!axi_faults[i].is_write && address < axi_faults[i].high && address + 8 * beats > axi_faults[i].low) begin
+          for (int beat = 0; beat < beats; beat++)
+            if (address + 8 * beat < axi_faults[i].high && address + 8 * beat + 8 > axi_faults[i].low)
+              responses[2 * beat +: 2] = axi_faults[i].response;
+          if (axi_faults[i].once)
+            axi_faults.delete(i);
+        end
+      return responses;
+    endfunction
+
     static function automatic void axi_fault_add(input int unsigned low, input int unsigned bytes, input bit is_write,
                                           input bit once, input logic [1:0] response);
       axi_fault_t fault;
@@ -1154,6 +1170,17 @@ package sar_ref_model;
     static longint axi_last_read_address[3];
     static bit axi_burst_in_progress;
 
+    // With axi_beat_errors set, a faulted read burst has the error response only on the beats inside the
+    // fault and data with OKAY on the others. With axi_error_cut set, a read burst whose first error beat
+    // is not its last waits after that beat (axi_error_held) until a burst of another id is ready, which
+    // is then given whole.
+    static bit axi_beat_errors;
+    static bit axi_error_cut;
+    static bit axi_error_held;
+
+    // clean read bursts that ended inside an open error burst of another id
+    static int axi_error_cuts;
+
     // Responses to done entry writes that the host model may still give, -1 for no limit. A response
     // held at the head of the queue also holds those behind it.
     static int axi_done_credit;
@@ -1233,6 +1260,10 @@ package sar_ref_model;
       axi_ready_percent = 100;
       axi_beat_gap_percent = 0;
       axi_reorder = 0;
+      axi_beat_errors = 0;
+      axi_error_cut = 0;
+      axi_error_held = 0;
+      axi_error_cuts = 0;
       axi_write_stall = 0;
       axi_read_stall = 0;
       axi_done_credit = -1;

@@ -835,10 +835,27 @@ package sar_tests;
       finish_run("receive errors", 1500.0);
     endtask
 
+    // the rise of axi_errors since the last call against the model's error bursts, at a quiet time
+    static int axi_errors_seen;
+    static int axi_bursts_seen;
+
+    static task automatic expect_axi_errors(input string what);
+      logic [31:0] value;
+      reg_read(REG_COUNTERS + 12'(4 * CNT_AXI_ERRORS), value);
+      if (int'(value) - axi_errors_seen != sar_model::axi_error_bursts - axi_bursts_seen)
+        sar_model::fail($sformatf("%s: axi_errors rose by %0d, expected %0d", what, int'(value) - axi_errors_seen,
+                                  sar_model::axi_error_bursts - axi_bursts_seen));
+      axi_errors_seen = value;
+      axi_bursts_seen = sar_model::axi_error_bursts;
+    endtask
+
     static task automatic test_axi_errors();
       int buffer_index;
       logic [31:0] address;
+      int cuts;
       apply_reset();
+      axi_errors_seen = 0;
+      axi_bursts_seen = 0;
       configure(4, 5, 8, 16'hFFFF, 2'b00, 24);
       set_latency(2000.0, 2000.0, 2000.0);
       sar_link::axi_reorder = 1;
@@ -903,6 +920,39 @@ package sar_tests;
       wait_drain(300.0, "receive write error");
       sar_traffic::rx_pdu(301, 150, GOOD, 0, -1);
       sar_traffic::rx_flush_lanes(0);
+      wait_drain(300.0, "receive after the write error");
+      expect_axi_errors("axi errors before the beat errors");
+
+      // A payload burst with the error on beat 2 only, so that its last beat is OKAY. The pdu starts a
+      // 4 KB page, so each cell is one burst.
+      sar_link::axi_beat_errors = 1;
+      sar_traffic::tx_next_address = (sar_traffic::tx_next_address | 32'hFFF) + 1;
+      cuts = sar_link::axi_error_cuts;
+      sar_traffic::tx_job(11, 200, 2, 0, 0);
+      sar_model::count_exact(CNT_TX_ABORTS, 1);
+      wait_drain(100.0, "error on a middle beat");
+      expect_axi_errors("error on a middle beat");
+      if (sar_link::axi_error_cuts != cuts)
+        sar_model::fail("axi errors: the burst with the error on a middle beat was cut by another id");
+
+      // Errors on beats 2 to 5, and connection 12's request ring read given whole after beat 2. The last
+      // beat fails too, so that an error counted for the clean burst shows as a second error rather than
+      // taking the place of the first.
+      sar_link::axi_error_cut = 1;
+      cuts = sar_link::axi_error_cuts;
+      sar_traffic::tx_job(11, 200, 1, 0, 0);
+      sar_model::axi_fault_add(sar_traffic::tx_jobs[11][$].address + 48 + 24, 24, 0, 1, 2'b10);
+      sar_model::count_exact(CNT_TX_ABORTS, 1);
+      for (int i = 0; i < 200 && !sar_link::axi_error_held; i++)
+        wait_us(0.1);
+      sar_traffic::tx_job(12, 40, -1, 0, 0);
+      wait_drain(100.0, "error burst cut by another id");
+      expect_axi_errors("error burst cut by another id");
+      $display("axi errors: %0d clean bursts ended inside the open error burst", sar_link::axi_error_cuts - cuts);
+      if (sar_link::axi_error_cuts == cuts)
+        sar_model::fail("axi errors: no burst of another id ended inside the open error burst");
+      sar_link::axi_error_cut = 0;
+      sar_link::axi_beat_errors = 0;
       finish_run("axi errors", 1500.0);
     endtask
 
