@@ -202,3 +202,8 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/read_off_wheel.patch"
 fails = "bench"
+
+# fault planted in the count of read bursts with an error beat
+[[fault]]
+patch = "signoff/faults/error_burst_id.patch"
+fails = "bench"
