@@ -243,3 +243,12 @@ marks a figure the stage does not produce.
      - none
      - 0
      - 63,831 cells, 49.99% of the core
+   * - `route-013 <route-013.rst>`_ (release run)
+     - addf976
+     - release 1.3, ``make signoff`` from a clean checkout, layout equal to the released sums, SIGNOFF PASS with --release (31 passed) and the project's scripts pass
+     - +0.797 (func, ss)
+     - 0.00
+     - +0.094 (shift, ff)
+     - none
+     - 0
+     - 63,831 cells, 49.99% of the core

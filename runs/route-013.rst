@@ -159,6 +159,40 @@ five planted faults were caught by the bench, the two in the rule above interval
 of a PDU taken before its first cell, and the peak-rate case). Static IR drop was 0.159% (2.86 mV) on VSS.
 Line and branch coverage by the bench were 99.1% and 97.6%.
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff`` ran on a clean checkout of addf976, which adds two read error cases to axi_errors and a
+sixth planted fault, a wrong read ID compare in the count of read bursts with an error beat. The layout
+took 12 minutes and matched ``releases/sha256sums``, the sign-off at the release bars 82 minutes, and the
+project's scripts 6 minutes more. The figures equal the recording run's: setup +0.797 ns at ss in func and
++1.321 ns in shift, hold +0.094 ns at ff, clk_core skew 0.40 ns at ss, crossings 0.4765 and 0.3825 ns in
+func at ss, utilization 45.49% and IR drop 0.159%. Excerpt of the summary:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 325 s
+   PASS  slack        45 of 45 items passed, 1532 s
+   PASS  gatesim      24 of 24 items passed, 4510 s
+   PASS  rtl          7 of 7 items passed, 4595 s
+         note: not a full proof: 405 of 62618 compare points rest on 20000 random cycles (u_reassembly.cell_crc[0], ...
+   PASS  mutants      2 of 2 items passed, 4639 s
+         note: survivor 11 (all): rtl/event_counter.sv:14: 'increment != 2'd0' stuck at 1 in '(increment != 2'd0) && !(&value)', ...
+   PASS  faults       6 of 6 items passed, 274 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dubhe_sar: 31 passed; not applicable: lock, frozen, levels
+   scan shift: PASS, 8 chains in 12869 cycles
+
+The bench's simulation took 33.2 s. Line and branch coverage were 99.3% and 97.7%. At the release bars the
+extra bench with the clock gate checker does not count, so the draw caught 29 of 30 mutants. The survivor
+holds counter 3's clock gate enabled, which changes only the gated clock's pulses, and CI's draw of the
+same mutants catches it in the extra bench's workload run. The new fault failed axi_errors:
+
+.. code-block:: text
+
+   [236867.3 ns] MISMATCH error on a middle beat: axi_errors rose by 0, expected 1
+   [264867.3 ns] MISMATCH error burst cut by another id: axi_errors rose by 2, expected 1
+
 Left open
 ---------
 
@@ -170,10 +204,8 @@ interval 3 gave 115 cells and gaps of 53 on seeds 1 to 3, and four at interval 4
 gap of 55 line cycles on seed 3. The full-rate cases run at a fixed 4 us of read latency without jitter. The
 rtl check compares hit_long by its random runs (listed under ``[[retimed]]``), and the project's
 equivalence check on the final netlist ended without an answer within its budget, with 3,016 registers
-without partner, clock gate cells among them; it proves the placed netlist equal to the RTL. A clean
-checkout of 365d33a rebuilt the layout and views with ``make gds views`` (12 minutes) to the released sums
-and the committed views, and CI's ``.ci/run`` passed on a clean clone with an empty HOME in 6 minutes, but
-the whole ``make signoff`` was not run from a clean checkout on this layout.
+without partner, clock gate cells among them; it proves the placed netlist equal to the RTL. The rtl check's points on random cycles vary between runs of
+the same layout, 275 in the recording run and 405 in the release run.
 
 .. image:: ../doc/images/route-013.png
    :width: 140
