@@ -128,8 +128,9 @@ package sar_tests;
     static int host_txdone_limit;
     static bit host_post_free;
 
-    // free places a descriptor queue needs before the host refills it
+    // free places a descriptor queue needs before the host refills it, and the pdus it keeps queued at most
     static int host_refill_room;
+    static int host_queue_limit;
 
     static int unsigned rx_pool[$];
     static int unsigned rx_posted_order[$];
@@ -275,7 +276,7 @@ package sar_tests;
         if (16 - (sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c]) < host_refill_room)
           continue;
         while (sar_traffic::tx_hold_posting[c] == 0 && sar_traffic::tx_jobs[c].size() > 0 &&
-               sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c] < 16) begin
+               sar_traffic::tx_posted[c] - sar_traffic::tx_completed[c] < host_queue_limit) begin
           job = sar_traffic::tx_jobs[c].pop_front();
           index = sar_traffic::tx_posted[c] % 16;
           entry = TXQ_BASE + 256 * c + 16 * index;
@@ -526,7 +527,7 @@ package sar_tests;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
         "tx_share": return 4000.0;
-        "tx_rate":  return 6000.0;
+        "tx_rate":  return 18000.0;
         "commands": return 3000.0;
         default:    return 2500.0;
       endcase
@@ -1647,6 +1648,25 @@ package sar_tests;
       end
     endtask
 
+    // cells of a connection from start to before stop, and how far any of them runs ahead of the one k before
+    // it plus k intervals
+    static function automatic void cell_spacing(input int connection, input int interval, input longint start,
+                                                input longint stop, output int count, output longint lead_max);
+      longint times[$];
+      longint lead;
+      foreach (sar_model::tx_cell_times[connection][n])
+        if (sar_model::tx_cell_times[connection][n] >= start && sar_model::tx_cell_times[connection][n] < stop)
+          times.push_back(sar_model::tx_cell_times[connection][n]);
+      count = times.size();
+      lead_max = 0;
+      for (int m = 0; m < count; m++)
+        for (int n = m + 1; n < count; n++) begin
+          lead = 53 * interval * (n - m) - (times[n] - times[m]);
+          if (lead > lead_max)
+            lead_max = lead;
+        end
+    endfunction
+
     static task automatic peak_rate_check();
       int connection;
       int port;
@@ -1655,10 +1675,8 @@ package sar_tests;
       int most;
       int least;
       int count;
-      longint lead;
       longint lead_max;
       longint start[2];
-      longint times[$];
       real cell_us;
       window = peak_window;
       cell_us = 212 * sar_link::period_ns / 1000.0;
@@ -1681,21 +1699,7 @@ package sar_tests;
         interval = peak_intervals[i];
         most = (window + 5 + interval - 1) / interval;
         least = window / interval - 1;
-        times.delete();
-        foreach (sar_model::tx_cell_times[connection][n])
-          if (sar_model::tx_cell_times[connection][n] >= start[port] &&
-              sar_model::tx_cell_times[connection][n] < start[port] + 53 * window)
-            times.push_back(sar_model::tx_cell_times[connection][n]);
-        count = times.size();
-
-        // how far any cell runs ahead of the one k before it plus k intervals
-        lead_max = 0;
-        for (int m = 0; m < count; m++)
-          for (int n = m + 1; n < count; n++) begin
-            lead = 53 * interval * (n - m) - (times[n] - times[m]);
-            if (lead > lead_max)
-              lead_max = lead;
-          end
+        cell_spacing(connection, interval, start[port], start[port] + 53 * window, count, lead_max);
         $display("peak rate: connection %0d at interval %0d on port %0d sent %0d cells in %0d cell times (%0d to %0d allowed), lead %0d line cycles",
                  connection, interval, port, count, window, least, most, lead_max);
         if (count > most || lead_max >= 5 * 53)
@@ -3435,35 +3439,52 @@ package sar_tests;
       cut_traffic();
     endtask
 
+    // transmit connections of a full-rate case, port by port
+    static int rate_connections[2][$];
+
     // both ports at full rate from shaped connections, with both receive streams at full rate
-    // The connections of a port together offer at least 1.5 times its rate (per_port / interval). Each
-    // queue is refilled once four of its places are free, with one request entry per refill, and every read
-    // takes 4 us. From 60 cell times after the first cells on both ports, each port must send a cell in each
-    // of 115 cell times. Each connection is given 200 / interval + 16 PDUs, which is more than a full queue
-    // and one cell per interval over the 175 cell times of warm-up and window, so the host still holds some
-    // at the end of the window.
-    static task automatic rate_case(input int per_port, input int interval);
+    // Every read takes 4 us and every write response 1 us. The host refills a queue once refill_room of its
+    // places are free, keeps at most queue_limit pdus queued and posts one request entry per refill. From
+    // 60 cell times after the first cells on both ports, each port must send a cell in each of 115 cell
+    // times. No connection may run five cell times ahead of its interval over the case, one for the slot
+    // grid and four for the FIFO, nor send more than ceil((115 + 5) / interval) cells in the window.
+    // With full queues each connection is given 200 / interval + 16 pdus, more than a full queue and one
+    // cell per interval over the 175 cell times of warm-up and window. With one pdu queued a connection
+    // waits for a request, a descriptor and a payload read of 4 us each between pdus, so 56 pdus are more
+    // than it can send in that time. Either way the host still holds some at the end of the window.
+    static task automatic rate_run(input string setting, input int interval, input int refill_room,
+                                   input int queue_limit, input int receivers);
       int connection;
+      int per_port;
+      int jobs;
       int rx_connections[2][$];
       int sent[2];
       int gap[2];
       int received[2];
+      int count;
+      int count_max;
+      int most;
+      int total;
+      longint lead;
+      longint lead_max;
+      longint start[2];
       real cell_us;
       int warm_up;
       int window;
-      string setting;
       warm_up = 60;
       window = 115;
       cell_us = 212 * sar_link::period_ns / 1000.0;
-      setting = $sformatf("%0d connections per port at interval %0d", per_port, interval);
+      per_port = rate_connections[0].size();
+      jobs = (queue_limit == 1) ? 56 : 200 / interval + 16;
       configure(8, 8, 4, 16'hFFFF, 2'b10, 220);
       set_latency(4000.0, 4000.0, 4000.0);
       sar_link::axi_read_jitter = 0;
       sar_link::axi_write_latency = latency_cycles(1000.0);
-      host_refill_room = 4;
+      host_refill_room = refill_room;
+      host_queue_limit = queue_limit;
       for (int p = 0; p < 2; p++)
-        for (int i = 0; i < 20; i++) begin
-          connection = 100 + 20 * p + i;
+        for (int i = 0; i < receivers; i++) begin
+          connection = 100 + receivers * p + i;
           rx_connect(connection, sar_traffic::new_key(p));
           rx_connections[p].push_back(connection);
         end
@@ -3471,10 +3492,10 @@ package sar_tests;
       // connections alternate between the ports, so that both start together
       for (int i = 0; i < per_port; i++)
         for (int p = 0; p < 2; p++) begin
-          connection = 10 + 20 * p + i;
+          connection = rate_connections[p][i];
           tx_connect(connection, p, 0, sar_traffic::tx_header_for(connection, p), interval);
           sar_model::tx_stream[connection] = 1;
-          sar_traffic::tx_jobs_random(connection, 200 / interval + 16, 1, 40);
+          sar_traffic::tx_jobs_random(connection, jobs, 1, 40);
         end
       enable(1, 1);
       for (int p = 0; p < 2; p++) begin
@@ -3496,6 +3517,7 @@ package sar_tests;
         #(sar_link::period_ns);
         sar_link::start_measure(0);
         sar_link::start_measure(1);
+        start = sar_link::line_cycle;
         wait_us(window * cell_us);
         for (int p = 0; p < 2; p++) begin
           sar_link::measure[p] = 0;
@@ -3507,9 +3529,9 @@ package sar_tests;
                  setting, window, sent[0], gap[0], sent[1], gap[1], received[0], received[1]);
         for (int i = 0; i < per_port; i++)
           for (int p = 0; p < 2; p++)
-            if (sar_traffic::tx_jobs[10 + 20 * p + i].size() == 0)
+            if (sar_traffic::tx_jobs[rate_connections[p][i]].size() == 0)
               sar_model::fail($sformatf("tx_rate: %s, the host ran out of pdus for connection %0d before the end of the window",
-                                        setting, 10 + 20 * p + i));
+                                        setting, rate_connections[p][i]));
         for (int p = 0; p < 2; p++) begin
           if (sar_model::rx_source[p].size() == 0)
             sar_model::fail($sformatf("tx_rate: %s, the receive cells of port %0d ran out before the end of the window",
@@ -3521,9 +3543,156 @@ package sar_tests;
             sar_model::fail($sformatf("tx_rate: %s, port %0d had a gap of %0d line cycles between cells, expected 53",
                                       setting, p, gap[p]));
         end
+
+        // peak rate of each connection
+        most = (window + 5 + interval - 1) / interval;
+        count_max = 0;
+        lead_max = 0;
+        for (int p = 0; p < 2; p++)
+          foreach (rate_connections[p][i]) begin
+            connection = rate_connections[p][i];
+            cell_spacing(connection, interval, start[p], start[p] + 53 * window, count, lead);
+            if (count > count_max)
+              count_max = count;
+            if (count > most)
+              sar_model::fail($sformatf("tx_rate: %s, connection %0d sent %0d cells in %0d cell times, expected %0d at most",
+                                        setting, connection, count, window, most));
+            cell_spacing(connection, interval, 0, line_now() + 1, total, lead);
+            if (lead > lead_max)
+              lead_max = lead;
+            if (lead >= 5 * 53)
+              sar_model::fail($sformatf("tx_rate: %s, connection %0d ran %0d line cycles ahead of its interval, expected under %0d",
+                                        setting, connection, lead, 5 * 53));
+          end
+        $display("%s, peak rate: up to %0d cells of a connection in the window (%0d allowed), lead up to %0d line cycles",
+                 setting, count_max, most, lead_max);
       end
       cut_traffic();
       host_refill_room = 1;
+      host_queue_limit = 16;
+    endtask
+
+    // Connection numbers of a rate case, a block from each first number or the two ports interleaved. The
+    // result names the numbering.
+    static function automatic string rate_blocks(input int per_port, input int first0, input int first1);
+      for (int p = 0; p < 2; p++)
+        rate_connections[p].delete();
+      for (int i = 0; i < per_port; i++) begin
+        rate_connections[0].push_back(first0 + i);
+        rate_connections[1].push_back(first1 + i);
+      end
+      return $sformatf("port 0 on %0d to %0d, port 1 on %0d to %0d", first0, first0 + per_port - 1, first1,
+                       first1 + per_port - 1);
+    endfunction
+
+    static function automatic string rate_interleaved(input int per_port);
+      for (int p = 0; p < 2; p++)
+        rate_connections[p].delete();
+      for (int i = 0; i < per_port; i++)
+        for (int p = 0; p < 2; p++)
+          rate_connections[p].push_back(2 * i + p);
+      return $sformatf("port 0 on the even numbers 0 to %0d, port 1 on the odd", 2 * per_port - 2);
+    endfunction
+
+    // full queues refilled at four free places
+    static task automatic rate_case(input int per_port, input int interval);
+      for (int p = 0; p < 2; p++) begin
+        rate_connections[p].delete();
+        for (int i = 0; i < per_port; i++)
+          rate_connections[p].push_back(10 + 20 * p + i);
+      end
+      rate_run($sformatf("%0d connections per port at interval %0d", per_port, interval), interval, 4, 16, 20);
+    endtask
+
+    // one pdu queued per connection, 48 connections per port
+    // The host posts a connection's next pdu, with its request entry, only after it has taken the done entry
+    // of the one before, so connections of both ports join and leave the waiting set all the time.
+    static task automatic one_queued_case(input int interval, input string numbering);
+      rate_run($sformatf("48 connections per port at interval %0d with one pdu queued, %s", interval, numbering),
+               interval, 1, 1, 48);
+    endtask
+
+    // 16 connections per port at interval 2 with full queues, numbered as given
+    static task automatic numbered_case(input string numbering);
+      rate_run($sformatf("16 connections per port at interval 2, %s", numbering), 2, 4, 16, 48);
+    endtask
+
+    // spacing across a time without a pdu, at interval 400
+    // Connection 150 sends a one-cell pdu, and the next is posted three cell times after that cell, with
+    // the queue otherwise empty. The new pdu's first cell must still come an interval after the last cell,
+    // less the cell time of the slot grid. A pdu posted more than an interval after the last cell is due at
+    // once, and its request, descriptor and payload reads take 12 us at 4 us of latency, so 10 cell times
+    // from its request bound its cell.
+    static task automatic shaping_case();
+      int connection;
+      int interval;
+      int bound;
+      longint last;
+      longint spacing;
+      longint delay;
+      connection = 150;
+      interval = 400;
+      bound = 10;
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(4000.0, 4000.0, 4000.0);
+      sar_link::axi_read_jitter = 0;
+      sar_link::axi_write_latency = latency_cycles(1000.0);
+      tx_connect(connection, 0, 0, sar_traffic::tx_header_for(connection, 0), interval);
+      enable(1, 0);
+      host_enable = 1;
+      sar_traffic::tx_job(connection, sar_model::random_range(1, 40), -1, 0, 0);
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[connection].size() == 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_cell_times[connection].size() == 0) begin
+        sar_model::fail($sformatf("tx_rate: shaping, connection %0d sent no cell in 100 us", connection));
+        cut_traffic();
+        return;
+      end
+      last = sar_model::tx_cell_times[connection][0];
+
+      // next pdu three cell times after the cell
+      while (line_now() < last + 3 * 53)
+        wait_line();
+      tx_doorbell_line[connection] = -1;
+      sar_traffic::tx_job(connection, sar_model::random_range(1, 40), -1, 0, 0);
+      host_kick();
+      while (sar_model::tx_cell_times[connection].size() < 2 && line_now() < last + (interval + bound) * 53)
+        wait_us(0.5);
+      if (sar_model::tx_cell_times[connection].size() < 2) begin
+        sar_model::fail($sformatf("tx_rate: shaping, connection %0d sent no cell of its second pdu in %0d cell times",
+                                  connection, interval + bound));
+        cut_traffic();
+        return;
+      end
+      spacing = sar_model::tx_cell_times[connection][1] - last;
+      $display("shaping: connection %0d at interval %0d, pdu posted %0d line cycles after the last cell, its cell %0d line cycles after it (over %0d)",
+               connection, interval, tx_doorbell_line[connection] - last, spacing, 53 * (interval - 1));
+      if (spacing <= 53 * (interval - 1))
+        sar_model::fail($sformatf("tx_rate: shaping, connection %0d at interval %0d sent the cell of a pdu posted %0d line cycles after its last cell %0d line cycles after that cell, expected over %0d",
+                                  connection, interval, tx_doorbell_line[connection] - last, spacing, 53 * (interval - 1)));
+
+      // a pdu posted two cell times past the interval
+      last = sar_model::tx_cell_times[connection][1];
+      while (line_now() < last + (interval + 2) * 53)
+        wait_us(0.5);
+      tx_doorbell_line[connection] = -1;
+      sar_traffic::tx_job(connection, sar_model::random_range(1, 40), -1, 0, 0);
+      host_kick();
+      while (sar_model::tx_cell_times[connection].size() < 3 && line_now() < tx_doorbell_line[connection] + 40 * 53)
+        wait_us(0.5);
+      if (sar_model::tx_cell_times[connection].size() < 3) begin
+        sar_model::fail($sformatf("tx_rate: shaping, connection %0d sent no cell in 40 cell times after a request %0d line cycles after its last cell",
+                                  connection, tx_doorbell_line[connection] - last));
+        cut_traffic();
+        return;
+      end
+      delay = sar_model::tx_cell_times[connection][2] - tx_doorbell_line[connection];
+      $display("shaping: connection %0d at interval %0d, pdu posted %0d line cycles after the last cell, its cell %0d line cycles after the request (%0d at most)",
+               connection, interval, tx_doorbell_line[connection] - last, delay, 53 * bound);
+      if (delay > 53 * bound)
+        sar_model::fail($sformatf("tx_rate: shaping, connection %0d at interval %0d sent the cell of a pdu posted %0d line cycles after its last cell %0d line cycles after the request, expected %0d at most",
+                                  connection, interval, tx_doorbell_line[connection] - last, delay, 53 * bound));
+      finish_run("tx_rate shaping", 200.0);
     endtask
 
     // full-rate cases of tx_share
@@ -3537,12 +3706,22 @@ package sar_tests;
       rate_case(8, 4);
     endtask
 
-    // more connections than places at longer intervals, outside the sign-off
+    // more connections than places at longer intervals, one pdu queued per connection, numberings that
+    // spread the waiting set over both ports, and the spacing across an idle time, outside the sign-off
     static task automatic test_tx_rate();
       share_rates();
       rate_case(8, 3);
       rate_case(8, 6);
       rate_case(16, 8);
+      one_queued_case(4, rate_blocks(48, 0, 64));
+      one_queued_case(1, rate_blocks(48, 0, 64));
+      one_queued_case(4, rate_blocks(48, 64, 0));
+      one_queued_case(4, rate_interleaved(48));
+      one_queued_case(1, rate_interleaved(48));
+      numbered_case(rate_blocks(16, 0, 64));
+      numbered_case(rate_blocks(16, 64, 0));
+      numbered_case(rate_interleaved(16));
+      shaping_case();
     endtask
 
     static task automatic test_tx_share();
@@ -4018,6 +4197,7 @@ package sar_tests;
       host_txdone_limit = -1;
       host_post_free = 1;
       host_refill_room = 1;
+      host_queue_limit = 16;
       done = 0;
       sar_traffic::rx_max_pdu_set = 16'hFFFF;
       txreq_log = 4;

@@ -78,7 +78,7 @@ for size in $sizes; do
     log=$out/cache$size/seed$seed.log
     status=$(cat "$log.status" 2>/dev/null || echo missing)
     echo "tx-rate: CACHE_ENTRIES $size, seed $seed"
-    grep -E ' over [0-9]+ cell times: |MISMATCH' "$log" | sed 's/^/  /'
+    grep -E ' over [0-9]+ cell times: |^shaping: |MISMATCH' "$log" | sed 's/^/  /'
     if [ "$status" = 124 ] || [ "$status" = 137 ]; then
       verdict="no result within $time_limit s"
     elif [ "$status" != 0 ]; then
