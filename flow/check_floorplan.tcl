@@ -38,7 +38,8 @@ proc setting {key} {
     return [dict get $::settings $key]
 }
 result settings/die_area [expr {[setting DIE_AREA] eq "0 0 1490.94 5198.29"}] "DIE_AREA = [setting DIE_AREA]"
-result settings/core_area [expr {[setting CORE_AREA] eq "4 4 1486.94 5194.29"}] "CORE_AREA = [setting CORE_AREA]"
+result settings/core_area [expr {[setting CORE_AREA] eq "3.68 2.72 1488.56 5195.2" &&
+    [setting PLAN_CORE_AREA] eq "4.14 5.44 1486.72 5192.48"}] "CORE_AREA = [setting CORE_AREA], PLAN_CORE_AREA = [setting PLAN_CORE_AREA]"
 set layers_file [open flow/route_layers.tcl]
 set layers_text [read $layers_file]
 close $layers_file

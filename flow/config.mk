@@ -21,9 +21,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The outline stays where 45% of release 1.0's synthesized cells and macros put it at 3.5:1, so that the
-# top keeps its place and pins for the block; the logic added since fills it to 45.1 to 45.5%.
+# top keeps its place and pins for the block. The column, channels, pins and grid are drawn on release 1.0's
+# core (PLAN_CORE_AREA), the site grid inside 4 um margins. The rows fill the margins, to 3.68 um on the west,
+# 2.72 um on the south, 2.38 um on the east and 3.09 um on the north, 2.3 um more width and 5.44 um more height.
 export DIE_AREA = 0 0 1490.94 5198.29
-export CORE_AREA = 4 4 1486.94 5194.29
+export CORE_AREA = 3.68 2.72 1488.56 5195.2
+export PLAN_CORE_AREA = 4.14 5.44 1486.72 5192.48
 export MACRO_PLACE_HALO = 10 5
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

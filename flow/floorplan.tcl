@@ -1,11 +1,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-utl::report "core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um"
+set rows_x0 [expr {[$core xMin] / double($dbu)}]
+set rows_y0 [expr {[$core yMin] / double($dbu)}]
+set rows_x1 [expr {[$core xMax] / double($dbu)}]
+set rows_y1 [expr {[$core yMax] / double($dbu)}]
+utl::report "core [format %.2f [expr {$rows_x1 - $rows_x0}]] x [format %.2f [expr {$rows_y1 - $rows_y0}]] um"
+
+# the plan's core, which places the column and the pins as in release 1.0
+lassign $::env(PLAN_CORE_AREA) core_x0 core_y0 core_x1 core_y1
 
 # macro column, north to south, by the unit that owns each SRAM
 set column_north {u_shaper.u_wheel u_seg_state.u_bank2 u_seg_state.u_bank1 u_seg_state.u_bank0}
@@ -122,14 +125,14 @@ foreach name [concat $column_north $column_south] {
 # The west gap and the channels are for wires. They get soft blockages, which keep global placement out and
 # still let repair drop a buffer there, and keep their rows, so that taps and the core outline stay whole.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-create_blockage -soft -region [list $core_x0 $core_y0 $column_x $core_y1]
+create_blockage -soft -region [list $rows_x0 $rows_y0 $column_x $rows_y1]
 set channel_x1 [expr {$column_x1 + $halo_x}]
-set edges [list $core_y1]
+set edges [list $rows_y1]
 foreach name [concat $column_north $column_south] {
     set box [[dict get $srams $name] getBBox]
     lappend edges [expr {[$box yMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
 }
-lappend edges $core_y0
+lappend edges $rows_y0
 foreach {upper lower} $edges {
     if {$upper - $lower > 1.0} {
         create_blockage -soft -region [list $column_x $lower $channel_x1 $upper]
