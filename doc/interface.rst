@@ -934,7 +934,8 @@ never writes a queue.
 The block reads up to four descriptors in one burst into its prefetch buffer, starting at the next descriptor
 that it has not read, and never past descriptor 15. It reads more when no more than two present descriptors
 remain for an active connection, and then reads only as many as its prefetch buffer has room for (2 to 4). A
-connection with a peak interval above 2 reads one descriptor at a time instead (see `Shaping`_). The block
+connection with a peak interval above 2 reads two descriptors instead, the next one and the one after it, which
+only tells whether another PDU follows (see `Shaping`_). The block
 uses present descriptors in order from the read index and stops at the first one that is not present. When a
 read finds the descriptor at the read index not present, the block reads again if a request came for the
 connection meanwhile, and otherwise the connection goes idle until its next request.
@@ -967,28 +968,41 @@ abort cell, after the cells whose reads were already issued, and its done entry 
 Shaping
 -------
 
-A connection with a new PDU and nothing scheduled is eligible at once, so the spacing is not kept across a time
-in which the connection had nothing to send. When a cell is dispatched, a connection with more cells is made
+A connection with a new PDU and nothing scheduled is eligible at once, so at an interval of 1 or 2 the spacing
+is not kept across a time in which the connection had nothing to send. Above an interval of 2, the first cell of
+a new PDU comes no sooner than one interval after the last cell of the PDU before, also when the connection had
+nothing to send meanwhile. The block keeps the slot of that last cell in the connection's state for this. The
+slot count wraps after 65,536 cell times (174 ms), so a PDU that comes to a connection idle for that long can
+wait up to one interval more than it needs. When a cell is dispatched, a connection with more cells is made
 eligible again its peak interval after the current slot. A cell dispatched late therefore delays the later
 cells, and the peak rate is never exceeded. A connection with a peak interval of 1 is eligible at once after
 each cell, and its port paces it. A slot lasts one cell time (212 ``clk_core`` cycles, 53 ``utp_clk`` cycles).
-The same spacing applies between the last cell of one PDU and the first cell of the next.
+The same spacing applies between the last cell of one PDU and the first cell of a next PDU that is already
+queued.
 
 Each port has three prefetch places. A connection with a new PDU becomes eligible when its descriptors have
-been read, and while the three places of its port are taken it waits until one is given back. A connection
-with a peak interval above 2 holds a place only while its next descriptor is read. It reads one descriptor at
-the last cell of each PDU and stays scheduled meanwhile. When the descriptor arrives the connection takes it as
-its next PDU and gives the place back. At 4 us of read latency a place is held for about 4.5 us, while the
+been read, and while the three places of its port are taken it waits until one is given back. Waiting
+connections are served in turn per port, so a place that is given back goes to a connection of its own port,
+whatever the numbering of the connections. A waiting connection that can take a free place comes before
+request entries that are not read yet, and request entries are not read while no place of either port is free.
+
+A connection with a peak interval above 2 holds a place only while its next descriptor is read. Its read also
+looks at the descriptor after the next one. If that one was present, or a request came for the connection
+since, the connection reads again at the last cell of the PDU. Otherwise it reads when its next request comes.
+A read of descriptor 15, which cannot look past the end of the queue, counts as if the one after had been
+present. When the descriptor arrives the connection takes it as its next PDU, gives the place back and is
+scheduled as the spacing above allows. At 4 us of read latency a place is held for about 4.5 us, while the
 connection's next cell is due no sooner than three cell times (7.95 us) after the last. The three places of a
 port therefore carry more reads than the port can send PDUs, for any number of connections at any interval
 above 2.
 
 A connection at an interval of 1 or 2 keeps its place between PDUs, so that the holders can fill the port. A
-connection gives its place back when it goes idle. While others of its port wait and another place of the port
-holds descriptors, a holder also gives its place back after it has started 15 PDUs from it, and loses it when
-it has started no PDU for 1536 ``clk_core`` cycles, unless it has sent no cell since the place was filled or
-its next cell starts a PDU at an interval of 1. The port then keeps a connection to send. Descriptors given
-back are read again, so a descriptor can be read more than once.
+read that finds one descriptor and then one that is not present is taken as above 2, and the place given back
+at once. A connection gives its place back when it goes idle. While others of its port wait and another place
+of the port holds descriptors, a holder also gives its place back after it has started 15 PDUs from it, and
+loses it when it has started no PDU for 1536 ``clk_core`` cycles, unless it has sent no cell since the place was
+filled or its next cell starts a PDU at an interval of 1. The port then keeps a connection to send. Descriptors
+given back are read again, so a descriptor can be read more than once.
 
 Each port sends the eligible connection of the highest priority (0 highest) first, and connections of one
 priority in the order in which they became eligible. The order of connections that became eligible in the same

@@ -134,7 +134,7 @@ full rate. Its two remaining descriptors last 2 x 2.65 us = 5.3 us, against 4 us
 for the request to be issued and the entries to be checked, so the connection is not starved. Without the
 prefetch, each PDU would wait for its own descriptor read and the connection would reach only about 60% of full
 rate. A connection at a peak interval above 2 has at least three cell times (7.95 us) between cells, so it
-reads one descriptor per PDU after its last cell and holds a prefetch place only for that read (section
+reads its next descriptor at or after its last cell and holds a prefetch place only for that read (section
 `segmentation`_).
 
 On receive, payload and done entries are posted writes. The block waits for write responses only before the last
@@ -498,8 +498,8 @@ segmentation
 Segmentation reads request entries from the DMA engine, keeps a request pending flag per connection, and
 fetches up to four descriptors per read (at most one 64-byte burst) into a prefetch buffer of six slots of
 four descriptors in gated flip-flops, one slot per connection. It reads more for a connection when no more than
-two present descriptors remain. A connection at a peak interval above 2 reads one descriptor at a time, which
-it takes into its state as soon as it arrives. A connection with a present descriptor is put on the shaper, which returns it
+two present descriptors remain. A connection at a peak interval above 2 reads its next descriptor, which it
+takes into its state as soon as it arrives, and the one after, only to learn whether it is present. A connection with a present descriptor is put on the shaper, which returns it
 when it may send.
 
 For each scheduled cell the first pass reads the connection's state, advances the payload address and the
@@ -602,15 +602,26 @@ so one port's connections never hold the slots of the other. Three slots let thr
 interval of 2 keep a port's FIFO full, so that a late read or pass does not leave a gap on the line. A
 connection that needs descriptors takes an empty slot of its port.
 
-A connection at a peak interval above 2 uses a slot only to read its next descriptor. The read is issued at the
-first pass of the last cell of each PDU, for one descriptor, and the connection stays on the wheel. The
-descriptor pass that follows the read starts the next PDU from the slot's head entry, as a first pass would
-(length, UU, CPI, tag, payload address and read index), and gives the slot back. The first pass of the next
-cell then finds the PDU in the state. A slot is thus held for about 4.5 us per PDU, against an interval of at
-least three cell times (7.95 us), so each port's three slots carry one read every 1.5 us or so, and a port
-sends one PDU per cell time at most. When the read finds no descriptor present, the connection is dispatched
-at its slot without a cell and goes idle. A connection above interval 2 that still holds a slot with
-descriptors at a first pass gives it back there.
+A connection at a peak interval above 2 uses a slot only to read its next descriptor. The read fetches two
+descriptors, the next one and the one after, and one at descriptor 15. The descriptor pass that follows the
+read starts the next PDU from the slot's head entry, as a first pass would (length, UU, CPI, tag, payload
+address and read index), and gives the slot back with the second entry unused. It sets the pending flag when
+the second entry was present or the read stopped at the end of the queue. The first pass of the last cell of
+each PDU reads again if the flag is set. The connection leaves the wheel after its last cell, and that pass
+writes a 16-bit count of the shaper's slots, which the shaper marks with a pulse each cell time, with a valid
+bit into the payload address field of its state, which the PDU no longer needs. A pass that puts an idle connection on the wheel subtracts
+it from the current count and gives the shaper the rest of the interval as the delay, so the next PDU keeps
+the spacing without a pass at the slot where it would have been due. The count wraps after 65,536 cell times,
+which can delay a PDU of a connection idle that long by up to one interval. A slot is thus held for about
+4.5 us per PDU, against an interval of at least three cell times (7.95 us), so each port's three slots carry
+one read every 1.5 us or so, and a port sends one PDU per cell time at most. A host that queues one PDU at a
+time costs one read per PDU, made when its request comes, and a read finds no descriptor present only where
+the host posts the next PDU after the block has looked for it, or after descriptor 15. A connection above
+interval 2 that still holds a slot with descriptors at a first pass gives it back there.
+
+At an interval of 1 or 2, a read that returns one present descriptor and stops at one that is not present is
+taken into the state in the same way, and its slot given back, since nothing is left for the connection to
+keep.
 
 A read for each PDU would leave gaps at an interval of 1 or 2, so such a connection keeps its slot between
 PDUs. It gives the slot back at a first pass after it has started 15 PDUs from the slot, while another
@@ -629,10 +640,14 @@ progress and no descriptors then reads at once, so that its next PDU is taken be
 comes.
 
 A connection that finds no slot of its port waits in a 256-bit set, which is searched 8 connections per cycle,
-round robin from the connection after the last one taken. The set does not hold the port, so a request refused
-for want of a slot holds the set back until a slot turns free, or for 32 cycles. For the same reason a port
-counts as waiting from the time a connection of it enters the set until the set is empty. A read for a
-connection that has just received a slot fetches 4 descriptors, or 1 above interval 2. A refill, made when 2 or fewer remain, fetches
+round robin from the connection after the last one taken. A 256-bit map written at TX_OPEN holds each
+connection's port, and the search passes over connections whose port has no free slot, so that a slot given
+back goes to a waiting connection of its own port within a few cycles, whatever the numbering. A connection
+taken from the set comes before a request entry, and request entries wait while no slot of either port is
+free, since their passes could only refuse them. A port counts as waiting from the time a connection of it
+enters the set until the set is empty, and both ports count as waiting while request entries wait, so that
+holders still give their slots back. A read for a
+connection that has just received a slot fetches 4 descriptors, or 2 above interval 2. A refill, made when 2 or fewer remain, fetches
 only the room left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can
 also be shorter.
 

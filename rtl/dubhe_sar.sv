@@ -282,6 +282,7 @@ module dubhe_sar #(
   logic       sched_ready;
   logic [7:0] sched_conn;
   logic       sched_port;
+  logic       slot_tick;
   logic [1:0] port_ready;
 
   // transmit cell fifos
@@ -590,6 +591,7 @@ module dubhe_sar #(
     .sched_conn       (sched_conn),
     .sched_port       (sched_port),
     .port_ready       (port_ready),
+    .slot_tick        (slot_tick),
     .fifo0_wr_valid   (fifo0_wr_valid),
     .fifo0_wr_ready   (fifo0_wr_ready),
     .fifo0_wr_data    (fifo0_wr_data),
@@ -674,6 +676,7 @@ module dubhe_sar #(
     .sched_conn    (sched_conn),
     .sched_port    (sched_port),
     .port_ready    (port_ready),
+    .slot_tick     (slot_tick),
     .ready         (shaper_ready)
   );
 

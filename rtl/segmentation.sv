@@ -49,6 +49,7 @@ module segmentation #(
   input  logic [7:0]   sched_conn,
   input  logic         sched_port,
   output logic [1:0]   port_ready,
+  input  logic         slot_tick,
 
   // transmit cell fifos
   output logic         fifo0_wr_valid,
@@ -216,11 +217,12 @@ module segmentation #(
   logic             taken_port;
   logic             pending_now;
   logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_free_q;
   logic [SLOTS-1:0] slot_stocked;
   logic [SLOTS-1:0] other_stocked;
   logic [8:0]       age_timer;
   logic             age_tick;
+  logic [15:0]      slot_clock;
+  logic [8:0]       spacing_left;
 
   // records
   record_t              record_data [RECORDS];
@@ -268,13 +270,16 @@ module segmentation #(
 
   // fetch requests waiting for a prefetch slot
   logic [255:0] wanted;
+  logic [255:0] conn_port;
+  logic [1:0]   port_room;
   logic [4:0]   wanted_scan;
   logic [2:0]   wanted_from;
-  logic         wanted_hold;
   logic         wanted_hit;
   logic [2:0]   wanted_low;
+  logic         wanted_low_port;
   logic         wanted_any;
   logic [7:0]   wanted_conn;
+  logic         wanted_port;
   logic         wanted_empty;
   logic [1:0]   port_waiting;
 
@@ -299,6 +304,7 @@ module segmentation #(
   logic        pick_desc;
   logic        pick_first;
   logic        pick_req_ring;
+  logic        ring_held;
   logic        pick_req_wanted;
   logic [2:0]  done_slot;
 
@@ -375,6 +381,7 @@ module segmentation #(
   logic        fetch_alloc;
   logic        do_want;
   logic        do_unwant;
+  logic        do_open;
   logic        do_consume;
   logic        do_free_slot;
   logic        do_release;
@@ -488,17 +495,25 @@ module segmentation #(
     end
   end
 
-  // the waiting set is searched eight connections per cycle, round robin from the connection after the last one
-  // taken
+  // The waiting set is searched eight connections per cycle, round robin from the connection after the last one
+  // taken, and only for connections whose port has a free slot, so that a port's free slots are never left
+  // behind connections of the other port.
+  assign port_room[0] = (slot_free[PORT_SLOTS-1:0] != '0);
+  assign port_room[1] = (slot_free[SLOTS-1:PORT_SLOTS] != '0);
+
   always_comb begin
     logic [7:0] group;
+    logic [7:0] ports;
     group = wanted[{wanted_scan, 3'd0} +: 8] & (8'hFF << wanted_from);
+    ports = conn_port[{wanted_scan, 3'd0} +: 8];
     wanted_hit = 1'b0;
     wanted_low = '0;
+    wanted_low_port = 1'b0;
     for (int k = 7; k >= 0; k--) begin
-      if (group[k]) begin
+      if (group[k] && port_room[ports[k]]) begin
         wanted_hit = 1'b1;
         wanted_low = 3'(k);
+        wanted_low_port = ports[k];
       end
     end
   end
@@ -509,12 +524,15 @@ module segmentation #(
       wanted_from <= '0;
       wanted_any <= 1'b0;
       wanted_conn <= '0;
+      wanted_port <= 1'b0;
     end else begin
-      if (pick_req_wanted || (pass_state == P_EXEC2 && do_unwant && job_conn == wanted_conn)) begin
+      if (pick_req_wanted || (pass_state == P_EXEC2 && do_unwant && job_conn == wanted_conn) ||
+          (wanted_any && !port_room[wanted_port])) begin
         wanted_any <= 1'b0;
       end else if (!wanted_any && wanted_hit) begin
         wanted_any <= 1'b1;
         wanted_conn <= {wanted_scan, wanted_low};
+        wanted_port <= wanted_low_port;
       end
       if (!wanted_any && wanted_hit) begin
         wanted_from <= wanted_low + 3'd1;
@@ -528,31 +546,35 @@ module segmentation #(
     end
   end
 
+  // port of each transmit connection, written at its open
+  always_ff @(posedge clk_core) begin
+    if (pass_state == P_EXEC2 && do_open) begin
+      conn_port[job_conn] <= job_arg0[0];
+    end
+  end
+
   // A port counts as waiting from the first connection of it put into the waiting set until the set is empty,
-  // because the set does not hold the port. A request refused for want of a slot on its port holds back the
-  // set until a slot turns free, or for 32 cycles, so that it is not tried without end.
+  // which needs no count of the set by port. Both ports count as waiting while a request entry is held back for
+  // want of any free slot, so that holders still give their slots back.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       wanted_empty <= 1'b1;
       port_waiting <= '0;
       age_timer <= '0;
-      slot_free_q <= '0;
-      wanted_hold <= 1'b0;
+      slot_clock <= '0;
     end else begin
       wanted_empty <= (wanted == '0);
       for (int p = 0; p < 2; p++) begin
-        if (pass_state == P_EXEC2 && ((do_want && st.port == 1'(p)) || (slot_taken && taken_port == 1'(p)))) begin
+        if ((pass_state == P_EXEC2 && ((do_want && st.port == 1'(p)) || (slot_taken && taken_port == 1'(p)))) ||
+            ring_held) begin
           port_waiting[p] <= 1'b1;
         end else if (wanted_empty) begin
           port_waiting[p] <= 1'b0;
         end
       end
       age_timer <= age_timer + 9'd1;
-      slot_free_q <= slot_free;
-      if (pass_state == P_EXEC2 && job == JOB_REQ && do_want) begin
-        wanted_hold <= 1'b1;
-      end else if (age_timer[4:0] == 5'd0 || (slot_free & ~slot_free_q) != '0) begin
-        wanted_hold <= 1'b0;
+      if (slot_tick) begin
+        slot_clock <= slot_clock + 16'd1;
       end
     end
   end
@@ -564,10 +586,14 @@ module segmentation #(
   assign pick_desc = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done != '0) && fetch_free;
   assign pick_first = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
                       sched_valid && tx_enable && cell_free;
+  // A request entry waits while no slot is free, since its pass could only put the connection into the waiting set,
+  // and while a waiting connection can take a free slot of its port, which it asked for first.
+  assign ring_held = txreq_valid && (slot_free == '0);
   assign pick_req_ring = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
-                         !(sched_valid && tx_enable) && txreq_valid && fetch_free;
+                         !(sched_valid && tx_enable) && txreq_valid && !ring_held && fetch_free &&
+                         !(wanted_any && port_room[wanted_port]);
   assign pick_req_wanted = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
-                           !(sched_valid && tx_enable) && !txreq_valid && wanted_any && !wanted_hold && (slot_free != '0) && fetch_free;
+                           !(sched_valid && tx_enable) && wanted_any && port_room[wanted_port] && fetch_free;
 
   assign cmd_ready = pick_cmd;
   assign unused_base = txq_base[7:0];
@@ -710,10 +736,28 @@ module segmentation #(
     end
   end
 
+  // Above interval 2 an idle connection keeps the slot of its last cell in the address field, with bit 16 set, so
+  // that its next pdu is scheduled no sooner than one interval after that cell. The 16-bit slot count wraps after
+  // 65,536 slots, which can delay a pdu of a connection idle that long by up to one interval.
+  always_ff @(posedge clk_core) begin
+    if (pass_state == P_EXEC1) begin
+      logic [15:0] elapsed;
+      elapsed = slot_clock - st.address[15:0];
+      if (st.interval > 9'd2 && st.address[16] && elapsed < 16'(st.interval)) begin
+        spacing_left <= st.interval - elapsed[8:0];
+      end else begin
+        spacing_left <= '0;
+      end
+    end
+  end
+
   assign pending_now = st.pending;
 
-  // above interval 2 the next pdu is taken into the state as its descriptor arrives, and the slot given back
-  assign park = !slot_rsp_error[job_slot] && !st.pdu_valid && hit_count != 3'd0 && st.interval > 9'd2;
+  // Above interval 2 the next pdu is taken into the state as its descriptor arrives, and the slot given back. The
+  // read also fetches the descriptor after it, only to learn whether it is present, except at the queue's end. At
+  // any interval a read that found one descriptor and no more is taken so, since the slot has nothing to keep.
+  assign park = !slot_rsp_error[job_slot] && !st.pdu_valid && hit_count != 3'd0 &&
+                (st.interval > 9'd2 || (hit_count == 3'd1 && !hit_more));
 
   // second execute cycle: new state and every side effect
   always_comb begin
@@ -731,6 +775,7 @@ module segmentation #(
     push_discard = 1'b0;
     do_want = 1'b0;
     do_unwant = 1'b0;
+    do_open = 1'b0;
     do_consume = 1'b0;
     do_free_slot = 1'b0;
     do_release = 1'b0;
@@ -769,6 +814,7 @@ module segmentation #(
               cmd_status = STATUS_ALREADY_OPEN;
             end else begin
               next_st = '0;
+              do_open = 1'b1;
               next_st.open = 1'b1;
               next_st.port = job_arg0[0];
               next_st.rank = job_arg0[2:1];
@@ -807,7 +853,7 @@ module segmentation #(
             next_st.pending = 1'b1;
           end else if (hit_count != 3'd0) begin
             do_enq = 1'b1;
-            do_enq_delay = '0;
+            do_enq_delay = spacing_left;
             next_st.active = 1'b1;
           end else if (hit || free_found) begin
             do_fetch = 1'b1;
@@ -840,7 +886,7 @@ module segmentation #(
           end
           if (!st.active) begin
             do_enq = 1'b1;
-            do_enq_delay = '0;
+            do_enq_delay = spacing_left;
           end
         end else if (slot_rsp_error[job_slot]) begin
           next_st.pending = 1'b1;
@@ -859,7 +905,7 @@ module segmentation #(
           end
         end else if (!st.active) begin
           do_enq = 1'b1;
-          do_enq_delay = '0;
+          do_enq_delay = spacing_left;
           next_st.active = 1'b1;
         end
       end
@@ -886,6 +932,7 @@ module segmentation #(
           push_discard = 1'b1;
           next_st.pdu_valid = 1'b0;
           next_st.discarding = 1'b0;
+          next_st.address = {12'd0, 1'b1, slot_clock};
           if (hit_count != 3'd0 || pending_now || hit_busy) begin
             do_enq = 1'b1;
           end else begin
@@ -936,6 +983,7 @@ module segmentation #(
           next_st.remaining = remaining_after;
           if (cell_last) begin
             next_st.pdu_valid = 1'b0;
+            next_st.address = {12'd0, 1'b1, slot_clock};
           end
 
           // more cells or more descriptors keep the connection on the wheel
@@ -948,8 +996,10 @@ module segmentation #(
           // refill the prefetch slot while two or fewer remain
           fetch_room = 3'd4 - (hit_count - 3'(start_pdu));
           if (st.interval > 9'd2) begin
-            // Above interval 2 a connection holds a slot only while its next descriptor is read, and reads at the
-            // last cell of each pdu, so that the read ends within the interval and the slot serves others between.
+            // Above interval 2 a connection holds a slot only while its next descriptor is read. It reads at the
+            // last cell of a pdu if its last read found the descriptor after present, or if a request came since,
+            // so that the read ends within the interval and the slot serves others between. It leaves the wheel
+            // after its last cell, and the slot count in its state keeps the spacing to its next pdu.
             if (hit && !hit_busy) begin
               do_free_slot = 1'b1;
               next_st.pending = pending_now || (hit_count - 3'(start_pdu)) != 3'd0 || hit_more;
@@ -966,9 +1016,6 @@ module segmentation #(
               end else begin
                 do_want = 1'b1;
               end
-            end
-            if (cell_last && (do_fetch || do_want || hit_busy)) begin
-              do_enq = 1'b1;
             end
           end else if (do_enq && port_waiting[st.port] && hit && !hit_busy && hit_long) begin
             // after 15 pdus from its slot a connection gives the slot back while others of its port wait
@@ -1027,9 +1074,9 @@ module segmentation #(
       next_st.active = 1'b1;
     end
 
-    // descriptors fetched: room left in the slot, one above interval 2, never past the end of the queue
-    if (st.interval > 9'd2 && fetch_room != 3'd0) begin
-      fetch_room = 3'd1;
+    // descriptors fetched: room left in the slot, two above interval 2, never past the end of the queue
+    if (st.interval > 9'd2 && fetch_room > 3'd2) begin
+      fetch_room = 3'd2;
     end
     if (fetch_room > 3'(16 - fetch_index) && fetch_index[3:2] == 2'b11) begin
       fetch_count = 3'(16 - fetch_index);

@@ -20,6 +20,7 @@ module shaper (
   output logic [7:0]  sched_conn,
   output logic        sched_port,
   input  logic [1:0]  port_ready,
+  output logic        slot_tick,
 
   output logic        ready
 );
@@ -199,6 +200,7 @@ module shaper (
   assign slot_done = (main_state == M_DETACH_ACT && !main_data[16]) ||
                      (main_state == M_WALK_ACT && main_data[7:0] == walk_head);
   assign tick = step && (slot_timer == 7'(SLOT_CYCLES - 1));
+  assign slot_tick = tick;
 
   // enqueue is taken on a clk_mem edge, alternating with expiry work
   assign enq_slot_room = ({1'b0, enq_delay} + {1'b0, due}) <= 10'd512;

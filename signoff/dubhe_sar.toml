@@ -196,11 +196,11 @@ fails = "bench"
 
 # faults planted in the prefetch rule above interval 2: the slot held past the read, and the spacing lost
 [[fault]]
-patch = "signoff/faults/park_idle_only.patch"
+patch = "signoff/faults/park_keeps_slot.patch"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/read_off_wheel.patch"
+patch = "signoff/faults/spacing_lost.patch"
 fails = "bench"
 
 # fault planted in the count of read bursts with an error beat
