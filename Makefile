@@ -18,7 +18,7 @@ include flow/content.mk
 .PHONY: help test test-function test-flow lock bench mutants model images signoff signoff-record
 
 help:
-	@echo "make test      checks run in CI: four-state check, full-rate cases, lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test      checks run in CI: four-state check, full-rate cases and their faults, lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     protocol models (not in CI)"
 	@echo "make place     synthesis, floorplan, placement"
@@ -27,6 +27,7 @@ help:
 	@echo "make scan-sim  scan shift through every chain of the routed netlist"
 	@echo "make views     abstract, timing models, netlists, parasitics and constraints for the top, with their checks"
 	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3"
+	@echo "make tx-rate-faults  each patch of tb/faults must make the full-rate cases fail (CACHE_ENTRIES 8, seed 1)"
 
 lock:
 	signoff lock
@@ -43,7 +44,7 @@ model:
 # what CI runs: the function checks, then the flow through placement with its checks
 test: test-function test-flow
 
-test-function: xcheck tx-rate
+test-function: xcheck tx-rate tx-rate-faults
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 test-flow: place check-floorplan equiv signoff-early

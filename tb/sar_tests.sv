@@ -3455,7 +3455,7 @@ package sar_tests;
     static task automatic rate_run(input string setting, input int interval, input int refill_room,
                                    input int queue_limit, input int receivers);
       int connection;
-      int per_port;
+      int most_per_port;
       int jobs;
       int rx_connections[2][$];
       int sent[2];
@@ -3474,7 +3474,8 @@ package sar_tests;
       warm_up = 60;
       window = 115;
       cell_us = 212 * sar_link::period_ns / 1000.0;
-      per_port = rate_connections[0].size();
+      most_per_port = (rate_connections[0].size() > rate_connections[1].size()) ? rate_connections[0].size()
+                                                                                 : rate_connections[1].size();
       jobs = (queue_limit == 1) ? 56 : 200 / interval + 16;
       configure(8, 8, 4, 16'hFFFF, 2'b10, 220);
       set_latency(4000.0, 4000.0, 4000.0);
@@ -3490,8 +3491,10 @@ package sar_tests;
         end
 
       // connections alternate between the ports, so that both start together
-      for (int i = 0; i < per_port; i++)
+      for (int i = 0; i < most_per_port; i++)
         for (int p = 0; p < 2; p++) begin
+          if (i >= rate_connections[p].size())
+            continue;
           connection = rate_connections[p][i];
           tx_connect(connection, p, 0, sar_traffic::tx_header_for(connection, p), interval);
           sar_model::tx_stream[connection] = 1;
@@ -3527,8 +3530,8 @@ package sar_tests;
         end
         $display("%s over %0d cell times: port 0 %0d cells longest gap %0d, port 1 %0d cells longest gap %0d (receive %0d and %0d cells)",
                  setting, window, sent[0], gap[0], sent[1], gap[1], received[0], received[1]);
-        for (int i = 0; i < per_port; i++)
-          for (int p = 0; p < 2; p++)
+        for (int p = 0; p < 2; p++)
+          foreach (rate_connections[p][i])
             if (sar_traffic::tx_jobs[rate_connections[p][i]].size() == 0)
               sar_model::fail($sformatf("tx_rate: %s, the host ran out of pdus for connection %0d before the end of the window",
                                         setting, rate_connections[p][i]));
@@ -3615,6 +3618,27 @@ package sar_tests;
     // 16 connections per port at interval 2 with full queues, numbered as given
     static task automatic numbered_case(input string numbering);
       rate_run($sformatf("16 connections per port at interval 2, %s", numbering), 2, 4, 16, 48);
+    endtask
+
+    // one port crowded, numbered ahead of the other
+    // Port 1's 96 connections at interval 4, one pdu queued each, take numbers 0 to 95, so they fill the
+    // waiting set and come first in a search by number while port 0's places turn over. Port 0's
+    // connections, from 128, each wait for a request, a descriptor and a payload read between pdus, and
+    // 10 of them left port 0 short of full rate at CACHE_ENTRIES 8, so 14 are used.
+    static task automatic crowded_port_case();
+      for (int p = 0; p < 2; p++)
+        rate_connections[p].delete();
+      for (int i = 0; i < 14; i++)
+        rate_connections[0].push_back(128 + i);
+      for (int i = 0; i < 96; i++)
+        rate_connections[1].push_back(i);
+
+      // the shaping case leaves the host running, and a running host would post each connection's pdus
+      // while the others are still being set up
+      host_stop();
+      apply_reset();
+      rate_run("96 connections of port 1 on 0 to 95 and 14 of port 0 on 128 to 141 at interval 4 with one pdu queued",
+               4, 1, 1, 48);
     endtask
 
     // spacing across a time without a pdu, at interval 400
@@ -3707,7 +3731,8 @@ package sar_tests;
     endtask
 
     // more connections than places at longer intervals, one pdu queued per connection, numberings that
-    // spread the waiting set over both ports, and the spacing across an idle time, outside the sign-off
+    // spread the waiting set over both ports or crowd it with one, and the spacing across an idle time,
+    // outside the sign-off
     static task automatic test_tx_rate();
       share_rates();
       rate_case(8, 3);
@@ -3722,6 +3747,7 @@ package sar_tests;
       numbered_case(rate_blocks(16, 64, 0));
       numbered_case(rate_interleaved(16));
       shaping_case();
+      crowded_port_case();
     endtask
 
     static task automatic test_tx_share();
