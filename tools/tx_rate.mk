@@ -10,3 +10,12 @@ PYTHON ?= python3
 tx-rate:
 	TX_RATE_SIZES="$(TX_RATE_SIZES)" TX_RATE_SEEDS="$(TX_RATE_SEEDS)" TX_RATE_JOBS=$(TX_RATE_JOBS) \
 	PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) tools/tx_rate.sh $(TX_RATE_OUT)
+
+# the bench must catch each planted fault of tb/faults at CACHE_ENTRIES 8, seed 1
+TX_RATE_FAULTS ?= $(sort $(wildcard tb/faults/*.patch))
+
+.PHONY: tx-rate-faults
+tx-rate-faults:
+	@[ -n "$(TX_RATE_FAULTS)" ] || { echo "tx-rate-faults: FAIL: no patch in tb/faults"; exit 1; }
+	TX_RATE_JOBS=$(TX_RATE_JOBS) PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) \
+	tools/tx_rate_faults.sh $(TX_RATE_OUT)/faults $(TX_RATE_FAULTS)

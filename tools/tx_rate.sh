@@ -16,33 +16,51 @@ time_limit=${TX_RATE_TIMEOUT:-600}
 python=${PYTHON:-python3}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 default_line='  parameter int CACHE_ENTRIES = 8'
+fault=${TX_RATE_PATCH:-}
 
 # inputs
 command -v poppy >/dev/null 2>&1 || fail "simulator poppy not found"
 for file in design.json rtl/dubhe_sar.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
   [ -f "$file" ] || fail "$file missing"
 done
-[ "$(grep -cx "$default_line" rtl/dubhe_sar.sv)" -eq 1 ] || fail "rtl/dubhe_sar.sv has no single line '$default_line'"
 mkdir -p "$out" || fail "cannot make $out"
+rm -f "$out"/cache*/seed*.log "$out"/cache*/seed*.status
+
+# a patch applies to a copy of design.json's rtl/ sources in the output folder, never to rtl/ itself
+source_dir=
+if [ -n "$fault" ]; then
+  [ -f "$fault" ] || fail "patch $fault missing"
+  command -v patch >/dev/null 2>&1 || fail "patch not found"
+  source_dir=$out/source
+  rm -rf "$source_dir"
+  mkdir -p "$source_dir" || fail "cannot make $source_dir"
+  "$python" -c "import json; print('\n'.join(f for f in json.load(open('design.json'))['files'] if f.startswith('rtl/')))" \
+    > "$out/rtl_files" || fail "cannot read design.json"
+  tar -cf - -T "$out/rtl_files" | tar -xf - -C "$source_dir" || fail "cannot copy the rtl/ sources to $source_dir"
+  patch -d "$source_dir" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$fault" > "$out/patch.log" 2>&1 ||
+    { cat "$out/patch.log"; fail "patch $fault does not apply to the rtl/ sources"; }
+  sed 's/^/  /' "$out/patch.log"
+fi
+design_top=${source_dir:+$source_dir/}rtl/dubhe_sar.sv
+[ "$(grep -cx "$default_line" "$design_top")" -eq 1 ] || fail "$design_top has no single line '$default_line'"
 
 # source lists: kit cells for the clock cells, design.json's sources, then the bench
 for size in $sizes; do
   dir=$out/cache$size
   mkdir -p "$dir" || fail "cannot make $dir"
-  rm -f "$dir"/seed*.log "$dir"/seed*.status
-  top=rtl/dubhe_sar.sv
+  top=$design_top
 
   # the sign-off bench may not override parameters, so another size runs on a copy of the top
   if [ "$size" != 8 ]; then
     top=$dir/dubhe_sar.sv
-    sed "s/^$default_line\$/  parameter int CACHE_ENTRIES = $size/" rtl/dubhe_sar.sv > "$top" || fail "cannot write $top"
-    [ "$(diff rtl/dubhe_sar.sv "$top" | grep -c '^>')" -eq 1 ] || fail "$top differs from rtl/dubhe_sar.sv in more than the default"
+    sed "s/^$default_line\$/  parameter int CACHE_ENTRIES = $size/" "$design_top" > "$top" || fail "cannot write $top"
+    [ "$(diff "$design_top" "$top" | grep -c '^>')" -eq 1 ] || fail "$top differs from $design_top in more than the default"
   fi
 
   {
     printf '%s\n' "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"
     "$python" -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"
-  } | sed "s|^rtl/dubhe_sar.sv\$|$top|" > "$dir/sources.f" || fail "cannot write $dir/sources.f"
+  } | sed -e "s|^rtl/|${source_dir:+$source_dir/}rtl/|" -e "s|^$design_top\$|$top|" > "$dir/sources.f" || fail "cannot write $dir/sources.f"
   grep -qx "$top" "$dir/sources.f" || fail "$dir/sources.f does not hold $top"
   while read -r file; do
     [ -f "$file" ] || fail "source $file missing"
