@@ -448,15 +448,20 @@ proc clock_build::column_tree {tree net x y} {
             lassign [dict get $spines $side near] feed split
             if {abs($tap_y - $y) > $split} { set feed [lindex [dict get $spines $side far] 0] }
         }
-        # The few sinks far from the column stand beside the source, so their branch is short. Two delay
-        # buffers take the place of its tap and leaf inverters and bring them to the column's arrival.
+        # The few sinks far from the column mostly stand beside the source, so their branches are short. Two
+        # delay buffers take the place of a tap and leaf inverter and bring them to the column's arrival. They
+        # are split as leaves are, since one of them can stand a millimetre away from the others.
         if {$name eq "local"} {
-            set tap [new_cell $tree 1 clkdlybuf4s18_2 $tap_x $tap_y]
-            [$tap findITerm A] connect [[output $feed] getNet]
-            set leaf [new_cell $tree leaf clkdlybuf4s18_2 $tap_x $tap_y]
-            [$leaf findITerm A] connect [[output $tap] getNet]
-            foreach sink $sinks { attach [lindex $sink 0] [[output $leaf] getNet] }
-            incr leaves
+            foreach group [split $sinks $leaf_size $leaf_load] {
+                lassign [center $group] group_x group_y
+                set feed [lindex [dict get $spines [expr {$group_y >= $y ? "north" : "south"}] near] 0]
+                set tap [new_cell $tree 1 clkdlybuf4s18_2 $group_x $group_y]
+                [$tap findITerm A] connect [[output $feed] getNet]
+                set leaf [new_cell $tree leaf clkdlybuf4s18_2 $group_x $group_y]
+                [$leaf findITerm A] connect [[output $tap] getNet]
+                foreach sink $group { attach [lindex $sink 0] [[output $leaf] getNet] }
+                incr leaves
+            }
             continue
         }
         set tap [new_cell $tree 1 clkinv_16 $tap_x $tap_y]
