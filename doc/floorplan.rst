@@ -20,34 +20,20 @@ The core holds the synthesized cells and the macros at 45% utilization:
    A_{core} = \frac{A_{cells} + 10 \cdot 683.1 \cdot 416.54\ \mu m^2}{0.45},
    \qquad W = \sqrt{A_{core} / 3.5}, \qquad H = 3.5\,W
 
-The macros take 2.845 mm² whatever the logic does. The flow computes the outline
-from the netlist (``CORE_UTILIZATION = 45``, ``CORE_ASPECT_RATIO = 3.5``), so it
-follows the logic at every synthesis, and a 4 µm margin separates core and die.
-
-.. list-table:: Outline of runs/place-001
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Synthesized cells and registers
-     - 52,759 and 22,354
-   * - Cell area, macro area
-     - 0.702 mm², 2.845 mm²
-   * - Core, from the formula
-     - 1500.8 µm by 5252.7 µm
-   * - Core, on the row grid
-     - 1500.52 µm by 5249.60 µm (45.03%)
-   * - Die
-     - 1508.76 µm by 5260.67 µm
-
-The first estimate of 0.46 mm² of cells gave a core of 1449 µm by 5070 µm.
-Every further 0.1 mm² of cells adds about 21 µm of width and 74 µm of height,
-and all of that height goes to the UTOPIA channel (see below).
+The macros take 2.845 mm² whatever the logic does. Release 1.0 took its outline from this formula at 3.5:1 with
+a 4 µm margin between core and die, and the outline has stayed fixed since, so that the top keeps the block's
+place and pins: a die of 1490.94 µm by 5198.29 µm (``DIE_AREA``). The macro column, the channels, the pins and the
+supply straps are drawn on release 1.0's core, the site grid inside the 4 µm margin, from 4.14, 5.44 µm to
+1486.72, 5192.48 µm (``PLAN_CORE_AREA``). The rows fill the margins that this grid left, to 3.68 µm from the west
+edge, 2.72 µm from the south, 2.38 µm from the east and 3.09 µm from the north (``CORE_AREA``), so the core is
+1484.88 µm by 5192.48 µm, 7.710 mm². That leaves the pins and macros where release 1.0 put them and gives the
+logic 20,000 µm² more room. ``flow/check_floorplan.tcl`` and ``make utilization`` hold the synthesized cells and
+macros to 45% of that core within half a point.
 
 Macro column
 ------------
 
-The column stands 30.36 µm (66 sites) east of the core's west edge. This gap
+The column stands 30.36 µm (66 sites) east of the plan core's west edge, 30.82 µm from the first site. This gap
 carries the port 0 nets that leave the macros' west faces (clock, select, write
 enable and the upper address bits) north or south on met2 into the next channel.
 The macros are found by their master, ``sky130_sram_2kbyte_1rw1r_32x512_8``, and

@@ -2,7 +2,9 @@ Integration notes
 =================
 
 ``dubhe_sar`` is delivered to the chip as a hard macro of 1490.94 by 5198.29 um
-with a core of 1482.58 by 5187.04 um (route-010, commit bf58a9b). It holds
+with a core of 1482.58 by 5187.04 um (route-010, commit bf58a9b). From route-014 the
+rows fill the margins to a core of 1484.88 by 5192.48 um, with the signal pins, macros
+and supply strap heights where route-010 put them (doc/floorplan.rst, Outline). It holds
 about 59,800 placed cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
 in a column along the west side. Signals are routed on met1 to met4, and met5
 carries only the supply straps. The layout of route-010 passes the sign-off in
@@ -342,8 +344,9 @@ Power
 The block has one supply pair at 1.8 V, ``VDD`` and ``VSS``, which also feeds
 the macros' ``vccd1`` and ``vssd1`` rings. Both pins are the met5 straps of the
 grid, 1.6 um wide, 27.2 um apart within a net and spanning the core width from
-4.14 to 1486.72 um. ``VDD`` has 190 straps centred from 32.64 to 5173.44 um
-above the south edge and ``VSS`` has 191 from 19.04 to 5187.04 um (route-010).
+4.14 to 1486.72 um, and from 3.68 to 1488.56 um from route-014. ``VDD`` has 190 straps
+centred from 32.64 to 5173.44 um above the south edge and ``VSS`` has 191 from 19.04 to
+5187.04 um (route-010, and the same in route-014).
 Below them the grid has met4 straps of 1.6 um at 27.14 um, which stop short of
 the macros, and met1 rails on every row. The met5 straps drop onto the met4
 sides of each macro's ring.
