@@ -1,20 +1,20 @@
 name,figure,value
 dubhe_sar,bench_cell_gap_max_line_cycles,53
 dubhe_sar,bench_state_writeback_max_core_cycles,5
-dubhe_sar,bench_workload_cells_min_stream,124
-dubhe_sar,cell_area_um2,921459
-dubhe_sar,core_area_um2,7.6902e+06
+dubhe_sar,bench_workload_cells_min_stream,125
+dubhe_sar,cell_area_um2,946655
+dubhe_sar,core_area_um2,7.71021e+06
 dubhe_sar,die_area_um2,7.75034e+06
-dubhe_sar,excepted_endpoints,7242
+dubhe_sar,excepted_endpoints,7254
 dubhe_sar,exceptions,10
-dubhe_sar,hold_slack_ns,0.094081
+dubhe_sar,hold_slack_ns,0.103215
 dubhe_sar,max_delays_ns,12.5
 dubhe_sar,period_ns,12.5
-dubhe_sar,power_mw,120.15
-dubhe_sar,setup_slack_ns,0.797268
-dubhe_sar,synth_cells,50263
-dubhe_sar,timed_endpoints,100989
-dubhe_sar,wire_length_um,4.77435e+06
+dubhe_sar,power_mw,122.746
+dubhe_sar,setup_slack_ns,0.579976
+dubhe_sar,synth_cells,50120
+dubhe_sar,timed_endpoints,103261
+dubhe_sar,wire_length_um,4.98988e+06
 dubhe_sar_irqmod,bench_cell_gap_max_line_cycles,53
 dubhe_sar_irqmod,bench_state_writeback_max_core_cycles,5
 dubhe_sar_irqmod,bench_workload_cells_min_stream,199
