@@ -252,3 +252,12 @@ marks a figure the stage does not produce.
      - none
      - 0
      - 63,831 cells, 49.99% of the core
+   * - `route-014 <route-014.rst>`_
+     - 050f9d4
+     - release 1.3, full run with the transmit prefetch read once per PDU, the waiting set per port and the rows filling the die's margins, SIGNOFF PASS (recording run, 31 passed), the project's scripts pass; route-013 superseded
+     - +0.580 (func, ss)
+     - 0.00
+     - +0.103 (func and shift, ff)
+     - none (2,979 tracks over the adjusted capacity, all edges with free tracks)
+     - 0
+     - 64,354 cells, 50.21% of the core with taps
