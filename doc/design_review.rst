@@ -162,8 +162,9 @@ the protocol models (``make model``) or the check that covers the row, and says 
        for each port, by four descriptors, refilled when no more than two remain. Two descriptors cover 5.3 us.
        Above a peak interval of 2 a connection reads one descriptor per PDU into its state and holds a place
        only for that read.
-     - single-cell PDUs back to back at 4 us read latency with a gap figure of 53 or less, and more
-       connections per port than places at intervals 1, 2 and 4 with 115 cells in 115 cell times
+     - single-cell PDUs back to back at 4 us read latency with a gap figure of 53 or less, more
+       connections per port than places at intervals 1, 2 and 4 with 115 cells in 115 cell times, and a
+       newcomer that takes a place from holders in mid-PDU 1024 to 1536 core cycles after their PDUs started
      - ``test=workload``, ``test=tx_share``
    * - C2
      - serious

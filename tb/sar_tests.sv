@@ -3439,6 +3439,94 @@ package sar_tests;
       cut_traffic();
     endtask
 
+    // a newcomer behind holders in the middle of long pdus
+    // Connections 10 to 12 at interval 2 keep their places between pdus and have two pdus of 20 cells
+    // queued each, so none starts a pdu while connection 40 waits. A holder loses its place after three
+    // ticks of the 512-cycle age timer without a pdu start, 1024 to 1536 core cycles. Connection 40's
+    // descriptor read therefore comes at least 1024 core cycles after the holders' request ring read, which
+    // precedes every slot fill, and at most 1536 after the first payload read, which follows the first pdu
+    // start. AGE_SLACK covers the waiting set's search, a pass and the read's arbitration after the take.
+    // Runs that enable at different delays start the first pdu at different phases of the timer.
+    localparam int AGE_SLACK = 64;
+
+    static task automatic share_aged_holder(input int delay);
+      int payload_reads;
+      int ring_reads;
+      int descriptor_reads;
+      realtime ring_time;
+      realtime payload_time;
+      realtime read_time;
+      real after_ring;
+      real after_payload;
+      string setting;
+      setting = $sformatf("enable %0d core cycles late", delay);
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      set_latency(100.0, 100.0, 100.0);
+      for (int c = 10; c < 13; c++) begin
+        tx_connect(c, 0, 3, sar_traffic::tx_header_for(c, 0), 2);
+        for (int i = 0; i < 2; i++)
+          sar_traffic::tx_job(c, 952, -1, 0, 0);
+      end
+      tx_connect(40, 0, 0, sar_traffic::tx_header_for(40, 0), 1);
+      wait_core(delay);
+
+      // first ring read and first payload read
+      ring_reads = sar_link::axi_reads_accepted[2];
+      payload_reads = sar_link::axi_reads_accepted[0];
+      ring_time = -1;
+      enable(1, 0);
+      host_enable = 1;
+      for (int i = 0; i < 4000 && sar_link::axi_reads_accepted[0] == payload_reads; i++) begin
+        wait_core(1);
+        if (ring_time < 0 && sar_link::axi_reads_accepted[2] != ring_reads)
+          ring_time = $realtime;
+      end
+      payload_time = $realtime;
+      if (ring_time < 0 || sar_link::axi_reads_accepted[0] == payload_reads)
+        sar_model::fail($sformatf("tx_share: holders at interval 2 made no request ring read or no payload read in 4000 core cycles (%s)", setting));
+
+      // every holder on the wire, then the newcomer's request
+      for (int i = 0; i < 4000 && sar_model::tx_cell_times[10].size() * sar_model::tx_cell_times[11].size() *
+                                  sar_model::tx_cell_times[12].size() == 0; i++)
+        wait_core(1);
+      for (int c = 10; c < 13; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("tx_share: holder %0d at interval 2 sent no cell in 4000 core cycles (%s)", c, setting));
+      descriptor_reads = sar_link::axi_reads_accepted[1];
+      sar_traffic::tx_job(40, 40, -1, 0, 0);
+
+      // the newcomer's descriptor read
+      read_time = -1;
+      while (read_time < 0 && $realtime - payload_time <= (1536 + AGE_SLACK + 200) * sar_link::period_ns) begin
+        wait_core(1);
+        if (sar_link::axi_reads_accepted[1] != descriptor_reads && sar_link::axi_last_read_address[1] >= TXQ_BASE + 256 * 40 &&
+            sar_link::axi_last_read_address[1] < TXQ_BASE + 256 * 41)
+          read_time = $realtime;
+      end
+      if (read_time < 0) begin
+        sar_model::fail($sformatf("tx_share: newcomer 40 behind holders in mid-pdu (%s) had no descriptor read within %0d core cycles of the first payload read, expected %0d at most",
+                                  setting, 1536 + AGE_SLACK + 200, 1536 + AGE_SLACK));
+      end else begin
+        after_ring = (read_time - ring_time) / sar_link::period_ns;
+        after_payload = (read_time - payload_time) / sar_link::period_ns;
+        $display("newcomer behind three holders in mid-pdu (%s): descriptor read %0.0f core cycles after the ring read, %0.0f after the first payload read",
+                 setting, after_ring, after_payload);
+        if (after_ring < 1024)
+          sar_model::fail($sformatf("tx_share: newcomer 40 behind holders in mid-pdu (%s) read %0.0f core cycles after the holders' ring read, expected 1024 at least",
+                                    setting, after_ring));
+        if (after_payload > 1536 + AGE_SLACK)
+          sar_model::fail($sformatf("tx_share: newcomer 40 behind holders in mid-pdu (%s) read %0.0f core cycles after the first payload read, expected %0d at most",
+                                    setting, after_payload, 1536 + AGE_SLACK));
+      end
+
+      // its cell follows
+      for (int i = 0; i < 80 && sar_model::tx_expect[40].size() + sar_model::tx_done_expect[40].size() > 0; i++)
+        wait_us(0.5);
+      if (sar_model::tx_expect[40].size() != 0 || sar_model::tx_done_expect[40].size() != 0)
+        sar_model::fail($sformatf("tx_share: newcomer 40's pdu behind holders in mid-pdu was not sent and completed (%s)", setting));
+      cut_traffic();
+    endtask
+
     // transmit connections of a full-rate case, port by port
     static int rate_connections[2][$];
 
@@ -3754,6 +3842,8 @@ package sar_tests;
       share_priority();
       share_newcomer(0);
       share_newcomer(1);
+      share_aged_holder(0);
+      share_aged_holder(256);
       share_ports();
       share_rates();
     endtask
