@@ -3404,12 +3404,12 @@ package sar_tests;
       finish_run("tx_share ports", 600.0);
     endtask
 
-    // a newcomer on a port whose places are held by slow connections
-    // Connections 10 to 13 wait 511 slots between cells, so the holders start no PDU while connection 40
-    // waits. A holder gives its place back after 1536 core cycles without a PDU start, and with reads of
-    // 2 to 30 core cycles the newcomer's cell must then be out within 12 cell times of its request. When
-    // each slow connection is requested only after the one before has sent a cell, the last ones find no
-    // place free and take one from a holder that is between cells and does not pass again for 511 slots.
+    // a newcomer on a port with slow connections
+    // Connections 10 to 13 wait 511 slots between cells. Above interval 2 a connection holds a place only
+    // while a descriptor is read, and at most a holder gives its place back 1536 core cycles after its last
+    // PDU start, so with reads of 2 to 30 core cycles the newcomer's cell must be out within 12 cell times
+    // of its request, whether the slow connections are requested together or one after another. Holders
+    // that keep their places between PDUs are tried by share_aged_holder.
     static task automatic share_newcomer(input bit staggered);
       string order;
       order = staggered ? "requested one at a time" : "requested together";
