@@ -30,20 +30,7 @@ one PDU queued each, both ports fell short in 17 of 18 runs:
 Fix
 ---
 
-* A 256-bit map written at TX_The synthesized area leaves 0.04 points below the utilization check's bound, and the clk_mem insertion delay
-0.04 ns below its limit at ss. At ``CACHE_ENTRIES`` 8 the pass engine is about 90% busy in the cases with one
-PDU queued per connection, so the crowded case has little margin there. The two mutant survivors need better
-tests. The rtl check compares hit_long by its random runs (listed under ``[[retimed]]``), and the
-project's equivalence check was not run on the final netlist. A trial host turn of about 5 us gave receive
-mismatches on two of 40 runs that have not been traced.
-
-.. image:: ../doc/images/route-014.png
-   :width: 140
-   :alt: routed dubhe_sar, release 1.3, route-014
-
-.. image:: ../doc/images/clock-014.png
-   :width: 140
-   :alt: clock nets of route-014 holds each connection's port, and the search of the waiting set passes
+* A 256-bit map written at TX_OPEN holds each connection's port, and the search of the waiting set passes
   over connections whose port has no free slot. The 32-cycle hold is gone.
 * Above interval 2 a read fetches two descriptors, the next and the one after, and the pending flag is set
   only when the second was present (or the read stopped at descriptor 15). A host that queues one PDU at a
@@ -239,9 +226,10 @@ Left open
 
 The synthesized area leaves 0.04 points below the utilization check's bound, and the clk_mem insertion delay
 0.04 ns below its limit at ss. At ``CACHE_ENTRIES`` 8 the pass engine is about 90% busy in the cases with one
-PDU queued per connection, so the crowded case has little margin there. The two mutant survivors need better
-tests. The rtl check compares hit_long by its random runs (listed under ``[[retimed]]``), and the
-project's equivalence check was not run on the final netlist. A trial host turn of about 5 us gave receive
+PDU queued per connection, so the crowded case has little margin there. The core_ready survivor is
+equivalent (doc/design_review.rst), and tx_share's aged-holder case (commit 6b2b842, after this run) catches
+the age-timer survivor. The rtl check compares hit_long by its random runs (listed under ``[[retimed]]``), and
+the project's equivalence check was not run on the final netlist. A trial host turn of about 5 us gave receive
 mismatches on two of 40 runs that have not been traced.
 
 .. image:: ../doc/images/route-014.png
