@@ -221,6 +221,15 @@ tx_share (8 connections per port at interval 4: port 0 sent 92 cells in 115 cell
 tx_control's peak-rate case (connection 90 at interval 3 sent 23 cells in 60 cell times). The waiting-set fault
 of ``tb/faults`` is checked by ``make tx-rate-faults`` (commit 500a704).
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff`` ran on a clean checkout of 9b98f7d in 108 minutes: the layout matched
+``releases/sha256sums``, the sign-off at the release bars gave ``SIGNOFF PASS dubhe_sar: 31 passed; not
+applicable: lock, frozen, levels`` in 87 minutes, and the clock report, utilization, scan shift and both
+four-state checks passed. Its mutant draw left two survivors, counter 3's clock gate enable held at 1 (caught
+only by the extra bench, which does not count at the release bars) and the equivalent core_ready mutant.
+
 Left open
 ---------
 
