@@ -268,7 +268,7 @@ begin
 end;
 
 rule "cache moves the victim to the write buffer"
-  miss_state = EVICT
+  miss_state = EVICT & !write_buffer.valid
 ==>
 begin
   if cache[victim].held then error "held entry chosen as victim"; endif;
@@ -284,7 +284,7 @@ begin
 end;
 
 rule "cache sends the fill read"
-  miss_state = FETCH & !write_buffer.valid
+  miss_state = FETCH & !(write_buffer.valid & write_buffer.conn = requests[0].conn)
 ==>
 begin
   if read_request.valid | fill.valid then error "second read in flight"; endif;

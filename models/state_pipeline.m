@@ -304,7 +304,11 @@ begin
       write_buffer.conn := cache[victim].tag;
       write_buffer.word := 0;
       write_buffer.value := cache[victim].value;
-      miss_state := FETCH;
+      fetch.enable := true;
+      fetch.conn := p0.conn;
+      fetch.word := 0;
+      word := 0;
+      miss_state := FILL;
     endif;
   case FETCH:
     if edge & buffer_last then

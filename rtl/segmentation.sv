@@ -175,6 +175,7 @@ module segmentation #(
 
   typedef enum logic [2:0] {
     P_IDLE,
+    P_RING,
     P_REQ,
     P_GRANT,
     P_EXEC1,
@@ -280,7 +281,7 @@ module segmentation #(
   logic         wanted_any;
   logic [7:0]   wanted_conn;
   logic         wanted_port;
-  logic         wanted_empty;
+  logic [1:0]   wanted_passed;
   logic [1:0]   port_waiting;
 
   // pass engine
@@ -304,7 +305,6 @@ module segmentation #(
   logic        pick_desc;
   logic        pick_first;
   logic        pick_req_ring;
-  logic        ring_held;
   logic        pick_req_wanted;
   logic [2:0]  done_slot;
 
@@ -509,11 +509,15 @@ module segmentation #(
     wanted_hit = 1'b0;
     wanted_low = '0;
     wanted_low_port = 1'b0;
+    wanted_passed = '0;
     for (int k = 7; k >= 0; k--) begin
       if (group[k] && port_room[ports[k]]) begin
         wanted_hit = 1'b1;
         wanted_low = 3'(k);
         wanted_low_port = ports[k];
+      end
+      if (group[k] && !port_room[ports[k]]) begin
+        wanted_passed[ports[k]] = 1'b1;
       end
     end
   end
@@ -553,22 +557,19 @@ module segmentation #(
     end
   end
 
-  // A port counts as waiting from the first connection of it put into the waiting set until the set is empty,
-  // which needs no count of the set by port. Both ports count as waiting while a request entry is held back for
-  // want of any free slot, so that holders still give their slots back.
+  // A port counts as waiting from the time a connection of it is put into the waiting set by a pass, or is passed
+  // over by the search for want of a free slot, until the set is empty. This needs no count of the set by port.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      wanted_empty <= 1'b1;
       port_waiting <= '0;
       age_timer <= '0;
       slot_clock <= '0;
     end else begin
-      wanted_empty <= (wanted == '0);
       for (int p = 0; p < 2; p++) begin
         if ((pass_state == P_EXEC2 && ((do_want && st.port == 1'(p)) || (slot_taken && taken_port == 1'(p)))) ||
-            ring_held) begin
+            (!wanted_any && wanted_passed[p])) begin
           port_waiting[p] <= 1'b1;
-        end else if (wanted_empty) begin
+        end else if (wanted == '0) begin
           port_waiting[p] <= 1'b0;
         end
       end
@@ -586,11 +587,11 @@ module segmentation #(
   assign pick_desc = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done != '0) && fetch_free;
   assign pick_first = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
                       sched_valid && tx_enable && cell_free;
-  // A request entry waits while no slot is free, since its pass could only put the connection into the waiting set,
-  // and while a waiting connection can take a free slot of its port, which it asked for first.
-  assign ring_held = txreq_valid && (slot_free == '0);
+  // A request entry of a connection without a slot goes into the waiting set without a pass, so that entries of a
+  // port with no free slot never hold up those of the other. Only a connection with a slot takes a pass from the
+  // ring. Entries wait while a waiting connection can take a free slot of its port, which it asked for first.
   assign pick_req_ring = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
-                         !(sched_valid && tx_enable) && txreq_valid && !ring_held && fetch_free &&
+                         !(sched_valid && tx_enable) && txreq_valid && fetch_free &&
                          !(wanted_any && port_room[wanted_port]);
   assign pick_req_wanted = (pass_state == P_IDLE) && !wr_pass_request && !cmd_valid && (slot_done == '0) &&
                            !(sched_valid && tx_enable) && wanted_any && port_room[wanted_port] && fetch_free;
@@ -645,11 +646,18 @@ module segmentation #(
             job_conn <= sched_conn;
             job_port <= sched_port;
             pass_state <= P_REQ;
-          end else if (pick_req_ring || pick_req_wanted) begin
+          end else if (pick_req_ring) begin
             job <= JOB_REQ;
-            job_conn <= pick_req_ring ? txreq_conn : wanted_conn;
+            job_conn <= txreq_conn;
+            pass_state <= P_RING;
+          end else if (pick_req_wanted) begin
+            job <= JOB_REQ;
+            job_conn <= wanted_conn;
             pass_state <= P_REQ;
           end
+        end
+        P_RING: begin
+          pass_state <= lookup_hit ? P_REQ : P_IDLE;
         end
         P_REQ: begin
           if (st_req_ready) begin
@@ -1168,16 +1176,20 @@ module segmentation #(
 
   // fetch requests waiting for a slot
 
+  logic want_set;
+  logic want_clear;
+
+  assign want_set = (pass_state == P_RING && !lookup_hit) || (pass_state == P_EXEC2 && do_want);
+  assign want_clear = (pass_state == P_EXEC2 && do_unwant);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       wanted <= '0;
-    end else if (pass_state == P_EXEC2) begin
-      if (do_want) begin
-        wanted[job_conn] <= 1'b1;
-      end else if (do_unwant) begin
-        wanted[job_conn] <= 1'b0;
+    end else begin
+      if (want_set || want_clear) begin
+        wanted[job_conn] <= want_set;
       end
-      if (slot_taken) begin
+      if (pass_state == P_EXEC2 && slot_taken) begin
         wanted[taken_conn] <= 1'b1;
       end
     end

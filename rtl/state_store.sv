@@ -290,7 +290,7 @@ module state_store #(
         end
         EVICT: begin
           if (mem_issue) begin
-            state_q <= FETCH;
+            state_q <= FILL;
           end
         end
         FETCH: begin
@@ -349,13 +349,13 @@ module state_store #(
     buffer_data_q <= match_data;
   end
 
-  // read port: the fill of the connection in P0
+  // read port: the fill of the connection in P0, alongside the victim's write
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rd_en_q <= 1'b0;
       rd_addr_q <= '0;
     end else if (mem_issue) begin
-      if ((state_q == FETCH) && wr_last) begin
+      if ((state_q == EVICT) || ((state_q == FETCH) && wr_last)) begin
         rd_en_q <= 1'b1;
         rd_addr_q <= 9'(p0_conn_q) << ADDR_SHIFT;
       end else if (rd_en_q && !rd_last) begin
