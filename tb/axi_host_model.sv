@@ -215,7 +215,8 @@ module axi_host_model (
         sar_model::axi_error_beats += request.length + 1;
       end
       response.response = fault;
-      response.ready_cycle = cycle + sar_link::axi_write_latency;
+      response.ready_cycle = cycle + sar_link::axi_write_latency +
+                             ((sar_link::axi_write_jitter > 0) ? sar_model::random_range(0, sar_link::axi_write_jitter) : 0);
       response.address = request.address;
       response.done_entry = done_ring_write(request.address);
       b_queue.push_back(response);

@@ -1160,6 +1160,7 @@ package sar_ref_model;
     static int axi_read_latency[3];
     static int axi_read_jitter;
     static int axi_write_latency;
+    static int axi_write_jitter;
     static int axi_max_outstanding;
     static int axi_ready_percent;
     static int axi_beat_gap_percent;
@@ -1256,6 +1257,7 @@ package sar_ref_model;
       end
       axi_read_jitter = 0;
       axi_write_latency = 2;
+      axi_write_jitter = 0;
       axi_max_outstanding = 16;
       axi_ready_percent = 100;
       axi_beat_gap_percent = 0;

@@ -527,7 +527,7 @@ package sar_tests;
         "lookup":   return 3500.0;
         "moderation": return 4000.0;
         "tx_share": return 4000.0;
-        "tx_rate":  return 18000.0;
+        "tx_rate":  return 24000.0;
         "commands": return 3000.0;
         default:    return 2500.0;
       endcase
@@ -3527,6 +3527,69 @@ package sar_tests;
       cut_traffic();
     endtask
 
+    // a newcomer behind three holders at interval 1 that never run dry
+    // Connections 20 to 22 send single-cell pdus in turn, so each starts a pdu every third cell time and none
+    // ages out of its place. Once connection 41 enters the waiting set, port 0 counts as waiting until the set is
+    // empty, so the first holder to reach 15 pdus from its place gives it back, 45 cell times after the request
+    // at the latest. The reads of 30 core cycles at most and the passes take less than a cell time, and the cell
+    // then waits behind the four cells of the FIFO, so 50 cell times bound it. The holders must fill the port
+    // meanwhile, one cell time short at most. Each holder gets more pdus than it can send before the case ends,
+    // because one that goes idle gives its place back anyway.
+    static task automatic share_busy_holders();
+      longint doorbell;
+      longint finish;
+      int sent[3];
+      int total;
+      int patience;
+      patience = 60;
+      configure(4, 5, 4, 16'hFFFF, 2'b00, 8);
+      for (int i = 0; i < 3; i++)
+        sar_link::axi_read_latency[i] = 2;
+      sar_link::axi_read_jitter = 28;
+      sar_link::axi_write_latency = 2;
+      sar_link::axi_write_jitter = 28;
+      host_refill_room = 4;
+      for (int c = 20; c < 23; c++) begin
+        tx_connect(c, 0, 3, sar_traffic::tx_header_for(c, 0), 1);
+        sar_traffic::tx_jobs_random(c, 60, 1, 40);
+      end
+      enable(1, 1);
+      host_enable = 1;
+      for (int i = 0; i < 200 && sar_model::tx_cell_times[20].size() * sar_model::tx_cell_times[21].size() *
+                                  sar_model::tx_cell_times[22].size() == 0; i++)
+        wait_us(0.5);
+      for (int c = 20; c < 23; c++)
+        if (sar_model::tx_cell_times[c].size() == 0)
+          sar_model::fail($sformatf("tx_share: holder %0d at interval 1 sent no cell in 100 us", c));
+      newcomer_cell(41, 0, patience, 50, "behind three holders at interval 1 on port 0",
+                    "newcomer behind three holders at interval 1 on port 0: cell");
+
+      // holders' cells while the newcomer waited
+      doorbell = tx_doorbell_line[41];
+      finish = (sar_model::tx_first_cell_time[41] >= 0) ? sar_model::tx_first_cell_time[41] : doorbell + patience * 53;
+      total = 0;
+      for (int c = 20; c < 23; c++) begin
+        sent[c - 20] = 0;
+        foreach (sar_model::tx_cell_times[c][i])
+          if (sar_model::tx_cell_times[c][i] >= doorbell && sar_model::tx_cell_times[c][i] < finish)
+            sent[c - 20]++;
+        total += sent[c - 20];
+      end
+      $display("holders at interval 1 while the newcomer waited %0d line cycles: %0d, %0d and %0d cells",
+               finish - doorbell, sent[0], sent[1], sent[2]);
+      for (int c = 20; c < 23; c++)
+        if (sent[c - 20] == 0)
+          sar_model::fail($sformatf("tx_share: holder %0d at interval 1 sent no cell in the %0d line cycles that newcomer 41 waited",
+                                    c, finish - doorbell));
+      if (total < (finish - doorbell) / 53 - 1)
+        sar_model::fail($sformatf("tx_share: holders at interval 1 sent %0d cells in the %0d line cycles that newcomer 41 waited, expected %0d at least",
+                                  total, finish - doorbell, (finish - doorbell) / 53 - 1));
+      sar_link::axi_read_jitter = 0;
+      sar_link::axi_write_jitter = 0;
+      host_refill_room = 1;
+      cut_traffic();
+    endtask
+
     // transmit connections of a full-rate case, port by port
     static int rate_connections[2][$];
 
@@ -3541,7 +3604,7 @@ package sar_tests;
     // waits for a request, a descriptor and a payload read of 4 us each between pdus, so 56 pdus are more
     // than it can send in that time. Either way the host still holds some at the end of the window.
     static task automatic rate_run(input string setting, input int interval, input int refill_room,
-                                   input int queue_limit, input int receivers);
+                                   input int queue_limit, input int receivers[2]);
       int connection;
       int most_per_port;
       int jobs;
@@ -3572,8 +3635,8 @@ package sar_tests;
       host_refill_room = refill_room;
       host_queue_limit = queue_limit;
       for (int p = 0; p < 2; p++)
-        for (int i = 0; i < receivers; i++) begin
-          connection = 100 + receivers * p + i;
+        for (int i = 0; i < receivers[p]; i++) begin
+          connection = 100 + receivers[0] * p + i;
           rx_connect(connection, sar_traffic::new_key(p));
           rx_connections[p].push_back(connection);
         end
@@ -3692,7 +3755,7 @@ package sar_tests;
         for (int i = 0; i < per_port; i++)
           rate_connections[p].push_back(10 + 20 * p + i);
       end
-      rate_run($sformatf("%0d connections per port at interval %0d", per_port, interval), interval, 4, 16, 20);
+      rate_run($sformatf("%0d connections per port at interval %0d", per_port, interval), interval, 4, 16, '{20, 20});
     endtask
 
     // one pdu queued per connection, 48 connections per port
@@ -3700,12 +3763,12 @@ package sar_tests;
     // of the one before, so connections of both ports join and leave the waiting set all the time.
     static task automatic one_queued_case(input int interval, input string numbering);
       rate_run($sformatf("48 connections per port at interval %0d with one pdu queued, %s", interval, numbering),
-               interval, 1, 1, 48);
+               interval, 1, 1, '{48, 48});
     endtask
 
     // 16 connections per port at interval 2 with full queues, numbered as given
     static task automatic numbered_case(input string numbering);
-      rate_run($sformatf("16 connections per port at interval 2, %s", numbering), 2, 4, 16, 48);
+      rate_run($sformatf("16 connections per port at interval 2, %s", numbering), 2, 4, 16, '{48, 48});
     endtask
 
     // one port crowded, numbered ahead of the other
@@ -3726,7 +3789,24 @@ package sar_tests;
       host_stop();
       apply_reset();
       rate_run("96 connections of port 1 on 0 to 95 and 14 of port 0 on 128 to 141 at interval 4 with one pdu queued",
-               4, 1, 1, 48);
+               4, 1, 1, '{48, 48});
+    endtask
+
+    // a port of 48 connections against a crowded port
+    // Port 0 has 48 connections on 0 to 47 and port 1 the given number from 64, each with one pdu queued, and
+    // the receive side has 48 connections on port 0 and 96 on port 1. Port 1's connections fill most of the
+    // waiting set, and both ports must still send at full rate.
+    static task automatic crowded_pair_case(input int crowded, input int interval);
+      for (int p = 0; p < 2; p++)
+        rate_connections[p].delete();
+      for (int i = 0; i < 48; i++)
+        rate_connections[0].push_back(i);
+      for (int i = 0; i < crowded; i++)
+        rate_connections[1].push_back(64 + i);
+      host_stop();
+      apply_reset();
+      rate_run($sformatf("48 connections of port 0 on 0 to 47 and %0d of port 1 on 64 to %0d at interval %0d with one pdu queued",
+                         crowded, 63 + crowded, interval), interval, 1, 1, '{48, 96});
     endtask
 
     // spacing across a time without a pdu, at interval 400
@@ -3818,24 +3898,74 @@ package sar_tests;
       rate_case(8, 4);
     endtask
 
+    // cases of tx_rate named in +tx_rate_cases (comma-separated), every case without it
+    static string rate_selection;
+    static int rate_chosen_count;
+
+    static function automatic bit rate_chosen(input string name);
+      string list;
+      string key;
+      if (rate_selection == "")
+        return 1;
+      list = {",", rate_selection, ","};
+      key = {",", name, ","};
+      for (int i = 0; i + key.len() <= list.len(); i++)
+        if (list.substr(i, i + key.len() - 1) == key) begin
+          rate_chosen_count++;
+          return 1;
+        end
+      return 0;
+    endfunction
+
     // more connections than places at longer intervals, one pdu queued per connection, numberings that
     // spread the waiting set over both ports or crowd it with one, and the spacing across an idle time,
     // outside the sign-off
     static task automatic test_tx_rate();
-      share_rates();
-      rate_case(8, 3);
-      rate_case(8, 6);
-      rate_case(16, 8);
-      one_queued_case(4, rate_blocks(48, 0, 64));
-      one_queued_case(1, rate_blocks(48, 0, 64));
-      one_queued_case(4, rate_blocks(48, 64, 0));
-      one_queued_case(4, rate_interleaved(48));
-      one_queued_case(1, rate_interleaved(48));
-      numbered_case(rate_blocks(16, 0, 64));
-      numbered_case(rate_blocks(16, 64, 0));
-      numbered_case(rate_interleaved(16));
-      shaping_case();
-      crowded_port_case();
+      rate_selection = "";
+      rate_chosen_count = 0;
+      void'($value$plusargs("tx_rate_cases=%s", rate_selection));
+
+      // a selection may skip share_rates, which makes the first reset
+      if (rate_selection != "")
+        apply_reset();
+      if (rate_chosen("share_rates"))
+        share_rates();
+      if (rate_chosen("queues_8_3"))
+        rate_case(8, 3);
+      if (rate_chosen("queues_8_6"))
+        rate_case(8, 6);
+      if (rate_chosen("queues_16_8"))
+        rate_case(16, 8);
+      if (rate_chosen("one_queued_4_port0_first"))
+        one_queued_case(4, rate_blocks(48, 0, 64));
+      if (rate_chosen("one_queued_1_port0_first"))
+        one_queued_case(1, rate_blocks(48, 0, 64));
+      if (rate_chosen("one_queued_4_port1_first"))
+        one_queued_case(4, rate_blocks(48, 64, 0));
+      if (rate_chosen("one_queued_4_interleaved"))
+        one_queued_case(4, rate_interleaved(48));
+      if (rate_chosen("one_queued_1_interleaved"))
+        one_queued_case(1, rate_interleaved(48));
+      if (rate_chosen("numbered_port0_first"))
+        numbered_case(rate_blocks(16, 0, 64));
+      if (rate_chosen("numbered_port1_first"))
+        numbered_case(rate_blocks(16, 64, 0));
+      if (rate_chosen("numbered_interleaved"))
+        numbered_case(rate_interleaved(16));
+      if (rate_chosen("shaping"))
+        shaping_case();
+      if (rate_chosen("crowded_port"))
+        crowded_port_case();
+      if (rate_chosen("crowded_96_4"))
+        crowded_pair_case(96, 4);
+      if (rate_chosen("crowded_191_4"))
+        crowded_pair_case(191, 4);
+      if (rate_chosen("crowded_96_1"))
+        crowded_pair_case(96, 1);
+      if (rate_chosen("crowded_96_8"))
+        crowded_pair_case(96, 8);
+      if (rate_selection != "" && rate_chosen_count == 0)
+        sar_model::fail($sformatf("tx_rate: no case named in +tx_rate_cases=%s", rate_selection));
     endtask
 
     static task automatic test_tx_share();
@@ -3844,6 +3974,7 @@ package sar_tests;
       share_newcomer(1);
       share_aged_holder(0);
       share_aged_holder(256);
+      share_busy_holders();
       share_ports();
       share_rates();
     endtask
