@@ -3,13 +3,14 @@ TX_RATE_OUT := $(abspath $(BUILD))/$(TOP)/tx_rate
 TX_RATE_SIZES ?= 8 20
 TX_RATE_SEEDS ?= 1 2 3
 TX_RATE_JOBS ?= 6
+TX_RATE_ARGS ?=
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 
 .PHONY: tx-rate
 tx-rate:
 	TX_RATE_SIZES="$(TX_RATE_SIZES)" TX_RATE_SEEDS="$(TX_RATE_SEEDS)" TX_RATE_JOBS=$(TX_RATE_JOBS) \
-	PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) tools/tx_rate.sh $(TX_RATE_OUT)
+	TX_RATE_ARGS="$(TX_RATE_ARGS)" PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) tools/tx_rate.sh $(TX_RATE_OUT)
 
 # the bench must catch each planted fault of tb/faults at CACHE_ENTRIES 8, seed 1
 TX_RATE_FAULTS ?= $(sort $(wildcard tb/faults/*.patch))

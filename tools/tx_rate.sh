@@ -1,5 +1,7 @@
 #!/bin/bash
 # usage: tools/tx_rate.sh OUT_DIR
+# TX_RATE_ARGS adds its words to each simulator command as plusargs. +tx_rate_cases=NAME,NAME runs only the
+# named cases of test_tx_rate in tb/sar_tests.sv, for example TX_RATE_ARGS=+tx_rate_cases=crowded_96_4,shaping
 set -u -o pipefail
 
 fail() {
@@ -17,6 +19,7 @@ python=${PYTHON:-python3}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 default_line='  parameter int CACHE_ENTRIES = 8'
 fault=${TX_RATE_PATCH:-}
+read -r -a extra_args <<< "${TX_RATE_ARGS:-}"
 
 # inputs
 command -v poppy >/dev/null 2>&1 || fail "simulator poppy not found"
@@ -73,7 +76,7 @@ run_one() {
   local log=$out/cache$size/seed$seed.log
   timeout --kill-after=30 "$time_limit" poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
     --threads 1 --build-threads 1 --seed "$seed" -f "$out/cache$size/sources.f" --top dubhe_sar_tb \
-    +test=tx_rate +seed="$seed" > "$log" 2>&1
+    +test=tx_rate +seed="$seed" "${extra_args[@]}" > "$log" 2>&1
   echo $? > "$log.status"
 }
 
