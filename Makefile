@@ -26,7 +26,7 @@ help:
 	@echo "make xcheck    four-state reset check of the RTL (xcheck-netlist: of the routed netlist)"
 	@echo "make scan-sim  scan shift through every chain of the routed netlist"
 	@echo "make views     abstract, timing models, netlists, parasitics and constraints for the top, with their checks"
-	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3"
+	@echo "make tx-rate   full-rate transmit cases in the simulator at CACHE_ENTRIES 8 and 20, seeds 1 to 3 (TX_RATE_ARGS=+tx_rate_cases=NAME,NAME runs only those)"
 	@echo "make tx-rate-faults  each patch of tb/faults must make the full-rate cases fail (CACHE_ENTRIES 8, seed 1)"
 
 lock:
