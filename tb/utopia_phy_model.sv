@@ -137,6 +137,14 @@ module utopia_phy_model (
         end
         if (!tx_clav_before && !sar_model::tx_reset_window)
           sar_model::fail($sformatf("tx port %0d: cell started with tx_clav low at the edge before", port));
+      end
+
+      // rst_n can fall in the time step of this edge, before or after the reset block below runs. Either
+      // way the reset ends the cell, and a start seen with rst_n low is not taken.
+      if (rst_n !== 1'b1) begin
+        tx_collecting = 1'b0;
+        tx_count = 0;
+      end else if (tx_soc === 1'b1) begin
         if (sar_link::measure[port]) begin
           if (sar_link::tx_last_start[port] >= 0 && tx_ready_throughout && line_cycle - sar_link::tx_last_start[port] > sar_link::tx_gap_max[port])
             sar_link::tx_gap_max[port] = int'(line_cycle - sar_link::tx_last_start[port]);
