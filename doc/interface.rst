@@ -983,8 +983,10 @@ queued.
 Each port has three prefetch places. A connection with a new PDU becomes eligible when its descriptors have
 been read, and while the three places of its port are taken it waits until one is given back. Waiting
 connections are served in turn per port, so a place that is given back goes to a connection of its own port,
-whatever the numbering of the connections. A waiting connection that can take a free place comes before
-request entries that are not read yet, and request entries are not read while no place of either port is free.
+whatever the numbering of the connections. A request entry of a connection without a place puts it among the
+waiting connections at once, so that the connections of a port with every place taken never delay those of the
+other port. A waiting connection that can take a free place comes before request entries that are not read
+yet.
 
 A connection with a peak interval above 2 holds a place only while its next descriptor is read. Its read also
 looks at the descriptor after the next one. If that one was present, or a request came for the connection

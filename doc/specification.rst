@@ -150,10 +150,16 @@ State loop
 ----------
 
 Each cell passes its connection's state through a state store once on receive and twice on transmit (once
-per pass). In one cell time the receive store sees two cell requests and the transmit store four, against 212
-core cycles in which each can grant one request per cycle on a hit. Even if every request missed with a dirty
-victim (about 14 core cycles each), the transmit store would be busy for about 90 of those cycles. The spare
-cycles absorb host commands and the waits behind a payload or free-ring read.
+per pass). In one cell time the receive store sees two cell requests, against 212 core cycles in which it can
+grant one request per cycle on a hit.
+
+On transmit the worst load is single-cell PDUs with one PDU queued per connection, because every PDU then
+takes four passes: its request, its descriptor read, its cell and its done entry. With more connections than
+cache entries nearly every pass misses. A pass that misses with a dirty victim takes about 18 core cycles,
+12 of them in the store, and the engine makes one pass at a time. Both ports at full rate then need 8 passes or about 144 of the 212 cycles of a cell
+time. A request entry of a connection without a prefetch slot costs 2 cycles, since it goes into the waiting
+set without a pass. The spare cycles absorb host commands and the waits behind a payload or free-ring read.
+PDUs of several cells need fewer passes per cell (two per cell and two per PDU).
 
 Units
 =====
@@ -473,8 +479,10 @@ as one flip-flop per pair of entries, and its reset order makes entries that wer
 8 or more entries the victim search never waits, because at most 7 entries are held (P1 to P7). Every
 write-back sets the dirty flag, host reads included.
 
-A dirty victim enters the one-entry write buffer at the next ``clk_mem`` edge. The fill read is issued one
-memory cycle after the last word of the victim has been written, so the macros see the write first. The fill
+A dirty victim enters the one-entry write buffer at the next ``clk_mem`` edge, and the fill read is issued at
+the same edge. The victim is written through the macros' write port and the fill is read through their read
+port, at another address, because the connection in P0 missed. With a clean victim the fill read waits only
+for the last word of a write still in progress. The fill
 data are taken at a ``mem_edge_next`` edge into the victim's slot, and P0 compares again in the next cycle. The
 fill shares each entry's input bus with the write-backs. A separate fill path made the 192-bit store with 20
 entries about 27,600 cells, and the shared bus 10,300. Sharing is safe because P0 grants nothing during a miss,
@@ -642,11 +650,13 @@ comes.
 A connection that finds no slot of its port waits in a 256-bit set, which is searched 8 connections per cycle,
 round robin from the connection after the last one taken. A 256-bit map written at TX_OPEN holds each
 connection's port, and the search passes over connections whose port has no free slot, so that a slot given
-back goes to a waiting connection of its own port within a few cycles, whatever the numbering. A connection
-taken from the set comes before a request entry, and request entries wait while no slot of either port is
-free, since their passes could only refuse them. A port counts as waiting from the time a connection of it
-enters the set until the set is empty, and both ports count as waiting while request entries wait, so that
-holders still give their slots back. A read for a
+back goes to a waiting connection of its own port within a few cycles, whatever the numbering. A request
+entry is first looked up in the slots, in one cycle. The entry of a connection that holds a slot takes a pass,
+and any other goes into the set without a pass, one cycle later. The passes are thus spent on connections that
+can read, and entries of a port with no free slot never hold up those of the other. A connection taken from
+the set comes before a request entry. A port counts as waiting from the time a pass puts a connection of it
+into the set, or the search passes over one for want of a free slot of its port, until the set is empty. A
+read for a
 connection that has just received a slot fetches 4 descriptors, or 2 above interval 2. A refill, made when 2 or fewer remain, fetches
 only the room left in the slot (2 to 4 descriptors). No read goes past descriptor 15 of the queue, so a read can
 also be shorter.
