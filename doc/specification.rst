@@ -108,13 +108,13 @@ With n places, n - 1 cells are ahead, so the allowance is n - 1 cell times.
      - 0.25 us
      - about 20 core cycles
    * - a state cache miss in each pass
-     - 0.35 us
-     - 2 x 14 core cycles
+     - 0.30 us
+     - 2 x 12 core cycles
    * - crossing to ``clk_line``, cell start
      - 0.10 us
      - 2 line cycles
    * - total
-     - 4.95 us
+     - 4.90 us
      - 
    * - allowance with three places
      - 5.30 us
@@ -123,7 +123,7 @@ With n places, n - 1 cells are ahead, so the allowance is n - 1 cell times.
      - 7.95 us
      - 3 x 2.65 us
 
-On this estimate three places leave 0.35 us. The estimate did not hold in simulation. With single-cell PDUs at
+On this estimate three places leave 0.40 us. The estimate did not hold in simulation. With single-cell PDUs at
 4 us of read latency, three places gave longest gaps of 54 to 57 line cycles on five of six seeds, and four
 places gave 53 on every seed. Each FIFO therefore holds four cells, which leaves about 3 us of margin on the
 estimate.
@@ -1013,9 +1013,9 @@ write-back is always taken, clears the held flag and sets the dirty flag.
 
 A miss holds P0 and the requests behind it while P1 to P7 drain, so requests already granted still meet the
 8-cycle bound. The victim is the least recently used entry that is not held. A dirty victim goes to a one-entry
-write buffer in the ``clk_mem`` domain. The fill of the new connection waits until that buffer has been written,
-reads the connection's words from the banks (port 1) and writes them into the victim's slot, after which P0
-compares again and the request is granted. A dirty transmit miss takes about 14 core cycles.
+write buffer in the ``clk_mem`` domain. The fill of the new connection reads its words from the banks (port 1)
+while the buffer is written through port 0, and writes them into the victim's slot, after which P0 compares
+again and the request is granted. A dirty transmit miss takes about 12 core cycles.
 
 The bound is checked in the model, in the RTL and in the workload run. The pipeline model checks it for every
 interleaving of its small configuration (section `Protocol models`_). An assertion in the state store fails when
