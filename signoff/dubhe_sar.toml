@@ -36,11 +36,17 @@ plusargs = ["+test=workload +gate_checks"]
 
 # The rtl check's reading of the RTL names the counter of prefetch slot 4 as bits 4 to 7 of slot_starts,
 # where synthesis keeps slot_starts[4][0] to [3] as for the other slots, so those four flip-flops find no
-# partner and hit_long, which reads them, is compared by the random runs. The placed netlist is proven equal
-# to the RTL by the equivalence check of make equiv.
+# partner and hit_long, which reads them, is compared by the random runs. Slot 4's head index meets the same
+# naming (slot_head[2] and [3] against slot_head[4][0] and [1]), and the slot's descriptor entries, which it
+# selects, are then compared by the random runs. The placed netlist is proven equal to the RTL by the
+# equivalence check of make equiv.
 [[retimed]]
 registers = ["u_segmentation.slot_starts*"]
 reason = "the RTL read names slot 4's start counter as slot_starts[4] to [7], synthesis as slot_starts[4][0] to [3]"
+
+[[retimed]]
+registers = ["u_segmentation.slot_head*"]
+reason = "the RTL read names slot 4's head index as slot_head[2] and [3], synthesis as slot_head[4][0] and [1]"
 
 [[inserted]]
 hold = { scan_en = 0 }
