@@ -261,3 +261,12 @@ marks a figure the stage does not produce.
      - none (2,979 tracks over the adjusted capacity, all edges with free tracks)
      - 0
      - 64,354 cells, 50.21% of the core with taps
+   * - `route-015 <route-015.rst>`_
+     - d4eec6d
+     - release 1.3, full run with the waiting flag held until the set is empty and ring entries kept off the pass engine; 30 of 31 sign-off checks pass (rtl passes alone after 9b54c96), the project's clock report fails (clk_core skew 0.62 ns, insertion 3.55 ns at ss); not signed off
+     - +1.204 (func, ss)
+     - 0.00
+     - +0.114 (func, ff)
+     - none (5,308 tracks over the adjusted capacity, no edge short of tracks)
+     - 0
+     - 63,482 cells, 50.14% of the core with taps
