@@ -290,12 +290,14 @@ sink of a tree sits the same number of cells below the source.
 The builder sizes each cell from a straight-line fit of its Liberty tables at an input slew of 0.3 ns
 and from a wire length estimated from each cluster's span. On the routed layout that leaves each level's
 branches up to 0.1 ns apart, which adds up over the eight levels of ``clk_core``. After the route,
-``flow/balance.tcl`` times the ``clk_core`` and ``clk_mem`` trees on the extracted wires and resizes
-their cells from the leaves up. The branches below each cell are brought, by a smaller or larger cell
-of their kind, to the latency that leaves the widest miss smallest, and among latencies within 10 ps
-of that, to the one nearest their present mean, so that each branch keeps its place against its
-neighbours above. No latency later than the family's latest branch by more than 20 ps is taken, because a
-whole family slowed for a closer match moves away from its cousins and adds insertion delay. A leaf keeps an edge of 0.21 ns at ss at its output, which is about 130 ps at tt,
+``flow/balance.tcl`` times the ``clk_core`` and ``clk_mem`` trees on wires extracted with the PDK's max
+rules, which the views and the sign-off use at ss, and resizes their cells from the leaves up. The
+platform's rules read up to 0.06 ns less at the latest sinks. The branches below each cell are brought,
+by a smaller or larger cell of their kind, to the latency that leaves the widest miss smallest, and among
+latencies within 10 ps of that, to the earliest. No latency later than the family's latest branch is
+taken, because a whole family slowed for a closer match moves away from its cousins and adds insertion
+delay. The trees as built leave little room under the insertion limit at ss (runs/route-015 and
+route-016), so the stage must not add to it. A leaf keeps an edge of 0.21 ns at ss at its output, which is about 130 ps at tt,
 and the cells above it keep 0.6 ns. Only the resized cells move, and their nets are routed again.
 
 In shift mode the selects pass ``clk_core`` through the matched delay, a

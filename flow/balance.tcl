@@ -1,9 +1,9 @@
-# Clock balance on the routed database: the trees of clk_core and clk_mem are timed on the extracted wires
-# and resized, the resized cells are legalized among the fixed ones, and their nets are routed again
+# Clock balance on the routed database: the trees of clk_core and clk_mem are timed on wires extracted with
+# the PDK's max rules, as the views and the sign-off extract them at ss, and resized, the resized cells are legalized among the fixed ones, and their nets are routed again
 
 source [file join $::env(PROJECT_DIR) flow routed_db.tcl]
 source [file join $::env(PROJECT_DIR) flow clock_balance.tcl]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # resize
 set block [ord::get_db_block]

@@ -106,8 +106,7 @@ proc clock_balance::mean {values} {
 
 # One tree from the net behind its root cell, from the leaves up. The branches below each cell are brought
 # together by a smaller or larger cell of their kind: to the latency that leaves the widest miss smallest,
-# and of those within 10 ps of it the one nearest their present mean, so that each branch keeps its place
-# against its neighbours above. The shift of a branch is read at its sink nearest the branch's mean, since
+# and of those within 10 ps of it the earliest, so that the tree's insertion delay grows as little as it can. The shift of a branch is read at its sink nearest the branch's mean, since
 # a resize moves the whole branch alike. Returns the resized cells.
 proc clock_balance::balance {tree net} {
     variable children
@@ -159,13 +158,13 @@ proc clock_balance::balance {tree net} {
             }
             set present [mean [lmap {inst options} $choices { lindex $options 0 1 }]]
 
-            # Widest miss of each reachable latency as the target. A target later than the latest branch by more
-            # than 20 ps is not taken, because slowing a whole family for a closer match adds insertion delay and
-            # opens a gap to its cousins that the levels above cannot close.
+            # Widest miss of each reachable latency as the target. A target later than the latest branch is not
+            # taken, because slowing a whole family for a closer match adds insertion delay and opens a gap to its
+            # cousins that the levels above cannot close.
             set latest [tcl::mathfunc::max {*}[lmap {inst options} $choices { lindex $options 0 1 }]]
             set targets {}
             foreach target [lsort -real -unique [concat {*}[lmap {inst options} $choices { lmap option $options { lindex $option 1 } }]]] {
-                if {$target > $latest + 0.02} continue
+                if {$target > $latest} continue
                 set worst 0.0
                 foreach {inst options} $choices {
                     set nearest inf
@@ -181,7 +180,7 @@ proc clock_balance::balance {tree net} {
             foreach item $targets {
                 lassign $item target worst
                 if {$worst > $least + 0.01} continue
-                if {$best eq "" || abs($target - $present) < abs([lindex $best 0] - $present)} { set best $item }
+                if {$best eq "" || $target < [lindex $best 0]} { set best $item }
             }
             lassign $best target worst
             set widest [expr {max($widest, $worst)}]

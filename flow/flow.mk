@@ -118,6 +118,7 @@ $(FLOW_OUT)/balanced.odb: $(FLOW_OUT)/routed.def \
     $(call content,balance,flow/balance.tcl flow/clock_balance.tcl flow/routed_db.tcl flow/modes.tcl $(SDC_FILES))
 	mkdir -p $(FLOW_OUT)/balance
 	ODB_IN=$(FLOW_OUT)/route.odb ODB_OUT=$@.part REPORTS_DIR=$(FLOW_OUT)/balance $(ROUTED_STAGE) \
+	    RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	    $(PNR_RUN) flow/balance.tcl > $(FLOW_OUT)/balance/balance.log 2>&1 || (tail -20 $(FLOW_OUT)/balance/balance.log; exit 1)
 	mv $@.part $@
 	grep "^clock balance" $(FLOW_OUT)/balance/balance.log
