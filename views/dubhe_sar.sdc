@@ -3,9 +3,9 @@
 
 # mean clock arrival at the block's registers after its own clock pin, ns
 set sar_arrival {
-    ss_100C_1v60 {clk_core 2.966 clk_mgmt 2.378}
-    tt_025C_1v80 {clk_core 1.670 clk_mgmt 1.319}
-    ff_n40C_1v95 {clk_core 1.136 clk_mgmt 0.887}
+    ss_100C_1v60 {clk_core 2.959 clk_mgmt 2.378}
+    tt_025C_1v80 {clk_core 1.667 clk_mgmt 1.319}
+    ff_n40C_1v95 {clk_core 1.135 clk_mgmt 0.887}
 }
 if {![info exists sar_corner]} {
     set sar_corner ss_100C_1v60
