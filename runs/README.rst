@@ -270,3 +270,12 @@ marks a figure the stage does not produce.
      - none (5,308 tracks over the adjusted capacity, no edge short of tracks)
      - 0
      - 63,482 cells, 50.14% of the core with taps
+   * - `route-016 <route-016.rst>`_
+     - 1c1d284
+     - release 1.3, route-015's placement and route with the clock balance stage on the sign-off's extraction rules and the earliest target, SIGNOFF PASS (recording run, 31 passed), the project's scripts pass; route-015 superseded
+     - +1.204 (func, ss)
+     - 0.00
+     - +0.115 (func and shift, ff)
+     - none (5,308 tracks over the adjusted capacity, no edge short of tracks)
+     - 0
+     - 63,433 cells, 50.16% of the core with taps

@@ -6,8 +6,8 @@ and core of route-014. Its recording run (``make signoff-record`` on commit d4ee
 dubhe_sar (not signed off): 30 passed; failed: rtl; not applicable: frozen, levels, record``. The rtl check
 then passed alone on the same layout with one more ``[[retimed]]`` entry (commit 9b54c96). The project's
 utilization check, scan shift through all eight chains, both four-state checks and ``make equiv`` passed, but
-its clock report failed at ss, so the layout is not signed off, and route-014 remains the last signed-off
-layout.
+its clock report failed at ss, so the layout is not signed off. route-016 keeps its synthesis, placement and
+route and mends the clock trees.
 
 Cause
 -----

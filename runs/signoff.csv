@@ -2,19 +2,19 @@ name,figure,value
 dubhe_sar,bench_cell_gap_max_line_cycles,53
 dubhe_sar,bench_state_writeback_max_core_cycles,5
 dubhe_sar,bench_workload_cells_min_stream,125
-dubhe_sar,cell_area_um2,941923
+dubhe_sar,cell_area_um2,942760
 dubhe_sar,core_area_um2,7.71021e+06
 dubhe_sar,die_area_um2,7.75034e+06
 dubhe_sar,excepted_endpoints,7256
 dubhe_sar,exceptions,10
-dubhe_sar,hold_slack_ns,0.114143
+dubhe_sar,hold_slack_ns,0.115497
 dubhe_sar,max_delays_ns,12.5
 dubhe_sar,period_ns,12.5
-dubhe_sar,power_mw,122.412
-dubhe_sar,setup_slack_ns,1.204
+dubhe_sar,power_mw,122.891
+dubhe_sar,setup_slack_ns,1.20405
 dubhe_sar,synth_cells,48888
 dubhe_sar,timed_endpoints,103079
-dubhe_sar,wire_length_um,4.96279e+06
+dubhe_sar,wire_length_um,4.96288e+06
 dubhe_sar_irqmod,bench_cell_gap_max_line_cycles,53
 dubhe_sar_irqmod,bench_state_writeback_max_core_cycles,5
 dubhe_sar_irqmod,bench_workload_cells_min_stream,199
